@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and a second set of cases was later raised against
+the plan. Each finding below was shown with a failing case, and the plan was
+fixed as stated. The last column names the testbench run, script or layout
+run that covers it. Testbench runs are named by their plusargs (see the
+verification plan).
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Heading +1.0 has no 12-bit code, and two boxes heading west give a
+       relative cosine of 2,048, which wraps in 12 bits and turns the radius
+       products negative, so an overlap is missed.
+     - high
+     - 2047 stands for 1.0 and any 12-bit value is accepted. The relative
+       cosine and sine are 14-bit signed with 13-bit magnitudes, and every
+       intermediate width covers the whole input range.
+     - model self-test; run ``test=extremes``
+   * - R2
+     - A tile clock gate enabled by tile state alone never clocks in the next
+       batch's loads after an early collision, so the lane gives no result and
+       the batch slot leaks.
+     - high
+     - The gate covers T1 to T11 only. T0, the load registers and the sets
+       are ungated with load enables.
+     - run ``test=collisions`` (step-0 collision, then more batches on the
+       same row); gate-level runs of the same by the sign-off command
+   * - R3
+     - ``in_ready`` set by running logic completes a transfer at the edge at
+       which the skid buffer resets, and with a one-cycle reset the tiles
+       leave reset after the top and send a stale result.
+     - high
+     - Equal reset depth to top and tile logic. ``in_ready`` and
+       ``out_valid`` reset one edge ahead and held low until the logic has
+       left reset. Minimum reset length of 4 cycles.
+     - run ``test=reset`` (minimum length, mid-traffic, transfer offered in
+       the first cycle after reset); gate-level runs from random starts
+   * - R4
+     - Starting the next batch only once all lanes have ended leaves no time
+       for its loads, about 1,045 cycles per trajectory against 1,024.
+     - medium
+     - A row reserves its next batch at the start of step 15, or once all
+       lanes have ended, and preloads it.
+     - run ``test=workload``: ``FIGURE cycles_per_trajectory``, goal at most
+       1,034
+   * - R5
+     - Counting only results already in the egress lets a third result
+       arrive while both slots of a tile are full under long back-pressure.
+     - medium
+     - A row reserves a batch only when every result of the batch before the
+       running one has left the east port.
+     - run ``test=reconfig +bp=long``
+   * - R6
+     - A set rewritten a step ahead is still read by the last tests of the
+       previous step, so costs at step and batch boundaries are wrong.
+     - medium
+     - Two pose sets and two configuration sets, each test carrying both
+       select bits; a set is written only after its last test has passed T8.
+     - run ``test=reconfig`` (a new pose every step, configuration changes
+       between back-to-back batches)
+   * - R7
+     - A shortfall clamped at 4,096 squares to 2^24, whose low 24 bits are
+       zero, so a deep collision adds nothing.
+     - medium
+     - A shortfall of 4,096 or more saturates the cost directly.
+     - model self-test; run ``test=extremes`` (radius 4,095, margin -1)
+   * - R8
+     - A registered ``out_ready`` drives a taken result for a second cycle.
+     - medium
+     - ``out_ready`` only enables the output register and its skid buffer.
+     - runs with ``+bp=toggle`` and ``+bp=random``; each ID is seen once
+   * - R9
+     - An ID table at the west pins and the arbiter at the east pins put
+       about 760 um of wire and a 32:1 mux in one cycle.
+     - medium
+     - The egress keeps its own copy of the IDs, written when each header is
+       accepted.
+     - placed timing of the top at SS, worst result-path slack (runs/)
+   * - R10
+     - "Results leave in completion order" is false under back-pressure with
+       a round-robin arbiter.
+     - medium
+     - The order between tiles is free; each tile's results leave in batch
+       order.
+     - every run: the bench accepts any order between tiles and checks each
+       tile's order
+   * - R11
+     - The accumulator and the result register were left out of the
+       bit-slice placement.
+     - medium
+     - T0 to T11 and the result register are placed by script.
+     - bit-slice placement check on the placed tile; on the routed tile it is
+       open until the tile is routed
+   * - R12
+     - A synchronous reset on every flop contradicts reset-free datapath
+       registers and costs about 2,000 cells a tile.
+     - medium
+     - Every flop is a scan flop; only valid bits, counters and state
+       machines have a synchronous reset.
+     - first synthesis cell and flop counts, in the specification
+   * - R13
+     - The 12-tile option had no floorplan, and the 16-tile tile aspect was
+       wrong (2.15:1 is right).
+     - medium
+     - Tile about 2.15:1 for 16 tiles; with 12 tiles two rows above a 126 um
+       band and one below.
+     - top floorplan script's outline figures and the floorplan check
+   * - R14
+     - The kit's SRAM models OR each write into the old word, so a frame
+       reload or a slot reuse fails in simulation.
+     - medium
+     - Own SRAM models with a plain write.
+     - run ``test=reconfig`` (frame reload, every batch slot reused)
+
+Not adopted: forcing ``in_ready`` and ``out_valid`` low while ``scan_en`` is
+high. During shift the neighbouring blocks are in test mode too, and their
+stream registers are in their own chains, so the toggling is not taken as
+traffic. The integration notes say so.
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The last box moves into T11 with nothing behind it, the gate enabled
+       by T0 to T10 closes, and T11 keeps its end flag, so a result repeats
+       or never leaves. A tile that powers up with only the T11 flag set gets
+       no edge during reset and reports a result for no batch.
+     - high
+     - The gate's enable also holds T11's valid bit and the registered
+       reset. The result register is ungated.
+     - run ``test=reset`` and the sign-off command's gate-level runs from
+       random starts and from all ones; the four-state reset simulation
+   * - C2
+     - A batch reserved at step 15 is neither queued nor running, so a held
+       frame or configuration packet for its frame or set is let through and
+       overwrites it before it runs.
+     - high
+     - A batch uses its frame and configuration set from closing until its
+       last box has been read, reserved or not, and the holds count it.
+     - run ``test=reconfig`` (frame reload queued behind a closed batch on
+       that frame)
+   * - C3
+     - The tile ports named no set, so a tile that picks the pose set by step
+       parity disagrees with a sequencer that toggles sets when a batch ends
+       in an odd step.
+     - high
+     - ``box_pose_set``, ``box_config_set`` and ``load_set`` added to the
+       tile ports; the sequencer alone chooses the sets.
+     - run ``test=collisions`` (last live lane colliding in step 3, then the
+       next batch on that row)
+   * - C4
+     - After a reset in mid-packet the parser takes the sampler's held
+       payload word as a header.
+     - medium
+     - The sampler abandons its packet during an engine reset and its next
+       word is a header; a frame cut short must be resent. Stated in the
+       interface and the integration notes.
+     - run ``test=reset`` (reset in mid-frame, then a header)

@@ -1,0 +1,123 @@
+crake-oce interface
+===================
+
+crake-oce has one clock, ``clk``, one synchronous active-low reset, ``rst_n``,
+a 128-bit valid/ready input stream on the west edge and a 64-bit valid/ready
+result stream on the east edge. Both streams transfer a word on a rising edge
+of ``clk`` at which valid and ready are both high. Bit 0 is the least
+significant bit of every field.
+
+Top-level ports
+---------------
+
+======================= ===== ===== ==========================================
+Port                    Dir   Width Use
+======================= ===== ===== ==========================================
+``clk``                 in    1     core clock, 937 ps in ``func``, 10 ns in ``shift``
+``rst_n``               in    1     synchronous reset, active low
+``in_valid``            in    1     west stream word is valid
+``in_data``             in    128   west stream word
+``in_ready``            out   1     engine takes the word
+``out_valid``           out   1     east stream result is valid
+``out_data``            out   64    east stream result
+``out_ready``           in    1     ranking unit takes the result
+``scan_en``             in    1     scan shift enable, 0 in functional mode
+``scan_in``             in    N     scan chain inputs, one per chain
+``scan_out``            out   N     scan chain outputs, one per chain
+======================= ===== ===== ==========================================
+
+``in_valid`` must not depend combinationally on ``in_ready``. Once the sender
+raises ``in_valid`` it should hold the word until it is taken, except during
+an engine reset (see `Reset`_).
+
+Packets
+-------
+
+The west stream carries packets. Every packet starts with a header word whose
+bits 127 to 124 hold the packet kind.
+
+==== ================= ===============================================
+Kind Packet            Words after the header
+==== ================= ===============================================
+1    configuration     1
+2    object frame      1,024
+3    trajectory        8
+==== ================= ===============================================
+
+A header of any other kind is discarded as one word. Unused bits of every word
+are ignored and should be sent as zero.
+
+Header fields
+~~~~~~~~~~~~~
+
+================ ========= ===================================================
+Packet           Bits      Field
+================ ========= ===================================================
+object frame     0         target frame, 0 or 1
+trajectory       31:0      trajectory ID
+trajectory       32        end of batch
+================ ========= ===================================================
+
+Configuration word
+~~~~~~~~~~~~~~~~~~
+
+=========== ============================================================
+Bits        Field
+=========== ============================================================
+10:0        ego half-length, unsigned, 1/128 m
+21:11       ego half-width, unsigned, 1/128 m
+22+12k+11:  inflation radius of class k (k = 0 to 7), unsigned 12 bits,
+22+12k      1/128 m; class 0 in bits 33:22, class 7 in bits 117:106
+118         frame select: the object frame that batches of this
+            configuration are scored against
+=========== ============================================================
+
+Box word
+~~~~~~~~
+
+An object frame holds 16 time steps of 64 boxes, sent step-major: word
+``64*s + o`` (counting from 0 after the header) is object ``o`` of step
+``s``.
+
+======= ========================================================
+Bits    Field
+======= ========================================================
+19:0    centre x, signed, 1/128 m
+39:20   centre y, signed, 1/128 m
+51:40   heading cosine, signed, 2047 stands for 1.0
+63:52   heading sine, signed, 2047 stands for 1.0
+74:64   half-length, unsigned, 1/128 m
+85:75   half-width, unsigned, 1/128 m
+88:86   class
+89      present; a box that is not present is never tested
+======= ========================================================
+
+Trajectory words
+~~~~~~~~~~~~~~~~
+
+A trajectory holds 16 ego poses, two to a word. Word ``k`` (k = 0 to 7)
+holds the pose of step ``2k`` in bits 63:0 and that of step ``2k+1`` in bits
+127:64.
+
+======= ==========================================
+Bits    Pose field
+======= ==========================================
+19:0    x, signed, 1/128 m
+39:20   y, signed, 1/128 m
+51:40   heading cosine, signed
+63:52   heading sine, signed
+======= ==========================================
+
+Result word
+-----------
+
+======= =====================================================================
+Bits    Field
+======= =====================================================================
+31:0    trajectory ID
+55:32   cost, unsigned, (1/128 m) squared, saturating at 16,777,215
+56      collided
+60:57   end step: the step of the collision, or 15
+62:61   row (tile row group) that scored the trajectory
+63      zero
+======= =====================================================================

@@ -1,0 +1,312 @@
+crake-oce specification
+=======================
+
+crake-oce scores candidate ego trajectories against predicted obstacle boxes
+for a driving planner. It is an ASAP7 hard macro with one clock, ``clk``, at
+937 ps (1.067 GHz). The top level, ``crake_oce``, holds the ingress, ten
+SRAMs, the crossbar, four row sequencers, four row repeaters and the egress.
+The compute is sixteen placements of one hardened tile, ``crake_tile``, in
+four rows of four. Each tile runs one separating-axis test per cycle, so the
+engine runs 16 tests per cycle and each tile finishes one trajectory every
+1,024 cycles.
+
+Ports, packets and result words are given in the interface document.
+
+Separating-axis test
+--------------------
+
+A test compares the ego box at one pose with one obstacle box. Every product
+is exact. ``floor11(v)`` is ``v`` shifted right by 11 with truncation toward
+minus infinity (an arithmetic shift). ``|v|`` is the absolute value. No
+intermediate value wraps for any input.
+
+Inputs:
+
+* pose: ``px, py`` (20-bit signed), ``pc, ps`` (12-bit signed)
+* ego half-extents from the configuration: ``L, W`` (11-bit unsigned)
+* box: ``bx, by`` (20-bit signed), ``bc, bs`` (12-bit signed),
+  ``bl, bw`` (11-bit unsigned), class ``k``, present bit
+* inflation radius of the box's class: ``R = radius[k]`` (12-bit unsigned)
+
+Steps:
+
+#. Centre offset: ``dx = bx - px``, ``dy = by - py`` (21-bit signed).
+#. Relative rotation: ``rc = floor11(pc*bc + ps*bs)``,
+   ``rs = floor11(pc*bs - ps*bc)`` (14-bit signed, magnitudes up to 4,096).
+#. Centre projections onto the four axes (ego x, ego y, box x, box y):
+
+   * ``p0 = |floor11(dx*pc + dy*ps)|``
+   * ``p1 = |floor11(dy*pc - dx*ps)|``
+   * ``p2 = |floor11(dx*bc + dy*bs)|``
+   * ``p3 = |floor11(dy*bc - dx*bs)|``
+
+#. Radii, with ``ac = |rc|`` and ``as = |rs|``:
+
+   * box on the ego axes: ``r0 = floor11(bl*ac + bw*as)``,
+     ``r1 = floor11(bl*as + bw*ac)``
+   * ego on the box axes: ``r2 = floor11(L*ac + W*as)``,
+     ``r3 = floor11(L*as + W*ac)``
+
+#. Gaps: ``g0 = p0 - L - r0``, ``g1 = p1 - W - r1``, ``g2 = p2 - bl - r2``,
+   ``g3 = p3 - bw - r3``.
+#. Margin ``m = max(g0, g1, g2, g3)``. The test is a collision when
+   ``m <= 0``.
+#. Shortfall ``f = R - m`` when ``m < R``, else no shortfall. A shortfall of
+   4,096 or more saturates the cost. Otherwise ``f*f`` is added to the cost,
+   and the sum saturates at 16,777,215.
+
+A box that is not present is not tested: it adds no cost and no collision.
+Note that a collision also has a shortfall, so a deep collision saturates the
+cost.
+
+Trajectory scoring
+------------------
+
+A trajectory starts with a cost of 0. For each step ``s`` from 0 to 15 every
+present box of step ``s`` of its frame is tested against pose ``s``. When any
+test of step ``s`` is a collision, the trajectory ends after step ``s``: its
+result has the cost summed over steps 0 to ``s``, collided 1 and end step
+``s``. Otherwise the result after step 15 has collided 0 and end step 15. The
+cost sum does not depend on the order of the tests, because every addend is
+non-negative and saturation is monotone.
+
+Batches and ordering
+--------------------
+
+Trajectories are scored in batches of up to four, one trajectory to a tile of
+a row. The ingress puts each trajectory into the open batch, lane 0 first. A
+batch closes when it holds four trajectories, when a trajectory carries end
+of batch, or when a configuration or object frame packet arrives. Every
+trajectory of a batch uses the configuration that was current when its batch
+opened, and the object frame that that configuration selects.
+
+The engine holds the west stream (``in_ready`` low) in these cases:
+
+* A configuration packet writes the configuration set that is not current,
+  and that set then becomes current. Its payload word is held while any
+  closed, reserved or running batch uses that set.
+* An object frame packet's first box word is held while any closed,
+  reserved or running batch uses the target frame. A batch uses its frame from
+  the moment it closes until its last box has been read.
+* A trajectory header that would open a new batch is held while all eight
+  batch slots are in use. A batch slot is freed once every result of its batch
+  has left the east port.
+
+Because of these holds, every result equals that of scoring the packets one
+after another in arrival order: each trajectory against the configuration
+that was current at its header and the frame contents written before it.
+
+Rows take closed batches in the order in which they closed. Which row takes a
+batch is free. The results of different tiles can leave in any order. The
+results of one tile leave in the order of its batches.
+
+Tile interface
+--------------
+
+Every tile of a row sees the same box bus and load bus, driven by the row
+repeater. Each tile has its own ``load_valid``.
+
+======================== ===== ===== ==============================================
+Port                     Dir   Width Use
+======================== ===== ===== ==============================================
+``clk``                  in    1     clock
+``rst_n``                in    1     registered reset from the top, active low
+``scan_en``              in    1     scan shift enable
+``scan_in``, ``scan_out`` in, out ``TILE_CHAINS`` scan chains
+``box_valid``            in    1     a box is on the bus
+``box_first``            in    1     first box of a step
+``box_last``             in    1     last box of a step
+``box_step``             in    4     step of the box
+``box_pose_set``         in    1     pose set that the test uses
+``box_config_set``       in    1     configuration set that the test uses
+``box_data``             in    90    box, in the box word's bit order (bits 89:0)
+``load_valid``           in    1     a load word for this tile
+``load_kind``            in    2     0 pose, 1 configuration word A, 2 configuration word B
+``load_set``             in    1     destination pose or configuration set
+``load_data``            in    64    load word
+``result_valid``         out   1     one-cycle pulse, a trajectory has ended
+``result_cost``          out   24    its cost
+``result_collided``      out   1     its collided flag
+``result_step``          out   4     its end step
+======================== ===== ===== ==============================================
+
+The box bus is 99 bits wide. The sequencer alone chooses the sets: a step's
+tests carry the pose set that holds that step's pose, and a batch's tests
+carry the configuration set that holds that batch's configuration.
+
+================ ======= =====================================================
+Load kind        Bits    Field
+================ ======= =====================================================
+0, pose          63:0    x, y, cosine, sine, as in a trajectory word's pose
+1, word A        10:0    ego half-length
+1, word A        21:11   ego half-width
+1, word A        57:22   inflation radii of classes 0 to 2, 12 bits each
+2, word B        59:0    inflation radii of classes 3 to 7, 12 bits each
+2, word B        60      lane active: the batch has a trajectory in this lane
+================ ======= =====================================================
+
+A tile starts a trajectory at a box with ``box_first`` set and ``box_step``
+0. The lane-active bit of that box's configuration set decides whether the
+tile scores the batch. At the last box of step ``s`` the tile ends the
+trajectory when a test of step ``s`` collided or when ``s`` is 15, and pulses
+``result_valid`` for one cycle with the result. After that it ignores boxes
+until the next trajectory starts. A tile whose lane is not active gives no
+result.
+
+A set must not be written while a test in flight uses it. The sequencer
+writes a pose set only after the last test that selected it has passed stage
+T8, and a configuration set likewise, and before the first box that selects
+it.
+
+Units
+-----
+
+================================ ====== =========================================================
+Unit                             Level  Contents
+================================ ====== =========================================================
+``crake_ingress``                top    input skid buffer, packet parser, configuration sets,
+                                        batch slots and closed-batch queue, holds
+``crake_object_store``           top    eight ``crake_sram_256x128`` wrappers, bank address muxes
+``crake_pose_store``             top    two ``crake_sram_256x64`` wrappers, read arbiter
+``crake_crossbar``               top    bank rotation, frame select, one box register per row
+``crake_row_sequencer`` (4)      top    batch reservation, step and object walk, pose and
+                                        configuration loads, set selection
+``crake_row_repeater`` (4)       top    one register stage for the row's box and load buses
+``crake_egress``                 top    two result slots per tile, ID copy and lookup,
+                                        round-robin arbiter, output skid buffer
+``crake_reset_pipe``             both   registered reset distribution
+``crake_clock_gate``             both   wrapper around the ASAP7 integrated clock gate
+``crake_tile`` (16)              tile   pose and configuration sets, separating-axis datapath,
+                                        cost accumulator
+================================ ====== =========================================================
+
+Memories
+--------
+
+=================== ===== ================================================================
+Memory              Count Organization
+=================== ===== ================================================================
+``fakeram_256x128`` 8     object banks; frame ``f`` uses banks ``4f`` to ``4f+3``; box
+                          ``(s, o)`` in bank ``4f + (o mod 4)`` at address ``16s + o/4``
+``fakeram_256x64``  2     pose buffers; buffer 0 holds even steps, buffer 1 odd steps;
+                          pose of step ``s``, lane ``l``, batch slot ``b`` at address
+                          ``32b + 8l + s/2``
+=================== ===== ================================================================
+
+The SRAM timing models are typical-only views, so every timing figure that
+involves an SRAM pin is an estimate. For simulation the project uses its own
+models of both memories with a plain write, because the kit's behavioural
+models OR each write into the old word.
+
+Row ``g`` reads bank ``4f + ((g + c) mod 4)`` of its frame ``f`` in global
+cycle ``c``, so two rows never meet on one bank, whatever their frames. In the
+``j``-th cycle of a step a row reads address ``16s + j/4`` of the bank that the
+rotation gives it, which visits every object once a step whatever the phase at
+which the step starts. The ingress writes only a frame that no closed,
+reserved or running batch reads, so a bank is never read and written in one
+cycle.
+
+A trajectory word writes both pose buffers in the same cycle. Sequencer reads
+of the pose buffers have priority over ingress writes. A write that loses
+waits, and the west stream is held while it waits.
+
+Pipeline and latency
+--------------------
+
+==== ====================================== ==============================
+Edge Register                               Place
+==== ====================================== ==============================
+0    sequencer bank address                 band, beside the banks
+1    SRAM address latch                     band
+2    crossbar box register, one per row     band centre
+3    row repeater                           central channel, at the row
+4    tile T0                                tile, at its pin edge
+5-15 tile T1 to T11 (T11 is the accumulator) tile
+16   tile result register                   tile
+17   egress result slot                     band, east
+18   arbiter and ID lookup                  band, east
+19   output register (``out_valid``)        band, at the east pins
+==== ====================================== ==============================
+
+The bound from the object-store address register to the accumulator update
+is 17 cycles. The design uses 15. The bound from the final accumulator update
+to ``out_valid`` is 5 cycles without contention. The design uses 4.
+
+======= ============================================================================
+Stage   Work
+======= ============================================================================
+T0      input register: box, present, step, first and last of step, set selects
+T1      centre offset ``dx``, ``dy``; relative rotation products, partial
+T2      relative cosine and sine; the eight centre projection products, partial
+T3      projection sums, floor shift, absolute values
+T4      the eight radius products, partial
+T5      radius sums, floor shift
+T6      four gaps
+T7      margin, the largest gap; collision when at or below zero
+T8      shortfall, radius of the class minus the margin; saturation when 4,096 or more
+T9-T10  square of the shortfall
+T11     saturating 24-bit cost accumulate and collision record
+======= ============================================================================
+
+Each tile holds two pose sets, used by alternate steps, and two configuration
+sets, used by alternate batches. A load word leaves the sequencer's load
+register, passes the row repeater and the tile's load register, and is written
+into its set three edges after it left the sequencer. A tile reads its sets only
+between T0 and T8. The sequencer therefore sends a load word at least 10
+cycles after the address of the last box that uses the old contents, and no
+later than one cycle after the address of the first box that uses the new
+contents.
+
+A row reserves its next closed batch at the start of step 15 of its running
+batch, or as soon as all four lanes have ended (an empty lane counts as
+ended). It reserves only when every result of the batch before the running
+one has left the east port. It then loads that batch's configuration and
+step-0 poses into the free sets, and its first box follows the last box of
+step 15 with no gap. With two result slots per tile, a result always finds a
+free slot, even while ``out_ready`` is held low.
+
+Clocks, reset and modes
+-----------------------
+
+====== =============== ===============
+Mode   ``clk`` period  Case analysis
+====== =============== ===============
+func   937 ps          ``scan_en`` = 0
+shift  10 ns           ``scan_en`` = 1
+====== =============== ===============
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes, with 5% OCV
+on cells and nets. Setup is met at SS (0.63 V, 100 C), hold at SS and FF.
+
+``rst_n`` is sampled by one register at the west pins. From there a reset
+pipeline of four registers feeds the top's logic, and a pipeline of two
+registers in the top and two in each tile feeds the tiles' logic, so every
+flop of both levels enters and leaves reset on the same edge, five edges after
+the pin. Valid bits, counters, pointers and state machines have a synchronous
+reset. Datapath registers, the configuration sets and the memories have none.
+The ``in_ready`` and ``out_valid`` registers are reset straight from the first
+reset register, one edge ahead of the logic behind them, and stay low until
+the edge after the logic has left reset, so no port accepts or offers a
+transfer while the logic behind it is in reset.
+
+``rst_n`` must be held low for at least 4 cycles. Every register of both levels
+is then in reset together for at least 4 edges, which covers the tile clock
+gate, whose enable reaches the gated stages through its latch in the cycle of
+the reset, and every valid bit, counter and handshake, each of which a single
+edge in reset clears.
+
+After a reset the configuration is undefined until the next configuration
+packet, batches in flight are lost with their results, and a frame whose
+packet the reset cut short is undefined. The sampler abandons its packet when
+the engine is reset, and its next word is a header.
+
+Each tile has one clock gate on T1 to T11. Its enable is the OR of the valid
+bits of T0 to T11 and the tile's registered reset, so a box in T11 always
+gets the edge that moves it on, and reset always reaches the gated stages. T0,
+the load registers, the pose and configuration sets and the result register
+are clocked without the gate, with load enables, so an idle tile still takes
+its next batch's loads and first box. The gate's test enable is ``scan_en``.
+
+Every flop is a scan flop. Each scan chain holds at most 300 flops. Each tile
+has ``TILE_CHAINS`` chains, and each tile chain runs between its own pair of
+top-level ports. The top has ``TOP_CHAINS`` chains of its own.
