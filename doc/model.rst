@@ -1,0 +1,166 @@
+Reference model and test cases
+==============================
+
+The reference model, ``model/crake_model.py``, defines every result bit of
+crake-oce. It follows the specification's separating-axis test, trajectory
+scoring and batch rules, and it is written from the specification and the
+interface document alone, not from the RTL. It needs Python 3.11 and its
+standard library, nothing else.
+
+Separating-axis test
+--------------------
+
+``sat_test(pose, ego_half_length, ego_half_width, box, radius)`` runs one
+test and returns ``(collision, addend, saturate, stages)``. The addend is the
+squared shortfall. When ``saturate`` is set the shortfall is 4,096 or more and
+the addend is not used, because the cost goes straight to 16,777,215.
+``stages`` holds every intermediate value under the specification's names, so
+you can compare a tile stage by stage:
+
+============================ ==================================================
+Key                          Value
+============================ ==================================================
+``dx``, ``dy``               centre offset
+``rc``, ``rs``               relative cosine and sine
+``p0`` to ``p3``             absolute centre projections
+``ac``, ``as``               absolute relative cosine and sine
+``r0`` to ``r3``             radii on the four axes
+``g0`` to ``g3``             gaps
+``margin``                   largest gap
+``shortfall``                inflation radius minus margin, 0 when none
+============================ ==================================================
+
+A box whose present bit is clear gives no collision and no addend, though its
+stages are still filled in. ``floor11`` is the only shift in the model.
+
+Engine
+------
+
+``run_case(events)`` takes the events of a case file and returns the expected
+results in batch and lane order. It scores each trajectory when its last word
+arrives, against the current configuration and the frame contents written
+before it. A batch closes on its fourth trajectory, on the end-of-batch flag
+or at a configuration or frame header, and batches are numbered in closing
+order from 0. The numbering carries on across resets, so the results of one
+tile always leave in increasing batch number. An unknown header kind is
+dropped as one word and leaves the open batch open.
+
+A reset loses the configuration, the open batch and every batch in flight. A
+frame whose load the reset cut becomes undefined, while a frame that was
+complete keeps its contents. The model raises ``UndefinedState`` when a
+trajectory would use an undefined configuration or frame, and ``CaseError``
+when a case ends inside a packet or with an open batch, whose results would
+never leave.
+
+Case files
+----------
+
+Each case is a pair of files in ``tests/cases``. ``NAME.in`` has one event per
+line, a decimal code and a hexadecimal value:
+
+==== ============================================================
+Code Event
+==== ============================================================
+0    west stream word, 32 hex digits
+1    engine reset for that many cycles, 0 for the minimum of 4
+2    that many idle cycles with ``in_valid`` low
+==== ============================================================
+
+The word after a reset is always a header. ``NAME.exp`` has one line per
+result:
+
+=========== ===================================================
+Column      Value
+=========== ===================================================
+ID          trajectory ID, 8 hex digits
+COST        cost, 6 hex digits
+COLLIDED    0 or 1
+STEP        end step, 1 hex digit
+BATCH       batch number in closing order, decimal
+LANE        lane 0 to 3, decimal
+SEGMENT     number of resets before the result, decimal
+=========== ===================================================
+
+Every result of the last segment must leave exactly once. A result of an
+earlier segment may be lost to the reset that ends it, but it must never leave
+twice or after that reset.
+
+Running the model
+-----------------
+
+To print the expected results of a case, or to check a stored expectation,
+run::
+
+    python3 model/crake_model.py tests/cases/reconfig.in
+    python3 model/crake_model.py tests/cases/reconfig.in tests/cases/reconfig.exp
+
+To regenerate every case, or only some, run::
+
+    python3 model/gen_cases.py
+    python3 model/gen_cases.py extremes reset
+
+The generator uses a fixed seed for each case, so the files come out the same
+on every run. It prints the size of each case, an estimate of its length in
+clock cycles, counts of the tests it contains and the goals that the case
+meets. It stops with ``FAIL`` when a goal is missed. The cycle estimate follows
+rows, batch slots and frame holds only, so take it as a size guide.
+
+The model's own checks run with ``python3 tests/model/test_model.py`` (or
+under pytest). They cover three hand-worked tests, the two-boxes-heading-west
+case, the shortfall of exactly 4,096 and the batch and reset rules. One check
+replaces the floor shift by a shift that truncates toward zero and fails
+unless the hand-worked tests then fail. To see the whole suite fail that way,
+add ``--broken``.
+
+Test cases
+----------
+
+Every case loads its frames and configuration before its first trajectory.
+
+============== ====== ======== ================================================
+Case           Words  Cycles   Contents
+============== ====== ======== ================================================
+``workload``   1,603  5,300    One frame and one configuration, then 64
+                               trajectories in 16 full batches, so every row
+                               runs four batches back to back. No test
+                               collides, and 16% of the tests fall inside the
+                               inflation radius. The testbench measures
+                               throughput and records activity on this case.
+``collisions`` 1,306  3,700    Collisions in steps 0, 1, 2, 3, 5, 7, 14 and
+                               15, touching (margin 0), shallow and deep ones.
+                               A lane collides early while the others run on,
+                               a batch ends entirely in step 0, and further
+                               batches follow on the same rows. Batches of 1,
+                               2 and 3 trajectories end with the end-of-batch
+                               flag.
+``reconfig``   3,571  6,400    Frame 1 loads while batches run on frame 0, a
+                               configuration then selects frame 1, and frame 0
+                               is reloaded while frame 1 is in use. Five
+                               configurations with different extents and radii
+                               change between back-to-back batches. One
+                               partial batch is closed by a frame header and
+                               one by a configuration header. The 18 batches
+                               fill all eight slots and reuse each.
+``extremes``   1,144  2,200    Headings of 0, 90, 180 and 270 degrees, ego and
+                               box both at (-2048, 0), vectors with -2048 and
+                               2047 components and the zero vector, centres at
+                               -2^19 and 2^19 - 1, half-extents of 0 and 2,047,
+                               inflation radius 4,095 against a margin of -1,
+                               cost saturated by accumulation without a
+                               collision, absent boxes on top of the ego, a
+                               step with no box present and unknown header
+                               kinds, two of them inside an open batch.
+``reset``      2,535  4,100    A minimum-length reset cuts a trajectory while
+                               results are in flight, a second cuts a frame
+                               load while a batch runs, and a reset of 9
+                               cycles cuts a configuration packet. A fresh
+                               configuration, frame and trajectories follow,
+                               and a last batch uses the frame that was loaded
+                               before the first reset.
+============== ====== ======== ================================================
+
+The cycle column is the generator's estimate. The ``collisions``,
+``reconfig`` and ``reset`` cases place their collisions on three boxes per
+step that lie far from the road (a deep one of 2,047 x 2,047, one that is met
+at a margin of exactly 0 and a shallow one at -35). The other boxes are placed
+so that they clear every trajectory of the case.

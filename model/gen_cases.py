@@ -1,0 +1,655 @@
+# crake-oce test case generator
+
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import crake_model as model
+from crake_model import Box, Config, Pose
+
+CASE_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
+
+SEEDS = {"workload": 101, "collisions": 202, "reconfig": 303, "extremes": 404, "reset": 505}
+
+# Half-length and half-width ranges of the roadside classes
+SHAPES = {
+    0: ((230, 300), (100, 125)),
+    1: ((450, 700), (140, 170)),
+    2: ((30, 45), (30, 45)),
+    3: ((100, 125), (35, 50)),
+    4: ((250, 320), (110, 130)),
+    5: ((60, 90), (60, 90)),
+    7: ((300, 420), (120, 150)),
+}
+
+# Trap boxes, far from the road, that a pose is put on to collide
+TRAP_DEEP = 61
+TRAP_TOUCH = 62
+TRAP_SHALLOW = 63
+TRAPS = {
+    TRAP_DEEP: Box(60000, 60000, 2047, 0, 2047, 2047, 6, True),
+    TRAP_TOUCH: Box(-60000, 60000, 0, 2047, 280, 120, 0, True),
+    TRAP_SHALLOW: Box(60000, -60000, 1448, 1448, 260, 110, 4, True),
+}
+
+
+def heading(degrees):
+    radians = math.radians(degrees)
+    return round(2047 * math.cos(radians)), round(2047 * math.sin(radians))
+
+
+def make_pose(x, y, vector):
+    return Pose(int(x), int(y), vector[0], vector[1])
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+# Road scene
+
+def road_trajectory(rng):
+    x = rng.randint(-2200, -1200)
+    y = rng.randint(-220, 220)
+    speed = rng.randint(110, 250)
+    yaw = rng.uniform(-6.0, 6.0)
+    yaw_rate = rng.uniform(-1.2, 1.2)
+    poses = []
+    for step in range(model.STEPS):
+        poses.append(make_pose(x, y, heading(yaw)))
+        x += speed * math.cos(math.radians(yaw))
+        y += speed * math.sin(math.radians(yaw))
+        yaw = clamp(yaw + yaw_rate, -9.0, 9.0)
+    return poses
+
+
+def roadside_box(rng, x_range, y_range):
+    kind = rng.choice(sorted(SHAPES))
+    lengths, widths = SHAPES[kind]
+    side = rng.choice((-1, 1))
+    return Box(rng.randint(*x_range), side * rng.randint(*y_range),
+               *heading(rng.uniform(0, 360)),
+               rng.randint(*lengths), rng.randint(*widths), kind, True)
+
+
+def clears(box, poses, ego):
+    for ego_pose in poses:
+        if model.sat_test(ego_pose, ego[0], ego[1], box, 0).stages["margin"] <= 0:
+            return False
+    return True
+
+
+# Without a spread the boxes line the whole road. With one they crowd
+# around the mean ego position of each step.
+def road_frame(rng, trajectories, ego, absent=0, spread=None):
+    frame = []
+    for step in range(model.STEPS):
+        poses = [poses[step] for poses in trajectories]
+        x_range, y_range = (-4500, 7000), (620, 1500)
+        if spread:
+            centre = sum(pose.x for pose in poses) // len(poses)
+            x_range, y_range = (centre - spread, centre + spread), (300, 900)
+        boxes = []
+        while len(boxes) < TRAP_DEEP:
+            candidate = roadside_box(rng, x_range, y_range)
+            if clears(candidate, poses, ego):
+                boxes.append(candidate)
+        for index in rng.sample(range(TRAP_DEEP), absent):
+            boxes[index] = boxes[index]._replace(present=False)
+        boxes += [TRAPS[index] for index in sorted(TRAPS)]
+        frame.append(boxes)
+    return frame
+
+
+# Move a pose along y to a given margin
+def graze(box, ego_pose, ego, target):
+    for offset in range(0, 4000):
+        for sign in (1, -1):
+            trial = ego_pose._replace(y=box.y + sign * offset)
+            margin = model.sat_test(trial, ego[0], ego[1], box, 0).stages["margin"]
+            if margin == target:
+                return trial
+    raise ValueError("no pose with margin %d" % target)
+
+
+def trap_pose(trap, ego, vector=(2047, 0)):
+    box = TRAPS[trap]
+    centre = make_pose(box.x, box.y, vector)
+    if trap == TRAP_DEEP:
+        return centre
+    if trap == TRAP_TOUCH:
+        return graze(box, centre._replace(x=box.x + 37), ego, 0)
+    return graze(box, centre._replace(x=box.x - 61), ego, -35)
+
+
+def road_with_trap(rng, ego, trap=None, step=None):
+    poses = road_trajectory(rng)
+    if trap is not None:
+        poses[step] = trap_pose(trap, ego)
+    return poses
+
+
+# Case assembly
+
+class Case:
+
+    def __init__(self, name):
+        self.name = name
+        self.rng = random.Random(SEEDS[name])
+        self.events = []
+        self.ids = set()
+
+    def new_id(self, ident=None):
+        while ident is None or ident in self.ids:
+            ident = self.rng.getrandbits(32)
+        self.ids.add(ident)
+        return ident
+
+    def words(self, words):
+        self.events += [(model.EVENT_WORD, word) for word in words]
+
+    def config(self, config):
+        self.words(model.config_packet(config))
+
+    def frame(self, target, frame, cut=None):
+        packet = model.frame_packet(target, frame)
+        self.words(packet if cut is None else packet[:cut])
+
+    def trajectory(self, poses, end_of_batch=False, ident=None, cut=None):
+        packet = model.trajectory_packet(self.new_id(ident), poses, end_of_batch)
+        self.words(packet if cut is None else packet[:cut])
+
+    # Flag the last trajectory of a partial batch, a full one closes by itself
+    def batch(self, trajectories):
+        partial = len(trajectories) < model.LANES
+        for index, poses in enumerate(trajectories):
+            self.trajectory(poses, end_of_batch=partial and index == len(trajectories) - 1)
+
+    def unknown(self, kind, low=0):
+        self.words([kind << 124 | low])
+
+    def idle(self, cycles):
+        self.events.append((model.EVENT_IDLE, cycles))
+
+    def reset(self, cycles=0):
+        self.events.append((model.EVENT_RESET, cycles))
+
+
+# Workload: no collision, many tests inside the inflation radius
+
+def workload():
+    case = Case("workload")
+    ego = (300, 120)
+    trajectories = [road_trajectory(case.rng) for index in range(64)]
+    print("  placing boxes clear of 64 trajectories")
+    frame = road_frame(case.rng, trajectories, ego, spread=1500)
+    config = Config(*ego, (256, 384, 320, 512, 200, 448, 300, 640), 0)
+
+    case.frame(0, frame)
+    case.config(config)
+    for poses in trajectories:
+        case.trajectory(poses)
+    return case
+
+
+# Collisions at chosen steps, early-ending lanes, partial batches
+
+def collisions():
+    case = Case("collisions")
+    ego = (300, 120)
+    config = Config(*ego, (256, 384, 320, 512, 200, 448, 2000, 640), 0)
+    # Lanes as (trap, step), None for a clean run
+    plan = [
+        [(TRAP_TOUCH, 0), (TRAP_SHALLOW, 3), (TRAP_DEEP, 15), None],
+        [(TRAP_DEEP, 0), (TRAP_TOUCH, 0), (TRAP_SHALLOW, 0), (TRAP_SHALLOW, 0)],
+        [(TRAP_SHALLOW, 7)],
+        [None, (TRAP_DEEP, 0)],
+        [(TRAP_TOUCH, 15), (TRAP_SHALLOW, 1), None],
+        [(TRAP_SHALLOW, 0), None, None, None],
+        [None, (TRAP_TOUCH, 3), None, (TRAP_SHALLOW, 15)],
+        [(TRAP_SHALLOW, 0), None],
+        [None, None, (TRAP_SHALLOW, 2), None],
+        [(TRAP_DEEP, 5), None, (TRAP_SHALLOW, 14)],
+    ]
+    batches = [[road_with_trap(case.rng, ego, *(lane or ())) for lane in batch]
+               for batch in plan]
+    print("  placing boxes clear of %d trajectories" % sum(map(len, batches)))
+    frame = road_frame(case.rng, [poses for batch in batches for poses in batch], ego,
+                       absent=4)
+
+    case.frame(0, frame)
+    case.config(config)
+    for batch in batches:
+        case.batch(batch)
+    return case
+
+
+# Configuration and frame changes under running batches
+
+def reconfig():
+    case = Case("reconfig")
+    configs = [
+        Config(300, 120, (256, 384, 320, 512, 200, 448, 300, 640), 0),
+        Config(260, 110, (400, 100, 640, 256, 320, 128, 1000, 300), 1),
+        Config(320, 130, (128, 256, 64, 1024, 96, 200, 500, 700), 1),
+        Config(280, 125, (600, 300, 256, 128, 700, 350, 900, 150), 0),
+        Config(240, 100, (50, 60, 70, 80, 90, 100, 110, 120), 1),
+    ]
+    largest = (320, 130)
+
+    def lanes(*plan):
+        return [road_with_trap(case.rng, largest, *(lane or ())) for lane in plan]
+
+    # Batches by frame, in stream order
+    first = [lanes(None, None, (TRAP_SHALLOW, 1), None),
+             lanes((TRAP_TOUCH, 0), (TRAP_SHALLOW, 2), (TRAP_SHALLOW, 0), (TRAP_DEEP, 1)),
+             lanes(None, (TRAP_SHALLOW, 4))]
+    second = [lanes(None, None, None, None),
+              lanes(None, (TRAP_SHALLOW, 9)),
+              lanes((TRAP_TOUCH, 11), None, None),
+              lanes(None, None, None, (TRAP_SHALLOW, 13)),
+              lanes((TRAP_SHALLOW, 0), (TRAP_DEEP, 1)),
+              lanes((TRAP_SHALLOW, 2)),
+              lanes((TRAP_TOUCH, 0), (TRAP_SHALLOW, 1), (TRAP_SHALLOW, 0), (TRAP_DEEP, 0)),
+              lanes((TRAP_SHALLOW, 1), (TRAP_SHALLOW, 0), (TRAP_SHALLOW, 2)),
+              lanes(None, (TRAP_SHALLOW, 6), None),
+              lanes((TRAP_DEEP, 3), None, None, (TRAP_TOUCH, 8))]
+    third = [lanes(None, (TRAP_SHALLOW, 5), None, None),
+             lanes((TRAP_TOUCH, 12), None),
+             lanes(None),
+             lanes(None, None, (TRAP_DEEP, 10), None)]
+    last = [lanes(None, (TRAP_SHALLOW, 3), None)]
+
+    def flat(batches):
+        return [poses for batch in batches for poses in batch]
+
+    print("  placing boxes for three frame loads")
+    frame_first = road_frame(case.rng, flat(first), largest, absent=2)
+    frame_second = road_frame(case.rng, flat(second + last), largest, absent=6)
+    frame_third = road_frame(case.rng, flat(third), largest)
+
+    # Frame 0 and its batches, the last closed by the frame 1 header
+    case.frame(0, frame_first)
+    case.config(configs[0])
+    case.batch(first[0])
+    case.batch(first[1])
+    for poses in first[2]:
+        case.trajectory(poses)
+
+    # Frame 1 loads while frame 0 is in use
+    case.frame(1, frame_second)
+    case.config(configs[1])
+    for batch in second[:7]:
+        case.batch(batch)
+
+    # Close a partial batch by a configuration header
+    for poses in second[7]:
+        case.trajectory(poses)
+    case.config(configs[2])
+    for batch in second[8:]:
+        case.batch(batch)
+
+    # Reload frame 0 while frame 1 is in use
+    case.frame(0, frame_third)
+    case.config(configs[3])
+    for batch in third:
+        case.batch(batch)
+    case.config(configs[4])
+    case.batch(last[0])
+    return case
+
+
+# Extreme headings, coordinates, radii and costs
+
+HIGH = (1 << 19) - 1
+LOW = -(1 << 19)
+ZONE_SUM = (0, 200000)
+ZONE_R7 = (-200000, 0)
+ZONE_EMPTY = (200000, -200000)
+ZONE_WEST = (-180000, 0)
+
+GRID_CLASSES = (0, 2, 3, 5, 6)
+R7_INDEX = 44
+WEST_BOX = Box(ZONE_WEST[0], ZONE_WEST[1], -2048, 0, 100, 50, 2, True)
+
+EXTREME_VECTORS = [(2047, 0), (0, 2047), (-2047, 0), (0, -2047), (-2048, 0), (0, -2048),
+                   (-2048, -2048), (2047, 2047), (-2048, 2047), (2047, -2048), (0, 0),
+                   (1448, 1448)]
+
+
+def extremes_frame(rng):
+    frame = []
+    for step in range(model.STEPS):
+        boxes = []
+
+        # Grid at the origin, every vector, some boxes absent
+        for index in range(24):
+            vector = EXTREME_VECTORS[(index + step) % len(EXTREME_VECTORS)]
+            boxes.append(Box(-3600 + 1800 * (index % 5), -3600 + 1800 * (index // 5),
+                             vector[0], vector[1], rng.randint(40, 400),
+                             rng.randint(40, 200), GRID_CLASSES[index % 5], index % 7 != 3))
+
+        # Corners of the coordinate range
+        for index in range(8):
+            vector = EXTREME_VECTORS[(3 * index + step) % len(EXTREME_VECTORS)]
+            size = 2047 if index < 2 else rng.randint(0, 600)
+            boxes.append(Box(HIGH - 700 * index, HIGH - 300 * (index % 3),
+                             vector[0], vector[1], size, size if index == 0 else 1,
+                             (index + 1) % 8, True))
+            boxes.append(Box(LOW + 700 * index, LOW + 300 * (index % 3),
+                             vector[1], vector[0], 2047 - size, size, (index + 5) % 8,
+                             True))
+
+        # Class 1 boxes about 2,000 beside the summing ego
+        for index in range(4):
+            boxes.append(Box(ZONE_SUM[0] - 3000 + 2000 * index, ZONE_SUM[1] + 2100 + 20 * step,
+                             2047, 0, 100, 50, 1, True))
+
+        # Shortfall zone, class 7 with the largest radius
+        boxes.append(Box(ZONE_R7[0], ZONE_R7[1], 2047, 0, 100, 50, 7, True))
+
+        # Box heading west, met by an ego heading west
+        boxes.append(WEST_BOX)
+
+        # Absent boxes right on the empty zone, with live contents
+        while len(boxes) < model.OBJECTS:
+            boxes.append(Box(ZONE_EMPTY[0] + rng.randint(-50, 50),
+                             ZONE_EMPTY[1] + rng.randint(-50, 50),
+                             *EXTREME_VECTORS[rng.randrange(len(EXTREME_VECTORS))],
+                             rng.randint(0, 2047), rng.randint(0, 2047), rng.randrange(8),
+                             False))
+        frame.append(boxes)
+
+    # Leave step 9 empty
+    frame[9] = [box._replace(present=False) for box in frame[9]]
+    return frame
+
+
+def extremes():
+    case = Case("extremes")
+    configs = [
+        Config(300, 120, (0, 4095, 256, 512, 2047, 1, 300, 4095), 0),
+        Config(2047, 2047, (0, 4095, 4095, 4095, 4095, 4095, 4095, 4095), 0),
+        Config(0, 0, (0, 3000, 20, 1000, 500, 100, 10, 4095), 0),
+    ]
+    frame = extremes_frame(case.rng)
+    west = (-2048, 0)
+
+    # Origin zone poses between the grid boxes, one vector per step
+    def origin_poses(vectors, offset):
+        poses = []
+        for step in range(model.STEPS):
+            x = -3600 + 1800 * ((step + offset) % 4) + 650 + 40 * (step % 4)
+            y = -3600 + 1800 * ((step + offset) % 3) + 650 - 30 * (step % 3)
+            poses.append(make_pose(x, y, vectors[step % len(vectors)]))
+        return poses
+
+    # Both heading west, closing in until they overlap at step 6
+    r1_poses = [make_pose(WEST_BOX.x - 560 + 30 * step, WEST_BOX.y, west)
+                for step in range(model.STEPS)]
+
+    r7_poses = [make_pose(*ZONE_EMPTY, (2047, 0)) for step in range(model.STEPS)]
+    r7_box = frame[5][R7_INDEX]
+    r7_poses[5] = graze(r7_box, make_pose(r7_box.x, r7_box.y, (2047, 0)), configs[0][:2], -1)
+
+    sum_poses = [make_pose(ZONE_SUM[0], ZONE_SUM[1], (2047, 0)) for step in range(model.STEPS)]
+    unit_vectors = EXTREME_VECTORS[:10]
+    empty_poses = [make_pose(*ZONE_EMPTY, unit_vectors[step % len(unit_vectors)])
+                   for step in range(model.STEPS)]
+    turning = [vector for vector in EXTREME_VECTORS if vector != (0, 0)]
+    high_poses = [make_pose(HIGH - 350 * (step % 6), HIGH - 4300 - 150 * (step % 4),
+                            turning[(step * 5) % len(turning)])
+                  for step in range(model.STEPS)]
+    high_poses[12] = make_pose(HIGH, HIGH, (-2048, 2047))
+    low_poses = [make_pose(LOW + 1200 * (step % 3) + 3000, LOW,
+                           EXTREME_VECTORS[(step * 7) % len(EXTREME_VECTORS)])
+                 for step in range(model.STEPS)]
+    quarter_poses = origin_poses([heading(0), heading(90), heading(180), heading(270)], 1)
+    vector_poses = origin_poses(EXTREME_VECTORS[4:], 3)
+
+    case.unknown(0)
+    case.frame(0, frame)
+    case.unknown(15, 0x0123456789ABCDEF)
+    case.config(configs[0])
+
+    # Unknown kinds between trajectories leave the batch open
+    case.trajectory(r1_poses)
+    case.unknown(4, 1 << 32 | 0xDEADBEEF)
+    case.trajectory(quarter_poses)
+    case.trajectory(vector_poses, ident=0xFFFFFFFF)
+    case.unknown(12)
+    case.trajectory(r7_poses)
+
+    case.batch([sum_poses, empty_poses, high_poses, low_poses])
+    case.config(configs[1])
+    case.batch([low_poses, high_poses])
+    case.unknown(7, 3 << 120)
+    case.config(configs[2])
+    case.batch([origin_poses(EXTREME_VECTORS, 0)])
+    case.trajectory(quarter_poses, end_of_batch=True, ident=0)
+    return case
+
+
+# Engine resets in mid-packet and with results in flight
+
+def reset():
+    case = Case("reset")
+    ego = (300, 120)
+    config = Config(*ego, (256, 384, 320, 512, 200, 448, 2000, 640), 0)
+    config_second = config._replace(half_length=280, radii=(300,) * 8)
+    config_third = config._replace(frame=1, half_width=100)
+
+    def lanes(*plan):
+        return [road_with_trap(case.rng, ego, *(lane or ())) for lane in plan]
+
+    before = [lanes((TRAP_SHALLOW, 0), (TRAP_SHALLOW, 1), None, None),
+              lanes((TRAP_TOUCH, 2), None),
+              lanes(None)]
+    middle = [lanes((TRAP_DEEP, 0), None, (TRAP_SHALLOW, 1), None)]
+    after = [lanes(None, (TRAP_SHALLOW, 3), None, None),
+             lanes((TRAP_DEEP, 0), None, (TRAP_TOUCH, 14)),
+             lanes(None, None)]
+    flat = [poses for batch in before + middle + after[2:] for poses in batch]
+    print("  placing boxes for two frames")
+    frame_zero = road_frame(case.rng, flat, ego, absent=3)
+    frame_one = road_frame(case.rng, [poses for batch in after[:2] for poses in batch], ego)
+
+    # Cut a trajectory while results are in flight
+    case.config(config)
+    case.frame(0, frame_zero)
+    case.batch(before[0])
+    case.batch(before[1])
+    case.idle(300)
+    case.trajectory(before[2][0], cut=4)
+    case.reset()
+
+    # Cut a frame load while a batch runs
+    case.config(config_second)
+    case.batch(middle[0])
+    case.idle(150)
+    case.frame(1, frame_one, cut=301)
+    case.reset()
+
+    # Cut a configuration packet with a longer reset
+    case.words([model.config_header()])
+    case.reset(9)
+
+    # Start again with fresh contents
+    case.config(config_third)
+    case.frame(1, frame_one)
+    case.batch(after[0])
+    case.batch(after[1])
+    case.config(config)
+    case.batch(after[2])
+    return case
+
+
+CASES = [workload, collisions, reconfig, extremes, reset]
+
+
+# Test counts for the progress report
+
+class Coverage:
+
+    def __init__(self):
+        self.counts = dict.fromkeys(["tests", "inside radius", "collisions",
+                                     "shortfall saturations", "relative cosine 2048",
+                                     "rotation extremes", "offset beyond 2^19"], 0)
+
+    def __call__(self, step, pose, config, box, test, cost):
+        stages = test.stages
+        self.counts["tests"] += 1
+        self.counts["inside radius"] += stages["shortfall"] > 0
+        self.counts["collisions"] += test.collision
+        self.counts["shortfall saturations"] += test.saturate
+        self.counts["relative cosine 2048"] += stages["rc"] == 2048
+        self.counts["rotation extremes"] += stages["rc"] == 4096 or abs(stages["rs"]) == 4095
+        self.counts["offset beyond 2^19"] += max(abs(stages["dx"]), abs(stages["dy"])) >= 1 << 19
+
+    def report(self):
+        return ", ".join("%s %d" % item for item in self.counts.items())
+
+
+# Rough engine timing, for sizing the cases only. It follows rows, batch
+# slots and frame holds and leaves out the pipeline and the result path.
+class TimedEngine(model.Engine):
+
+    STEP_CYCLES = 64
+    SLOTS = 8
+
+    def __init__(self, observe):
+        super().__init__(observe)
+        self.clock = 0
+        self.rows = [0] * 4
+        self.running = []
+        self.holds = {"slot": 0, "frame": 0}
+
+    def run(self, events):
+        for code, value in events:
+            if code == model.EVENT_WORD:
+                self.clock += 1
+                self.word(value)
+            elif code == model.EVENT_IDLE:
+                self.clock += value
+            else:
+                self.clock += max(value, 4) + 5
+                self.rows = [self.clock] * 4
+                self.running = []
+                self.reset()
+        self.finish()
+        return max([self.clock] + [end for end, frame in self.running])
+
+    def _header(self, word):
+        kind = model.packet_kind(word)
+        if kind == model.KIND_FRAME:
+            target = model.field(word, 0, 1)
+            self.close_batch()
+            ends = [end for end, frame in self.running if frame == target and end > self.clock]
+            if ends:
+                self.holds["frame"] += 1
+                self.clock = max(ends)
+        if kind == model.KIND_TRAJECTORY and not self.open_batch:
+            ends = sorted(end for end, frame in self.running if end > self.clock)
+            if len(ends) >= self.SLOTS:
+                self.holds["slot"] += 1
+                self.clock = ends[-self.SLOTS]
+        super()._header(word)
+
+    def close_batch(self):
+        if self.open_batch:
+            steps = max(score.step for ident, score in self.open_batch) + 1
+            row = self.rows.index(min(self.rows))
+            start = max(self.clock, self.rows[row])
+            self.rows[row] = start + steps * self.STEP_CYCLES
+            self.running.append((self.rows[row] + 20, self.config.frame))
+        super().close_batch()
+
+
+# What each case must contain
+GOALS = {
+    "workload": [
+        ("64 or more trajectories in full batches",
+         lambda results, counts: len(results) >= 64 and all(
+             sum(r.batch == b for r in results) == 4 for b in {r.batch for r in results})),
+        ("no collision", lambda results, counts: counts["collisions"] == 0),
+        ("a tenth of the tests inside the radius",
+         lambda results, counts: counts["inside radius"] * 10 >= counts["tests"]),
+    ],
+    "collisions": [
+        ("collisions in steps 0, 3 and 15",
+         lambda results, counts: {0, 3, 15} <= {r.step for r in results if r.collided}),
+        ("batches of 1, 2 and 3 trajectories",
+         lambda results, counts: {1, 2, 3} <= {sum(r.batch == b for r in results)
+                                               for b in {r.batch for r in results}}),
+    ],
+    "reconfig": [
+        ("more batches than slots", lambda results, counts: len({r.batch for r in results}) > 8),
+        ("collisions and clean trajectories",
+         lambda results, counts: 0 < sum(r.collided for r in results) < len(results)),
+    ],
+    "extremes": [
+        ("relative cosine of 2048", lambda results, counts: counts["relative cosine 2048"] > 0),
+        ("rotation extremes", lambda results, counts: counts["rotation extremes"] > 0),
+        ("offsets beyond 2^19", lambda results, counts: counts["offset beyond 2^19"] > 0),
+        ("saturating shortfall", lambda results, counts: counts["shortfall saturations"] > 0),
+        ("cost saturated by accumulation",
+         lambda results, counts: any(r.cost == model.COST_MAX and not r.collided
+                                     for r in results)),
+        ("cost 0", lambda results, counts: any(r.cost == 0 for r in results)),
+    ],
+    "reset": [
+        ("results before the first two resets and after the last",
+         lambda results, counts: {r.segment for r in results} == {0, 1, 3}),
+    ],
+}
+
+
+def summarize(results):
+    saturated = sum(r.cost == model.COST_MAX for r in results)
+    collided = sum(r.collided for r in results)
+    zero = sum(r.cost == 0 for r in results)
+    steps = sorted({r.step for r in results if r.collided})
+    return ("%d results, %d batches, %d collided (steps %s), %d saturated, %d zero cost"
+            % (len(results), len({r.batch for r in results}), collided,
+               ",".join("%d" % step for step in steps) or "none", saturated, zero))
+
+
+def main(argv):
+    names = argv[1:] or [case.__name__ for case in CASES]
+    CASE_DIR.mkdir(parents=True, exist_ok=True)
+    for build in CASES:
+        if build.__name__ not in names:
+            continue
+        print("case %s, seed %d" % (build.__name__, SEEDS[build.__name__]))
+        case = build()
+        results = model.run_case(case.events)
+
+        # Report sizes and coverage
+        coverage = Coverage()
+        timed = TimedEngine(coverage)
+        cycles = timed.run(case.events)
+        assert timed.results == results
+        words = sum(code == model.EVENT_WORD for code, value in case.events)
+        print("  %d events, %d stream words, about %d cycles" % (len(case.events), words, cycles))
+        print("  " + summarize(results))
+        print("  " + coverage.report())
+        print("  holds: %d for a batch slot, %d for a frame"
+              % (timed.holds["slot"], timed.holds["frame"]))
+
+        # Check the case goals
+        for text, goal in GOALS[case.name]:
+            if not goal(results, coverage.counts):
+                print("FAIL %s: %s" % (case.name, text))
+                return 1
+            print("  goal met: " + text)
+        model.write_events(CASE_DIR / (case.name + ".in"), case.events)
+        model.write_expected(CASE_DIR / (case.name + ".exp"), results)
+        print("  wrote %s.in and %s.exp" % (case.name, case.name))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
