@@ -121,3 +121,41 @@ Bits    Field
 62:61   row (tile row group) that scored the trajectory
 63      zero
 ======= =====================================================================
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must be held low for at least 4
+cycles of ``clk``. ``in_ready`` and ``out_valid`` are low from the first edge
+at which ``rst_n`` is sampled low until the edge after the logic has left
+reset, so no word is taken and no result is offered in that time. When the
+engine alone is reset, the sender abandons the packet it was sending and its
+next word is a header. After a reset the configuration is undefined until the
+next configuration packet, batches in flight are lost with their results, and
+an object frame whose packet the reset cut short must be sent again. Frames
+that were written completely keep their contents.
+
+Holds and ordering
+------------------
+
+Several requests can meet on one resource. The outcome is fixed as follows.
+
+============================================== ===============================================
+Requests that meet                             Outcome
+============================================== ===============================================
+two rows on one frame                          the bank rotation gives them different banks in
+                                               every cycle; both run at full rate
+an object frame packet for a frame that a      the first box word is held until no closed,
+closed, reserved or running batch uses         reserved or running batch uses the frame
+a configuration packet while a closed,         the payload word is held until no such batch
+reserved or running batch uses the set that    uses that set
+it would write
+a trajectory header that opens a batch while   the header is held until a slot is freed
+all eight batch slots are in use
+a sequencer's pose read and an ingress pose    the read goes first, the write waits a cycle
+write in one cycle                             and the west stream is held
+results of several tiles ready in one cycle    round-robin between tiles; the order between
+                                               tiles is free
+results of one tile                            leave in the order of their batches
+two rows free when a batch closes              one of them takes it; which one is free
+============================================== ===============================================
