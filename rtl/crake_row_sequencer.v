@@ -94,17 +94,17 @@ module crake_row_sequencer (
 
     // Load engine
 
-    reg       task_active;
-    reg       task_preload;
-    reg [2:0] task_op;
-    reg [2:0] task_slot;
-    reg [3:0] task_lanes;
-    reg [3:0] task_step;
-    reg       task_pose_set;
-    reg       task_config_set;
-    reg       task_config_index;
+    reg       load_job_active;
+    reg       load_job_preload;
+    reg [2:0] load_job_op;
+    reg [2:0] load_job_slot;
+    reg [3:0] load_job_lanes;
+    reg [3:0] load_job_step;
+    reg       load_job_pose_set;
+    reg       load_job_config_set;
+    reg       load_job_config_index;
     reg       pose_wait;
-    wire      task_done;
+    wire      load_job_done;
 
     // Lanes of the running and reserved batches, filled from lane 0
 
@@ -176,8 +176,8 @@ module crake_row_sequencer (
                     run_age <= run_age + 6'd1;
                 else
                     lane_ended <= lane_ended | result_seen;
-                if (task_active && task_done && !task_preload)
-                    loaded_step <= task_step;
+                if (load_job_active && load_job_done && !load_job_preload)
+                    loaded_step <= load_job_step;
             end
             if (emit)
                 pose_set <= emit_pose_set;
@@ -246,7 +246,7 @@ module crake_row_sequencer (
             end
             if (start)
                 next_valid <= 1'b0;
-            if (task_active && task_done && task_preload)
+            if (load_job_active && load_job_done && load_job_preload)
                 next_loaded <= 1'b1;
         end
     end
@@ -286,24 +286,24 @@ module crake_row_sequencer (
 
     // Load the next step's poses, or the reserved batch's configuration and step-0 poses
 
-    wire        step_task = run_active && !abort && walk_step != 4'd15 && !step_first && pose_ready;
-    wire        preload_task = next_valid && !next_loaded;
-    wire [1:0]  task_lane = task_op[1:0];
-    wire        task_pose = task_op[2];
-    wire        lane_wanted = task_lanes[task_lane];
-    wire        config_free = config_age[task_config_set] >= CONFIG_AGE;
-    wire        pose_free = pose_age[task_pose_set] >= POSE_AGE;
-    wire [117:0] config_word = task_config_index ? config_sets[235:118] : config_sets[117:0];
+    wire        step_job = run_active && !abort && walk_step != 4'd15 && !step_first && pose_ready;
+    wire        preload_job = next_valid && !next_loaded;
+    wire [1:0]  load_job_lane = load_job_op[1:0];
+    wire        load_job_pose = load_job_op[2];
+    wire        lane_wanted = load_job_lanes[load_job_lane];
+    wire        config_free = config_age[load_job_config_set] >= CONFIG_AGE;
+    wire        pose_free = pose_age[load_job_pose_set] >= POSE_AGE;
+    wire [117:0] config_word = load_job_config_index ? config_sets[235:118] : config_sets[117:0];
 
     reg advance;
 
-    assign task_done = advance && task_pose && task_lane == 2'd3;
+    assign load_job_done = advance && load_job_pose && load_job_lane == 2'd3;
 
     always @* begin
         advance = 1'b0;
-        if (task_pose)
+        if (load_job_pose)
             advance = !lane_wanted || pose_done;
-        else if (task_op == OP_CONFIG_OFF)
+        else if (load_job_op == OP_CONFIG_OFF)
             advance = 1'b1;
         else
             advance = config_free;
@@ -311,17 +311,17 @@ module crake_row_sequencer (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            task_active <= 1'b0;
+            load_job_active <= 1'b0;
             pose_request <= 1'b0;
             pose_wait <= 1'b0;
         end else begin
-            if (!task_active) begin
-                task_active <= step_task || preload_task;
+            if (!load_job_active) begin
+                load_job_active <= step_job || preload_job;
             end else if (advance) begin
-                if (task_done)
-                    task_active <= 1'b0;
+                if (load_job_done)
+                    load_job_active <= 1'b0;
             end
-            if (task_active && task_pose && lane_wanted && !pose_request && !pose_wait && pose_free)
+            if (load_job_active && load_job_pose && lane_wanted && !pose_request && !pose_wait && pose_free)
                 pose_request <= 1'b1;
             if (pose_grant) begin
                 pose_request <= 1'b0;
@@ -333,26 +333,26 @@ module crake_row_sequencer (
     end
 
     always @(posedge clk) begin
-        if (!task_active) begin
-            task_preload <= !step_task;
-            task_op <= step_task ? OP_POSE_0 : OP_CONFIG_A;
-            task_slot <= step_task ? run_slot : next_slot;
-            task_lanes <= step_task ? run_lanes & ~lane_ended : next_lanes;
-            task_step <= step_task ? walk_step + 4'd1 : 4'd0;
-            task_pose_set <= !pose_set;
-            task_config_set <= !run_config_set;
-            task_config_index <= next_config;
+        if (!load_job_active) begin
+            load_job_preload <= !step_job;
+            load_job_op <= step_job ? OP_POSE_0 : OP_CONFIG_A;
+            load_job_slot <= step_job ? run_slot : next_slot;
+            load_job_lanes <= step_job ? run_lanes & ~lane_ended : next_lanes;
+            load_job_step <= step_job ? walk_step + 4'd1 : 4'd0;
+            load_job_pose_set <= !pose_set;
+            load_job_config_set <= !run_config_set;
+            load_job_config_index <= next_config;
         end else if (advance) begin
-            if (task_op == OP_CONFIG_ON && task_lanes == 4'hf)
-                task_op <= OP_POSE_0;
-            else if (task_op == OP_CONFIG_OFF)
-                task_op <= OP_POSE_0;
+            if (load_job_op == OP_CONFIG_ON && load_job_lanes == 4'hf)
+                load_job_op <= OP_POSE_0;
+            else if (load_job_op == OP_CONFIG_OFF)
+                load_job_op <= OP_POSE_0;
             else
-                task_op <= task_op + 3'd1;
+                load_job_op <= load_job_op + 3'd1;
         end
-        if (task_active && task_pose && lane_wanted && !pose_request && !pose_wait && pose_free) begin
-            pose_buffer <= task_step[0];
-            pose_address <= {task_slot, task_lane, task_step[3:1]};
+        if (load_job_active && load_job_pose && lane_wanted && !pose_request && !pose_wait && pose_free) begin
+            pose_buffer <= load_job_step[0];
+            pose_address <= {load_job_slot, load_job_lane, load_job_step[3:1]};
         end
     end
 
@@ -363,31 +363,31 @@ module crake_row_sequencer (
             load_valid <= 4'd0;
         end else begin
             load_valid <= 4'd0;
-            if (task_active && advance) begin
-                if (task_op == OP_CONFIG_A)
+            if (load_job_active && advance) begin
+                if (load_job_op == OP_CONFIG_A)
                     load_valid <= 4'hf;
-                else if (task_op == OP_CONFIG_ON)
-                    load_valid <= task_lanes;
-                else if (task_op == OP_CONFIG_OFF)
-                    load_valid <= ~task_lanes;
+                else if (load_job_op == OP_CONFIG_ON)
+                    load_valid <= load_job_lanes;
+                else if (load_job_op == OP_CONFIG_OFF)
+                    load_valid <= ~load_job_lanes;
                 else if (lane_wanted)
-                    load_valid <= 4'd1 << task_lane;
+                    load_valid <= 4'd1 << load_job_lane;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (task_pose) begin
+        if (load_job_pose) begin
             load_kind <= KIND_POSE;
-            load_set <= task_pose_set;
-            load_data <= task_step[0] ? pose_data[127:64] : pose_data[63:0];
+            load_set <= load_job_pose_set;
+            load_data <= load_job_step[0] ? pose_data[127:64] : pose_data[63:0];
         end else begin
-            load_kind <= task_op == OP_CONFIG_A ? KIND_CONFIG_A : KIND_CONFIG_B;
-            load_set <= task_config_set;
-            if (task_op == OP_CONFIG_A)
+            load_kind <= load_job_op == OP_CONFIG_A ? KIND_CONFIG_A : KIND_CONFIG_B;
+            load_set <= load_job_config_set;
+            if (load_job_op == OP_CONFIG_A)
                 load_data <= {6'd0, config_word[57:0]};
             else
-                load_data <= {3'd0, task_op == OP_CONFIG_ON, config_word[117:58]};
+                load_data <= {3'd0, load_job_op == OP_CONFIG_ON, config_word[117:58]};
         end
     end
 
