@@ -1,0 +1,223 @@
+# crake-oce build
+
+SHELL = /bin/bash
+BUILD = build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+LIBRARY = $(PLATFORM)/lib/NLDM
+export FLOW_HOME
+
+empty =
+space = $(empty) $(empty)
+comma = ,
+
+include tools/tools.mk
+
+.PHONY: all FORCE
+all: crake_tile-report crake_tile-views crake_tile-image
+FORCE:
+
+# Slow-corner cells as synthesis and the equivalence check read them
+SS_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIBRARY)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+
+# Content sums
+#
+# A stage's sum file holds the SHA-256 of every input and its command line.
+# It is rewritten only when that text changes, so a stage reruns when the
+# content of an input changes, never for a date alone.
+# $(call content_sum,SUM,FILES,COMMAND)
+define content_sum
+$(1): $(filter $(BUILD)/%,$(2)) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) && echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Levels
+#
+# A level NAME sets NAME_SOURCES, NAME_SYNTH_SDC, NAME_FLOW_SDC (read by every
+# layout session), NAME_SDC_FILES (files that these source), NAME_SDC_MODE for
+# each reported mode and NAME_DENSITY. A level with macros also sets
+# NAME_VIEWS_SS, NAME_VIEWS_FF, NAME_LEFS and NAME_BLACKBOXES. The common stage
+# scripts in flow/ source the level's own settings from flow/NAME/.
+
+# Settings of every layout session of a level
+# $(call layout_env,LEVEL)
+layout_env = FLOW_DESIGN=$(1) FLOW_CORNERS="ss ff" FLOW_SDC=$($(1)_FLOW_SDC) \
+    FLOW_VIEWS_SS="$($(1)_VIEWS_SS)" FLOW_VIEWS_FF="$($(1)_VIEWS_FF)" FLOW_LEFS="$($(1)_LEFS)" \
+    FLOW_DENSITY=$($(1)_DENSITY)
+
+# Files that every layout session of a level reads
+layout_inputs = flow/open.tcl $($(1)_FLOW_SDC) $($(1)_SDC_FILES) $($(1)_VIEWS_SS) $($(1)_VIEWS_FF) \
+    $($(1)_LEFS) flow/$(1)/layers.tcl tools/tools.mk
+
+# Synthesis of a level into $(BUILD)/LEVEL/synth/
+# $(call synthesis,LEVEL)
+define synthesis
+$(eval $(call content_sum,$(BUILD)/$(1)/synth.sum,$($(1)_SOURCES) $($(1)_SYNTH_SDC) $($(1)_SDC_FILES) $($(1)_VIEWS_SS) tools/synth.tcl tools/tools.mk,SYNTH_TOP=$(1) SYNTH_SDC=$($(1)_SYNTH_SDC) SYNTH_BLACKBOXES=$($(1)_BLACKBOXES) $(SYNTH_RUN)))
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
+	@echo "synthesis: $(1)"
+	@rm -rf $(BUILD)/$(1)/synth
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_SDC=$($(1)_SYNTH_SDC) \
+	    SYNTH_SOURCES="$($(1)_SOURCES)" SYNTH_VIEWS="$($(1)_VIEWS_SS)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	    $(SYNTH_RUN) > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }; \
+	    echo "synthesis: $(1) took $$$$SECONDS s"
+.PHONY: $(1)-synth
+$(1)-synth: $(BUILD)/$(1)/synth/$(1).v
+endef
+
+# One layout stage: a session that reads the previous checkpoint and writes
+# $(BUILD)/LEVEL/STAGE.odb and .def
+# $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUT,OTHER_FILES)
+define layout_stage
+$(eval $(call content_sum,$(BUILD)/$(1)/$(2).sum,$(4) $(3) $(5) $(call layout_inputs,$(1)),$(call layout_env,$(1)) $(PNR_RUN) $(3)))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+	@echo "layout: $(1) $(2)"
+	@$(call layout_env,$(1)) FLOW_INPUT=$(4) FLOW_OUTPUT=$(BUILD)/$(1)/$(2) \
+	    $(PNR_RUN) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }; \
+	    echo "layout: $(1) $(2) took $$$$SECONDS s"
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+endef
+
+# Reports of a placed level in one mode
+# $(call placed_report,LEVEL,MODE,INPUT)
+define placed_report
+$(eval $(call content_sum,$(BUILD)/$(1)/reports/$(2).sum,$(3) flow/report_placed.tcl $($(1)_SDC_$(2)) $(call layout_inputs,$(1)),$(PNR_RUN)))
+$(BUILD)/$(1)/reports/$(2)_figures.rpt: $(BUILD)/$(1)/reports/$(2).sum
+	@echo "report: $(1) $(2)"
+	@$(call layout_env,$(1)) FLOW_SDC=$($(1)_SDC_$(2)) FLOW_MODE=$(2) FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_INPUT=$(3) \
+	    $(PNR_RUN) flow/report_placed.tcl > $(BUILD)/$(1)/reports/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/reports/$(2).log; exit 1; }
+	@sed 's/^/report: $(1) /' $$@
+endef
+
+# Placement and constraint checks of a level in one mode; always run
+# $(call placed_check,LEVEL,MODE,INPUT)
+define placed_check
+.PHONY: $(1)-check-$(2)
+$(1)-check-$(2): $(3)
+	@mkdir -p $(BUILD)/$(1)/checks
+	@$(call layout_env,$(1)) FLOW_SDC=$($(1)_SDC_$(2)) FLOW_INPUT=$(3) \
+	    $(PNR_RUN) flow/check_placed.tcl > $(BUILD)/$(1)/checks/$(2).log 2>&1; \
+	    status=$$$$?; grep -E '^check: ' $(BUILD)/$(1)/checks/$(2).log; \
+	    if [ $$$$status -ne 0 ]; then tail -40 $(BUILD)/$(1)/checks/$(2).log; echo "check: $(1) $(2) failed"; exit 1; fi
+endef
+
+# Tile
+
+TILE = $(BUILD)/crake_tile
+crake_tile_SOURCES = $(sort $(wildcard rtl/crake_tile*.v)) rtl/crake_clock_gate.v rtl/crake_reset_pipe.v
+crake_tile_SYNTH_SDC = constraints/crake_tile_clocks.sdc
+crake_tile_FLOW_SDC = constraints/crake_tile_clocks.sdc
+crake_tile_SDC_FILES = constraints/crake_tile_clocks.sdc
+crake_tile_SDC_func = constraints/crake_tile_func.sdc
+crake_tile_SDC_shift = constraints/crake_tile_shift.sdc
+crake_tile_DENSITY = 0.65
+
+$(eval $(call synthesis,crake_tile))
+$(eval $(call layout_stage,crake_tile,2_floorplan,flow/floorplan.tcl,$(TILE)/synth/crake_tile.v,flow/crake_tile/floorplan.tcl))
+$(eval $(call layout_stage,crake_tile,3_pins,flow/pins.tcl,$(TILE)/2_floorplan.odb,flow/crake_tile/pins.tcl flow/crake_tile/bitslice_plan.tcl))
+$(eval $(call layout_stage,crake_tile,4_grid,flow/grid.tcl,$(TILE)/3_pins.odb,flow/crake_tile/grid.tcl))
+$(eval $(call layout_stage,crake_tile,5_scan_swap,flow/scan_swap.tcl,$(TILE)/4_grid.odb,))
+$(eval $(call layout_stage,crake_tile,6_bitslice,flow/crake_tile/bitslice.tcl,$(TILE)/5_scan_swap.odb,flow/crake_tile/bitslice_plan.tcl))
+$(eval $(call layout_stage,crake_tile,7_place_first,flow/place_first.tcl,$(TILE)/6_bitslice.odb,))
+$(eval $(call layout_stage,crake_tile,8_scan_stitch,flow/scan_stitch.tcl,$(TILE)/7_place_first.odb,))
+$(eval $(call layout_stage,crake_tile,9_place_timing,flow/place_timing.tcl,$(TILE)/8_scan_stitch.odb,))
+$(eval $(call layout_stage,crake_tile,10_place_detail,flow/place_detail.tcl,$(TILE)/9_place_timing.odb,))
+$(eval $(call placed_report,crake_tile,func,$(TILE)/10_place_detail.odb))
+$(eval $(call placed_report,crake_tile,shift,$(TILE)/10_place_detail.odb))
+$(eval $(call placed_check,crake_tile,func,$(TILE)/10_place_detail.odb))
+$(eval $(call placed_check,crake_tile,shift,$(TILE)/10_place_detail.odb))
+
+.PHONY: crake_tile-place crake_tile-report crake_tile-check crake_tile-check-bitslice
+crake_tile-place: $(TILE)/10_place_detail.odb
+crake_tile-report: $(TILE)/reports/func_figures.rpt $(TILE)/reports/shift_figures.rpt
+crake_tile-check: crake_tile-check-func crake_tile-check-shift crake_tile-check-bitslice
+
+# Hold the placed registers to the plan that the bit-slice stage wrote
+crake_tile-check-bitslice: $(TILE)/10_place_detail.odb
+	@mkdir -p $(TILE)/checks
+	@$(call layout_env,crake_tile) FLOW_PLAN=$(TILE)/6_bitslice.plan FLOW_INPUT=$< \
+	    $(PNR_RUN) flow/crake_tile/check_bitslice.tcl > $(TILE)/checks/bitslice.log 2>&1; \
+	    status=$$?; grep -E '^check: ' $(TILE)/checks/bitslice.log; exit $$status
+
+# Tile views for the top: functional constraints without the input drivers,
+# whose delay a timing model would count into every arc
+TILE_VIEWS = $(TILE)/views
+$(TILE_VIEWS)/crake_tile_clocks.sdc: constraints/crake_tile_clocks.sdc
+	@mkdir -p $(@D)
+	@sed '/set_driving_cell/d' $< > $@
+$(TILE_VIEWS)/crake_tile_func.sdc: constraints/crake_tile_func.sdc
+	@mkdir -p $(@D)
+	@sed 's#constraints/crake_tile_clocks.sdc#$(TILE_VIEWS)/crake_tile_clocks.sdc#' $< > $@
+TILE_VIEW_INPUTS = $(TILE)/10_place_detail.odb $(TILE_VIEWS)/crake_tile_func.sdc $(TILE_VIEWS)/crake_tile_clocks.sdc $(call layout_inputs,crake_tile)
+
+# Write each corner's timing view in a session of its own
+define tile_timing_view
+$(eval $(call content_sum,$(TILE_VIEWS)/$(1).sum,flow/write_views.tcl $(TILE_VIEW_INPUTS),$(PNR_RUN)))
+$(TILE_VIEWS)/crake_tile_$(1).lib: $(TILE_VIEWS)/$(1).sum
+	@echo "views: crake_tile $(1) timing"
+	@$(call layout_env,crake_tile) FLOW_CORNERS=$(1) FLOW_SDC=$(TILE_VIEWS)/crake_tile_func.sdc \
+	    FLOW_INPUT=$(TILE)/10_place_detail.odb FLOW_OUTPUT=$$@ \
+	    $(PNR_RUN) flow/write_views.tcl > $(TILE_VIEWS)/$(1).log 2>&1 || { tail -20 $(TILE_VIEWS)/$(1).log; exit 1; }
+endef
+$(eval $(call tile_timing_view,ss))
+$(eval $(call tile_timing_view,ff))
+
+$(eval $(call content_sum,$(TILE_VIEWS)/abstract.sum,flow/write_abstract.tcl $(TILE_VIEW_INPUTS),$(PNR_RUN)))
+$(TILE_VIEWS)/crake_tile.lef: $(TILE_VIEWS)/abstract.sum
+	@echo "views: crake_tile abstract"
+	@$(call layout_env,crake_tile) FLOW_SDC=$(TILE_VIEWS)/crake_tile_func.sdc FLOW_BLOCKED_LAYERS="M1 M2 M3 M4 M5" \
+	    FLOW_INPUT=$(TILE)/10_place_detail.odb FLOW_OUTPUT=$@ \
+	    $(PNR_RUN) flow/write_abstract.tcl > $(TILE_VIEWS)/abstract.log 2>&1 || { tail -20 $(TILE_VIEWS)/abstract.log; exit 1; }
+
+.PHONY: crake_tile-views
+crake_tile-views: $(TILE_VIEWS)/crake_tile_ss.lib $(TILE_VIEWS)/crake_tile_ff.lib $(TILE_VIEWS)/crake_tile.lef
+
+# Picture of the placed tile
+$(eval $(call content_sum,$(TILE)/image.sum,$(TILE)/10_place_detail.odb flow/save_image.tcl tools/tools.mk,$(VIEWER_RUN)))
+$(TILE)/crake_tile.png: $(TILE)/image.sum
+	@echo "image: crake_tile"
+	@FLOW_LEFS= FLOW_INPUT=$(TILE)/10_place_detail.def FLOW_OUTPUT=$@ \
+	    $(VIEWER_RUN) flow/save_image.tcl > $(TILE)/image.log 2>&1 || { tail -20 $(TILE)/image.log; exit 1; }
+
+.PHONY: crake_tile-image
+crake_tile-image: $(TILE)/crake_tile.png
+
+# Equivalence of the placed netlist and the RTL, with scan held off and the
+# scan outputs, which the RTL ties low, left out of both
+TILE_EQUIV = $(TILE)/equivalence
+$(eval $(call content_sum,$(TILE_EQUIV)/netlist.sum,$(TILE)/10_place_detail.odb flow/write_netlist.tcl $(call layout_inputs,crake_tile),$(PNR_RUN)))
+$(TILE_EQUIV)/in/netlist.v: $(TILE_EQUIV)/netlist.sum
+	@mkdir -p $(@D)
+	@$(call layout_env,crake_tile) FLOW_DROP_PORTS='scan_out*' FLOW_INPUT=$(TILE)/10_place_detail.odb FLOW_OUTPUT=$@ \
+	    $(PNR_RUN) flow/write_netlist.tcl > $(TILE_EQUIV)/netlist.log 2>&1 || { tail -20 $(TILE_EQUIV)/netlist.log; exit 1; }
+
+$(eval $(call content_sum,$(TILE_EQUIV)/reference.sum,$(crake_tile_SOURCES) tools/tools.mk,$(call equiv_reference,crake_tile,in/reference.v,scan_out,$(SS_LIBERTY),$(crake_tile_SOURCES))))
+$(TILE_EQUIV)/in/reference.v: $(TILE_EQUIV)/reference.sum
+	@mkdir -p $(@D)
+	@$(call equiv_reference,crake_tile,$@,scan_out,$(SS_LIBERTY),$(crake_tile_SOURCES)) > $(TILE_EQUIV)/reference.log 2>&1 \
+	    || { tail -20 $(TILE_EQUIV)/reference.log; exit 1; }
+
+$(eval $(call content_sum,$(TILE_EQUIV)/check.sum,$(TILE_EQUIV)/in/netlist.v $(TILE_EQUIV)/in/reference.v $(TILE)/synth/crake_tile.v tools/tools.mk,$(EQUIV_RUN)))
+$(TILE_EQUIV)/passed: $(TILE_EQUIV)/check.sum
+	@echo "equivalence: crake_tile placed netlist against the RTL"
+	@rm -rf $(TILE_EQUIV)/in/stages $@
+	@cp -r $(TILE)/synth/stages $(TILE_EQUIV)/in/stages
+	@$(call equiv_job,$(TILE_EQUIV)/job.yaml,crake_tile,$(SS_LIBERTY),scan_en: 0)
+	@cd "$$(realpath $(TILE_EQUIV))" && $(EQUIV_RUN) job.yaml > run.log 2>&1; \
+	    status=$$?; tail -1 run.log; exit $$status
+	@touch $@
+
+.PHONY: crake_tile-equivalence
+crake_tile-equivalence: $(TILE_EQUIV)/passed
+
+# Checks for every landing: the tile placed and checked, then proved
+.PHONY: crake_tile-ci
+crake_tile-ci: crake_tile-check crake_tile-equivalence
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/crake_tile
+
+-include flow/crake_oce/rules.mk
