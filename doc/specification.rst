@@ -106,29 +106,30 @@ Tile interface
 Every tile of a row sees the same box bus and load bus, driven by the row
 repeater. Each tile has its own ``load_valid``.
 
-======================== ===== ===== ==============================================
-Port                     Dir   Width Use
-======================== ===== ===== ==============================================
-``clk``                  in    1     clock
-``rst_n``                in    1     registered reset from the top, active low
-``scan_en``              in    1     scan shift enable
-``scan_in``, ``scan_out`` in, out ``TILE_CHAINS`` scan chains
-``box_valid``            in    1     a box is on the bus
-``box_first``            in    1     first box of a step
-``box_last``             in    1     last box of a step
-``box_step``             in    4     step of the box
-``box_pose_set``         in    1     pose set that the test uses
-``box_config_set``       in    1     configuration set that the test uses
-``box_data``             in    90    box, in the box word's bit order (bits 89:0)
-``load_valid``           in    1     a load word for this tile
-``load_kind``            in    2     0 pose, 1 configuration word A, 2 configuration word B
-``load_set``             in    1     destination pose or configuration set
-``load_data``            in    64    load word
-``result_valid``         out   1     one-cycle pulse, a trajectory has ended
-``result_cost``          out   24    its cost
-``result_collided``      out   1     its collided flag
-``result_step``          out   4     its end step
-======================== ===== ===== ==============================================
+=================== === =============== ======================================================
+Port                Dir Width           Use
+=================== === =============== ======================================================
+``clk``             in  1               clock
+``rst_n``           in  1               registered reset from the top, active low
+``scan_en``         in  1               scan shift enable
+``scan_in``         in  ``TILE_CHAINS`` scan chain inputs
+``scan_out``        out ``TILE_CHAINS`` scan chain outputs
+``box_valid``       in  1               a box is on the bus
+``box_first``       in  1               first box of a step
+``box_last``        in  1               last box of a step
+``box_step``        in  4               step of the box
+``box_pose_set``    in  1               pose set that the test uses
+``box_config_set``  in  1               configuration set that the test uses
+``box_data``        in  90              box, in the box word's bit order (bits 89:0)
+``load_valid``      in  1               a load word for this tile
+``load_kind``       in  2               0 pose, 1 configuration word A, 2 configuration word B
+``load_set``        in  1               destination pose or configuration set
+``load_data``       in  64              load word
+``result_valid``    out 1               one-cycle pulse, a trajectory has ended
+``result_cost``     out 24              its cost
+``result_collided`` out 1               its collided flag
+``result_step``     out 4               its end step
+=================== === =============== ======================================================
 
 The box bus is 99 bits wide. The sequencer alone chooses the sets: a step's
 tests carry the pose set that holds that step's pose, and a batch's tests
@@ -171,7 +172,9 @@ Unit                             Level  Contents
 ``crake_crossbar``               top    bank rotation, frame select, one box register per row
 ``crake_row_sequencer`` (4)      top    batch reservation, step and object walk, pose and
                                         configuration loads, set selection
-``crake_row_repeater`` (4)       top    one register stage for the row's box and load buses
+``crake_row_repeater`` (4)       top    one register stage for the row's box and load buses,
+                                        one copy for each side of the central channel
+``crake_result_repeater`` (4)    top    one register stage for the row's results
 ``crake_egress``                 top    two result slots per tile, ID copy and lookup,
                                         round-robin arbiter, output skid buffer
 ``crake_reset_pipe``             both   registered reset distribution
@@ -221,16 +224,24 @@ Edge Register                               Place
 2    crossbar box register, one per row     band centre
 3    row repeater                           central channel, at the row
 4    tile T0                                tile, at its pin edge
-5-15 tile T1 to T11 (T11 is the accumulator) tile
+5-15 tile T1 to T11 (T11 accumulates)       tile
 16   tile result register                   tile
-17   egress result slot                     band, east
-18   arbiter and ID lookup                  band, east
-19   output register (``out_valid``)        band, at the east pins
+17   result repeater, one per row           central channel, at the row
+18   egress result slot                     band, east
+19   arbiter and ID lookup                  band, east
+20   output register (``out_valid``)        band, at the east pins
 ==== ====================================== ==============================
 
 The bound from the object-store address register to the accumulator update
 is 17 cycles. The design uses 15. The bound from the final accumulator update
-to ``out_valid`` is 5 cycles without contention. The design uses 4.
+to ``out_valid`` is 5 cycles without contention. The design uses all 5: the
+spare cycle holds the result repeater, because the first placement of the top
+showed tile results reaching the egress about 470 ps after leaving the tile.
+
+The row repeater keeps two copies of its box and load registers, one for the
+two tiles west of the central channel and one for the two east of it. The
+first placement of the top showed the single copy reaching the outer tiles
+about 560 ps after the clock, against the tile's input budget of 300 ps.
 
 ======= ============================================================================
 Stage   Work
@@ -310,3 +321,4 @@ its next batch's loads and first box. The gate's test enable is ``scan_en``.
 Every flop is a scan flop. Each scan chain holds at most 300 flops. Each tile
 has ``TILE_CHAINS`` chains, and each tile chain runs between its own pair of
 top-level ports. The top has ``TOP_CHAINS`` chains of its own.
+

@@ -2,7 +2,7 @@
 
 module crake_egress #(
     parameter ROWS = 4,
-    parameter RESULT_DELAY = 16
+    parameter RESULT_DELAY = 17
 ) (
     input                 clk,
     input                 rst_first_n,
@@ -30,7 +30,7 @@ module crake_egress #(
 
     localparam TILES = 4 * ROWS;
 
-    // Batch slot of each row's boxes, delayed to the tile result register
+    // Batch slot of each row's boxes, delayed to the result repeater
 
     wire [3*ROWS-1:0] result_slot;
 

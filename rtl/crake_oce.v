@@ -3,7 +3,7 @@
 module crake_oce #(
     parameter TILE_ROWS = 4,
     parameter TILE_CHAINS = 8,
-    parameter TOP_CHAINS = 16
+    parameter TOP_CHAINS = 24
 ) (
     input                                             clk,
     input                                             rst_n,
@@ -186,6 +186,10 @@ module crake_oce #(
 
     // Tile rows
 
+    wire [4*ROWS-1:0]  tile_result_valid;
+    wire [96*ROWS-1:0] tile_result_cost;
+    wire [4*ROWS-1:0]  tile_result_collided;
+    wire [16*ROWS-1:0] tile_result_step;
     wire [4*ROWS-1:0]  result_valid;
     wire [96*ROWS-1:0] result_cost;
     wire [4*ROWS-1:0]  result_collided;
@@ -200,11 +204,15 @@ module crake_oce #(
             wire [1:0]  load_kind;
             wire        load_set;
             wire [63:0] load_data;
-            wire [98:0] row_box;
+            wire [98:0] box_west;
+            wire [98:0] box_east;
             wire [3:0]  row_load_valid;
-            wire [1:0]  row_load_kind;
-            wire        row_load_set;
-            wire [63:0] row_load_data;
+            wire [1:0]  load_kind_west;
+            wire [1:0]  load_kind_east;
+            wire        load_set_west;
+            wire        load_set_east;
+            wire [63:0] load_data_west;
+            wire [63:0] load_data_east;
 
             crake_row_sequencer u_sequencer (
                 .clk               (clk),
@@ -246,15 +254,40 @@ module crake_oce #(
                 .load_kind_in   (load_kind),
                 .load_set_in    (load_set),
                 .load_data_in   (load_data),
-                .box_out        (row_box),
+                .box_west       (box_west),
+                .box_east       (box_east),
                 .load_valid_out (row_load_valid),
-                .load_kind_out  (row_load_kind),
-                .load_set_out   (row_load_set),
-                .load_data_out  (row_load_data)
+                .load_kind_west (load_kind_west),
+                .load_kind_east (load_kind_east),
+                .load_set_west  (load_set_west),
+                .load_set_east  (load_set_east),
+                .load_data_west (load_data_west),
+                .load_data_east (load_data_east)
+            );
+
+            // Register the row's results in the central channel, the spare
+            // cycle of the result path, so no wire runs from a tile to the
+            // egress in one cycle
+            crake_result_repeater u_result_repeater (
+                .clk          (clk),
+                .rst_n        (core_rst_n),
+                .valid_in     (tile_result_valid[4 * g +: 4]),
+                .cost_in      (tile_result_cost[96 * g +: 96]),
+                .collided_in  (tile_result_collided[4 * g +: 4]),
+                .step_in      (tile_result_step[16 * g +: 16]),
+                .valid_out    (result_valid[4 * g +: 4]),
+                .cost_out     (result_cost[96 * g +: 96]),
+                .collided_out (result_collided[4 * g +: 4]),
+                .step_out     (result_step[16 * g +: 16])
             );
 
             for (c = 0; c < 4; c = c + 1) begin : g_tile
                 localparam T = 4 * g + c;
+
+                wire [98:0] row_box = c < 2 ? box_west : box_east;
+                wire [1:0]  row_load_kind = c < 2 ? load_kind_west : load_kind_east;
+                wire        row_load_set = c < 2 ? load_set_west : load_set_east;
+                wire [63:0] row_load_data = c < 2 ? load_data_west : load_data_east;
 
                 wire tile_rst_n;
 
@@ -283,10 +316,10 @@ module crake_oce #(
                     .load_kind       (row_load_kind),
                     .load_set        (row_load_set),
                     .load_data       (row_load_data),
-                    .result_valid    (result_valid[T]),
-                    .result_cost     (result_cost[24 * T +: 24]),
-                    .result_collided (result_collided[T]),
-                    .result_step     (result_step[4 * T +: 4])
+                    .result_valid    (tile_result_valid[T]),
+                    .result_cost     (tile_result_cost[24 * T +: 24]),
+                    .result_collided (tile_result_collided[T]),
+                    .result_step     (tile_result_step[4 * T +: 4])
                 );
             end
         end
