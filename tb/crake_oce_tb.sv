@@ -1,0 +1,721 @@
+// crake_oce top-level testbench
+
+`timescale 1ns/1ps
+
+module crake_oce_tb;
+
+    localparam integer TILE_ROWS = 4;
+    localparam integer TILE_CHAINS = 8;
+    localparam integer TOP_CHAINS = 24;
+    localparam integer SCAN_WIDTH = TILE_ROWS * 4 * TILE_CHAINS + TOP_CHAINS;
+    localparam integer TILES = TILE_ROWS * 4;
+
+    localparam integer RESET_MIN = 4;
+    localparam integer RESET_DEPTH = 5;
+    localparam integer LONG_LOW = 3000;
+    localparam integer LONG_HIGH = 1000;
+    localparam integer DRAIN = 200;
+    localparam integer QUEUE_MARGIN = 128;
+    localparam integer ERROR_LIMIT = 8;
+    localparam integer WORD_REPORT = 2048;
+    localparam integer RESULT_REPORT = 16;
+
+    localparam integer BP_NONE = 0;
+    localparam integer BP_TOGGLE = 1;
+    localparam integer BP_RANDOM = 2;
+    localparam integer BP_LONG = 3;
+
+    // Clock
+    logic clk = 1'b0;
+    real period_ns = 0.937;
+    real low_ns = 0.469;
+    real high_ns = 0.468;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 0.937;
+        low_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+        high_ns = period_ns - low_ns;
+        forever begin
+            #(low_ns * 1ns) clk = 1'b1;
+            #(high_ns * 1ns) clk = 1'b0;
+        end
+    end
+
+    // Design under test
+    logic rst_n = 1'b0;
+    logic in_valid = 1'b0;
+    logic [127:0] in_data = 128'd0;
+    wire in_ready;
+    wire out_valid;
+    wire [63:0] out_data;
+    logic out_ready = 1'b0;
+    logic scan_en = 1'b0;
+    logic [SCAN_WIDTH-1:0] scan_in = {SCAN_WIDTH{1'b0}};
+    wire [SCAN_WIDTH-1:0] scan_out;
+
+    crake_oce dut (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (in_valid),
+        .in_data   (in_data),
+        .in_ready  (in_ready),
+        .out_valid (out_valid),
+        .out_data  (out_data),
+        .out_ready (out_ready),
+        .scan_en   (scan_en),
+        .scan_in   (scan_in),
+        .scan_out  (scan_out)
+    );
+
+    // Values for the next cycle, applied at the falling edge
+    logic next_rst_n = 1'b0;
+    logic next_in_valid = 1'b0;
+    logic [127:0] next_in_data = 128'd0;
+    logic next_out_ready = 1'b0;
+
+    // Run options
+    string test_name = "";
+    string case_dir = "tests/cases";
+    string bp_name = "none";
+    integer bp_mode = BP_NONE;
+    integer ready_percent = 50;
+    integer stall_percent = 0;
+    integer seed = 1;
+    integer pass_total = 1;
+    integer watchdog_limit = 20000;
+    logic [31:0] random_state = 32'd1;
+
+    // West stream events
+    integer event_code [$];
+    logic [127:0] event_value [$];
+    integer event_count = 0;
+    integer word_total = 0;
+    integer reset_total = 0;
+    integer segments_per_pass = 1;
+
+    // Expected results, by case segment
+    logic [31:0] expected_id [$];
+    logic [23:0] expected_cost [$];
+    integer expected_collided [$];
+    logic [3:0] expected_step [$];
+    integer expected_batch [$];
+    integer expected_lane [$];
+    integer expected_segment [$];
+    integer expected_count = 0;
+    integer expected_index [longint];
+    integer segment_expected [integer];
+
+    // Trajectories and batches in the stream, by word of the case
+    integer trajectory_last_word [longint];
+    bit trajectory_end_of_batch [longint];
+    integer batch_last_word [integer];
+    bit batch_last_end [integer];
+    integer batch_size [integer];
+    integer batch_queue_word [integer];
+    integer batch_last_step [integer];
+
+    // West driver state
+    integer event_position = 0;
+    integer word_position = 0;
+    integer word_cycle [$];
+    integer pass_word_base [$];
+    integer pass_index = 0;
+    bit offering = 1'b0;
+    integer idle_left = 0;
+    integer reset_left = 0;
+    integer input_segment = 0;
+
+    // Reset tracking
+    integer low_edges = 0;
+    integer high_edges = 0;
+    bit reset_acted = 1'b0;
+    bit quiet = 1'b0;
+    bit settling = 1'b0;
+
+    // East checker state, by run segment
+    integer result_segment = 0;
+    bit hold_pending = 1'b0;
+    logic [63:0] hold_data = 64'd0;
+    integer results_checked = 0;
+    bit result_seen [longint];
+    integer segment_seen [integer];
+    integer batch_row [longint];
+    integer batch_before [longint];
+    integer row_batch [TILE_ROWS];
+    integer tile_batch [TILES];
+    integer tile_cycle [TILES];
+    integer tile_results [TILES];
+    integer tile_step [TILES];
+    integer tile_wait [TILES];
+    integer recent_transfers [$];
+    integer result_wait = 0;
+    integer long_left = 0;
+    integer long_high = LONG_HIGH;
+
+    // Throughput
+    longint interval_sum = 0;
+    integer interval_count = 0;
+
+    // Run state
+    integer cycle = 0;
+    integer last_progress = 0;
+    integer error_count = 0;
+    integer drain_left = -1;
+
+    // Report and stop
+    task automatic report_status();
+        $display("progress: cycle %0d, pass %0d of %0d, words sent %0d of %0d, results checked %0d of %0d",
+                 cycle, pass_index + 1, pass_total, word_position, word_total * pass_total,
+                 results_checked, expected_count * pass_total);
+    endtask
+
+    task automatic finish_fail(input string reason);
+        integer shown;
+        integer segment;
+        longint key;
+        $display("stopped at cycle %0d: %s", cycle, reason);
+        report_status();
+        shown = 0;
+        segment = input_segment % segments_per_pass;
+        for (int e = 0; e < expected_count; e++) begin
+            key = {32'(pass_index), 32'(e)};
+            if (!result_seen.exists(key) && expected_segment[e] == segment && shown < 8) begin
+                $display("  outstanding: id %08h batch %0d lane %0d segment %0d",
+                         expected_id[e], expected_batch[e], expected_lane[e], expected_segment[e]);
+                shown++;
+            end
+        end
+        $display("BENCH FAIL");
+        $fatal(1, "%0d errors", error_count);
+    endtask
+
+    task automatic fail_check(input string message);
+        $display("ERROR cycle %0d: %s", cycle, message);
+        error_count++;
+        if (error_count >= ERROR_LIMIT)
+            finish_fail("error limit reached");
+    endtask
+
+    // Draw the next pseudo-random number
+    task automatic roll(output logic [31:0] value);
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 17);
+        random_state = random_state ^ (random_state << 5);
+        value = random_state;
+    endtask
+
+    // Read the stream events and note each trajectory's last word
+    task automatic load_stream(input string path);
+        integer fd;
+        integer got;
+        integer code;
+        logic [127:0] value;
+        integer remaining;
+        integer kind;
+        integer segment;
+        longint key;
+        bit end_of_batch;
+        fd = $fopen(path, "r");
+        if (fd == 0)
+            finish_fail($sformatf("cannot open %s", path));
+        remaining = 0;
+        kind = 0;
+        segment = 0;
+        key = 0;
+        end_of_batch = 1'b0;
+        while (!$feof(fd)) begin
+            got = $fscanf(fd, "%d %h\n", code, value);
+            if (got <= 0)
+                break;
+            if (got != 2 || code < 0 || code > 2)
+                finish_fail($sformatf("%s: bad line after event %0d", path, event_count));
+            event_code.push_back(code);
+            event_value.push_back(value);
+            event_count++;
+            if (code == 0) begin
+                if (remaining == 0) begin
+                    kind = 32'(value[127:124]);
+                    case (kind)
+                        1: remaining = 1;
+                        2: remaining = 1024;
+                        3: remaining = 8;
+                        default: remaining = 0;
+                    endcase
+                    key = {32'(segment), value[31:0]};
+                    end_of_batch = value[32];
+                end else begin
+                    remaining--;
+                    if (remaining == 0 && kind == 3) begin
+                        trajectory_last_word[key] = word_total;
+                        trajectory_end_of_batch[key] = end_of_batch;
+                    end
+                end
+                word_total++;
+            end else if (code == 1) begin
+                remaining = 0;
+                segment++;
+                reset_total++;
+            end
+        end
+        $fclose(fd);
+        segments_per_pass = reset_total + 1;
+    endtask
+
+    // Read the expected results
+    task automatic load_expected(input string path);
+        integer fd;
+        integer got;
+        logic [31:0] id;
+        logic [23:0] cost;
+        integer collided;
+        logic [3:0] step;
+        integer batch;
+        integer lane;
+        integer segment;
+        longint key;
+        fd = $fopen(path, "r");
+        if (fd == 0)
+            finish_fail($sformatf("cannot open %s", path));
+        while (!$feof(fd)) begin
+            got = $fscanf(fd, "%h %h %d %h %d %d %d\n", id, cost, collided, step, batch, lane, segment);
+            if (got <= 0)
+                break;
+            if (got != 7 || lane < 0 || lane > 3 || collided < 0 || collided > 1 || segment < 0 || segment > reset_total)
+                finish_fail($sformatf("%s: bad line after result %0d", path, expected_count));
+            key = {32'(segment), id};
+            if (expected_index.exists(key))
+                finish_fail($sformatf("%s: id %08h twice in segment %0d", path, id, segment));
+            if (!trajectory_last_word.exists(key))
+                finish_fail($sformatf("%s: id %08h not in the stream of segment %0d", path, id, segment));
+            expected_index[key] = expected_count;
+            expected_id.push_back(id);
+            expected_cost.push_back(cost);
+            expected_collided.push_back(collided);
+            expected_step.push_back(step);
+            expected_batch.push_back(batch);
+            expected_lane.push_back(lane);
+            expected_segment.push_back(segment);
+            expected_count++;
+            if (segment_expected.exists(segment))
+                segment_expected[segment]++;
+            else
+                segment_expected[segment] = 1;
+            if (!batch_size.exists(batch)) begin
+                batch_size[batch] = 0;
+                batch_last_word[batch] = -1;
+                batch_last_end[batch] = 1'b0;
+            end
+            batch_size[batch]++;
+            if (!batch_last_step.exists(batch) || int'(step) > batch_last_step[batch])
+                batch_last_step[batch] = int'(step);
+            if (trajectory_last_word[key] > batch_last_word[batch]) begin
+                batch_last_word[batch] = trajectory_last_word[key];
+                batch_last_end[batch] = trajectory_end_of_batch[key];
+            end
+        end
+        $fclose(fd);
+
+        // A batch of fewer than four without end of batch closes at the next word
+        foreach (batch_size[b]) begin
+            if (batch_size[b] == 4 || batch_last_end[b])
+                batch_queue_word[b] = batch_last_word[b];
+            else
+                batch_queue_word[b] = batch_last_word[b] + 1;
+        end
+    endtask
+
+    // Follow rst_n as the design samples it
+    task automatic track_reset();
+        if (rst_n === 1'b0) begin
+            low_edges++;
+            high_edges = 0;
+        end else begin
+            high_edges++;
+            low_edges = 0;
+        end
+        if (low_edges >= 3)
+            reset_acted = 1'b1;
+        settling = low_edges == 1 || low_edges == 2;
+        quiet = low_edges >= 3 || (reset_acted && high_edges >= 1 && high_edges <= RESET_DEPTH);
+
+        // Start the next segment once the port registers are in reset
+        if (low_edges >= 3 && result_segment != input_segment) begin
+            result_segment = input_segment;
+            for (int t = 0; t < TILES; t++) begin
+                tile_batch[t] = -1;
+                tile_results[t] = 0;
+            end
+            for (int r = 0; r < TILE_ROWS; r++)
+                row_batch[r] = -1;
+        end
+    endtask
+
+    // Check one result word
+    task automatic check_result();
+        logic [31:0] id;
+        logic [23:0] cost;
+        logic collided;
+        logic [3:0] step;
+        integer row;
+        integer pass;
+        integer segment;
+        integer e;
+        integer tile;
+        integer batch;
+        integer queue_word;
+        integer interval;
+        integer expected_interval;
+        longint key;
+        longint seen_key;
+        longint batch_key;
+        id = out_data[31:0];
+        cost = out_data[55:32];
+        collided = out_data[56];
+        step = out_data[60:57];
+        row = 32'(out_data[62:61]);
+        pass = result_segment / segments_per_pass;
+        segment = result_segment % segments_per_pass;
+        key = {32'(segment), id};
+
+        if (out_data[63] !== 1'b0)
+            fail_check($sformatf("result %016h has bit 63 set", out_data));
+
+        if (!expected_index.exists(key)) begin
+            fail_check($sformatf("unexpected id %08h in segment %0d (cost %06h collided %0d step %0d row %0d)",
+                                 id, segment, cost, collided, step, row));
+            return;
+        end
+        e = expected_index[key];
+        seen_key = {32'(pass), 32'(e)};
+        if (result_seen.exists(seen_key)) begin
+            fail_check($sformatf("id %08h received twice", id));
+            return;
+        end
+        result_seen[seen_key] = 1'b1;
+        segment_seen[result_segment] = segment_seen.exists(result_segment) ? segment_seen[result_segment] + 1 : 1;
+        results_checked++;
+        last_progress = cycle;
+
+        if (trajectory_last_word[key] + pass_word_base[pass] >= word_position)
+            fail_check($sformatf("id %08h received before its trajectory was sent", id));
+
+        if (cost !== expected_cost[e] || collided !== expected_collided[e][0] || step !== expected_step[e])
+            fail_check($sformatf("id %08h: expected cost %06h collided %0d step %0d, received cost %06h collided %0d step %0d",
+                                 id, expected_cost[e], expected_collided[e], expected_step[e], cost, collided, step));
+
+        // Keep a batch on one row and each tile in batch order
+        batch = expected_batch[e];
+        batch_key = {32'(pass), 32'(batch)};
+        tile = row * 4 + expected_lane[e];
+        if (batch_row.exists(batch_key) && batch_row[batch_key] != row)
+            fail_check($sformatf("id %08h: batch %0d on row %0d, earlier results of it on row %0d",
+                                 id, batch, row, batch_row[batch_key]));
+        if (!batch_row.exists(batch_key)) begin
+            if (row_batch[row] > batch)
+                fail_check($sformatf("id %08h: row %0d took batch %0d after batch %0d",
+                                     id, row, batch, row_batch[row]));
+            batch_before[batch_key] = row_batch[row];
+            row_batch[row] = batch;
+        end
+        batch_row[batch_key] = row;
+        if (tile_batch[tile] >= batch)
+            fail_check($sformatf("id %08h: tile %0d (row %0d lane %0d) sent batch %0d after batch %0d",
+                                 id, tile, row, expected_lane[e], batch, tile_batch[tile]));
+
+        // Count the interval when the batch was queued before the previous one ended
+        if (tile_results[tile] > 0) begin
+            queue_word = batch_queue_word[batch] + pass_word_base[pass];
+            interval = cycle - tile_cycle[tile];
+            if (queue_word < word_cycle.size() && word_cycle[queue_word] + QUEUE_MARGIN <= tile_cycle[tile]) begin
+                interval_sum += 64'(interval);
+                interval_count++;
+
+                // After a batch that ran to step 15 the next one follows with no gap
+                expected_interval = 1024 + 64 * (int'(step) - tile_step[tile]);
+                if (bp_mode == BP_NONE && batch_before[batch_key] == tile_batch[tile]
+                    && batch_last_step[tile_batch[tile]] == 15
+                    && (expected_interval < interval - result_wait || expected_interval > interval + tile_wait[tile]))
+                    fail_check($sformatf("id %08h: tile %0d result %0d cycles after its batch %0d result, expected %0d (allowing %0d and %0d cycles of port contention)",
+                                         id, tile, interval, tile_batch[tile], expected_interval, tile_wait[tile], result_wait));
+            end
+        end
+        tile_batch[tile] = batch;
+        tile_cycle[tile] = cycle;
+        tile_step[tile] = int'(step);
+        tile_wait[tile] = result_wait;
+        tile_results[tile]++;
+
+        if (results_checked % RESULT_REPORT == 0)
+            report_status();
+    endtask
+
+    // Check the east stream and both ready/valid outputs
+    task automatic check_east();
+        if (!reset_acted)
+            return;
+
+        if (quiet) begin
+            if (out_valid !== 1'b0)
+                fail_check("out_valid not low while the logic is in reset");
+            if (in_ready !== 1'b0)
+                fail_check("in_ready not low while the logic is in reset");
+            hold_pending = 1'b0;
+            return;
+        end
+
+        if ($isunknown(in_ready))
+            fail_check("in_ready unknown after reset");
+        if ($isunknown(out_valid))
+            fail_check("out_valid unknown after reset");
+        if (out_valid === 1'b1 && $isunknown(out_data))
+            fail_check($sformatf("out_data unknown while out_valid: %016h", out_data));
+
+        if (hold_pending && (out_valid !== 1'b1 || out_data !== hold_data))
+            fail_check($sformatf("result changed while not taken: held %016h, now valid %0d data %016h",
+                                 hold_data, out_valid, out_data));
+
+        // Allow a result two cycles of waiting for each result that left just before it
+        if (out_valid === 1'b1 && out_ready === 1'b1) begin
+            while (recent_transfers.size() > 0 && recent_transfers[0] < cycle - 2 * TILES)
+                void'(recent_transfers.pop_front());
+            result_wait = 2 * recent_transfers.size();
+            recent_transfers.push_back(cycle);
+            check_result();
+        end
+
+        hold_pending = out_valid === 1'b1 && out_ready !== 1'b1;
+        hold_data = out_data;
+    endtask
+
+    // Account for a west transfer at this edge
+    task automatic check_west();
+        if (!(in_valid === 1'b1 && in_ready === 1'b1))
+            return;
+
+        // A word taken just before the reset reaches the port is lost with its packet
+        if (!reset_acted || settling)
+            return;
+        if (quiet) begin
+            fail_check($sformatf("word %0d taken while the logic is in reset", word_position));
+            return;
+        end
+
+        word_cycle.push_back(cycle);
+        word_position++;
+        event_position++;
+        offering = 1'b0;
+        last_progress = cycle;
+        if (word_position % WORD_REPORT == 0)
+            report_status();
+    endtask
+
+    // Start a reset of the given length and offer the next word through it
+    task automatic start_reset(input integer length);
+        reset_left = length;
+        input_segment++;
+        $display("reset: cycle %0d, rst_n low for %0d cycles, segment %0d starts", cycle, reset_left, input_segment);
+        report_status();
+        if (event_position < event_count && event_code[event_position] == 0)
+            offering = 1'b1;
+    endtask
+
+    // Take events until one needs a cycle
+    task automatic fetch_event();
+        logic [31:0] draw;
+        bit gap;
+        gap = 1'b0;
+        while (event_position < event_count && !offering && !gap && reset_left == 0 && idle_left == 0) begin
+            case (event_code[event_position])
+                0: begin
+                    if (stall_percent > 0) begin
+                        roll(draw);
+                        gap = (draw % 100) < stall_percent;
+                    end
+                    if (!gap)
+                        offering = 1'b1;
+                end
+                1: begin
+                    event_position++;
+                    start_reset(event_value[event_position - 1] == 0 ? RESET_MIN : int'(event_value[event_position - 1]));
+                end
+                default: begin
+                    idle_left = int'(event_value[event_position]);
+                    event_position++;
+                end
+            endcase
+        end
+    endtask
+
+    // Drive the west stream and rst_n for the next cycle
+    task automatic drive_west();
+        if (!offering && reset_left == 0 && idle_left == 0)
+            fetch_event();
+
+        if (reset_left > 0) begin
+            next_rst_n = 1'b0;
+            reset_left--;
+            last_progress = cycle;
+        end else begin
+            next_rst_n = 1'b1;
+        end
+
+        if (offering) begin
+            next_in_valid = 1'b1;
+            next_in_data = event_value[event_position];
+        end else begin
+            next_in_valid = 1'b0;
+            if (idle_left > 0) begin
+                idle_left--;
+                last_progress = cycle;
+            end
+        end
+    endtask
+
+    // Drive out_ready for the next cycle
+    task automatic drive_east();
+        logic [31:0] draw;
+        case (bp_mode)
+            BP_TOGGLE: next_out_ready = !out_ready;
+            BP_RANDOM: begin
+                roll(draw);
+                next_out_ready = (draw % 100) < ready_percent;
+            end
+            BP_LONG: begin
+                if (long_left > 0) begin
+                    next_out_ready = 1'b0;
+                    long_left--;
+                    if (long_left == 0)
+                        $display("back-pressure: cycle %0d, out_ready released", cycle);
+                end else if (out_valid === 1'b1 && long_high >= LONG_HIGH && !quiet) begin
+                    next_out_ready = 1'b0;
+                    long_left = LONG_LOW - 1;
+                    long_high = 0;
+                    $display("back-pressure: cycle %0d, out_ready low for %0d cycles", cycle, LONG_LOW);
+                end else begin
+                    next_out_ready = 1'b1;
+                    long_high++;
+                end
+            end
+            default: next_out_ready = 1'b1;
+        endcase
+    endtask
+
+    // Main sequence
+    initial begin
+        integer lost;
+        for (int t = 0; t < TILES; t++) begin
+            tile_batch[t] = -1;
+            tile_cycle[t] = 0;
+            tile_results[t] = 0;
+            tile_step[t] = 0;
+            tile_wait[t] = 0;
+        end
+        for (int r = 0; r < TILE_ROWS; r++)
+            row_batch[r] = -1;
+
+        if (!$value$plusargs("test=%s", test_name))
+            finish_fail("no +test=NAME given");
+        if (!$value$plusargs("cases=%s", case_dir))
+            case_dir = "tests/cases";
+        if (!$value$plusargs("bp=%s", bp_name))
+            bp_name = "none";
+        if (!$value$plusargs("ready=%d", ready_percent))
+            ready_percent = 50;
+        if (!$value$plusargs("stall=%d", stall_percent))
+            stall_percent = 0;
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("repeat=%d", pass_total))
+            pass_total = 1;
+        if (!$value$plusargs("watchdog=%d", watchdog_limit))
+            watchdog_limit = 20000;
+        case (bp_name)
+            "none": bp_mode = BP_NONE;
+            "toggle": bp_mode = BP_TOGGLE;
+            "random": bp_mode = BP_RANDOM;
+            "long": bp_mode = BP_LONG;
+            default: finish_fail($sformatf("unknown +bp=%s", bp_name));
+        endcase
+        if (pass_total < 1)
+            finish_fail("+repeat must be at least 1");
+        random_state = 32'(seed) * 32'd2654435761 ^ 32'h5a5a_1234;
+        if (random_state == 32'd0)
+            random_state = 32'd1;
+
+        load_stream({case_dir, "/", test_name, ".in"});
+        load_expected({case_dir, "/", test_name, ".exp"});
+        $display("case %s: %0d words, %0d resets, %0d results, %0d passes; bp %s, ready %0d%%, stall %0d%%, seed %0d, period %0.3f ns",
+                 test_name, word_total, reset_total, expected_count, pass_total, bp_name, ready_percent,
+                 stall_percent, seed, period_ns);
+
+        // Hold reset from the start and offer the first word through it
+        pass_word_base.push_back(0);
+        reset_left = RESET_MIN - 1;
+        if (event_count > 0 && event_code[0] == 0) begin
+            offering = 1'b1;
+            in_valid = 1'b1;
+            in_data = event_value[0];
+        end
+
+        forever begin
+            @(posedge clk);
+            cycle++;
+            track_reset();
+            check_east();
+            check_west();
+            drive_west();
+            drive_east();
+
+            // Finish a pass once its stream is sent and its last segment is complete
+            if (drain_left < 0 && event_position >= event_count && !offering && reset_left == 0 && idle_left == 0
+                && !quiet && !settling
+                && (segment_seen.exists(input_segment) ? segment_seen[input_segment] : 0)
+                   == (segment_expected.exists(reset_total) ? segment_expected[reset_total] : 0)) begin
+                $display("all results of segment %0d received at cycle %0d, draining", input_segment, cycle);
+                drain_left = DRAIN;
+            end
+            if (drain_left > 0) begin
+                drain_left--;
+                last_progress = cycle;
+            end
+
+            // Send the case again after a reset
+            if (drain_left == 0 && pass_index + 1 < pass_total) begin
+                drain_left = -1;
+                pass_index++;
+                event_position = 0;
+                pass_word_base.push_back(word_position);
+                start_reset(RESET_MIN);
+            end
+            if (drain_left == 0)
+                break;
+
+            if (cycle - last_progress > watchdog_limit)
+                finish_fail($sformatf("watchdog, no progress for %0d cycles", watchdog_limit));
+
+            // Change the inputs away from the sampling edge
+            @(negedge clk);
+            rst_n = next_rst_n;
+            in_valid = next_in_valid;
+            in_data = next_in_data;
+            out_ready = next_out_ready;
+        end
+
+        // Summary
+        lost = expected_count * pass_total - results_checked;
+        report_status();
+        $display("%0d results of earlier segments lost to reset", lost);
+        if (error_count > 0)
+            finish_fail($sformatf("%0d errors", error_count));
+        if (interval_count > 0) begin
+            $display("throughput: %0d intervals, mean %0.1f cycles per trajectory per tile",
+                     interval_count, real'(interval_sum) / interval_count);
+            if (test_name == "workload" && bp_mode == BP_NONE && stall_percent == 0)
+                $display("FIGURE cycles_per_trajectory %0.1f", real'(interval_sum) / interval_count);
+        end
+        $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule
