@@ -93,7 +93,7 @@ proc chain_next {net port} {
                 if {![$iterm isInputSignal]} {
                     continue
                 }
-                if {[[$inst getMaster] isBlock]} {
+                if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
                     return block
                 }
                 if {[[$iterm getMTerm] getName] eq "SI"} {

@@ -20,9 +20,14 @@ foreach inst [$block getInsts] {
             }
         }
         [$scan_flop findITerm SE] connect $scan_enable
+        if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] addInst $scan_flop
+        }
         odb::dbInst_destroy $inst
         $scan_flop rename $name
         incr swapped
+    } elseif {[[$inst getMaster] isBlock]} {
+        continue
     } elseif {[[$inst getMaster] isSequential] && ![regexp {^(SDFH|ICG)} $master]} {
         error "scan swap: [$inst getName] is a $master, which has no scan twin"
     }
