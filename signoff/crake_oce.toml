@@ -1,0 +1,78 @@
+include = ["signoff/crake_oce.limits.toml", "signoff/crake_oce_bumps.toml"]
+design = "designs/crake_oce.json"
+patience = 3
+
+[files]
+synth = "build/crake_oce/synth/crake_oce.v"
+def = "build/crake_oce/final/crake_oce.def"
+gds = "build/crake_oce/final/crake_oce.gds"
+
+# Drivers and loads of every port, and the budgets that the locked limits
+# leave open: the reset comes with the west stream, scan ports take 40% of
+# the period in each mode, and the streams keep their budgets in shift
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3748]
+output_ns = [0.0, 0.3748]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["in_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crake_oce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crake_oce_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "crake_tile"
+lef = "build/crake_tile/views/crake_tile.lef"
+gds = "build/crake_tile/final/crake_tile.gds"
+lib = { slow = "build/crake_tile/views/crake_tile_ss.lib", fast = "build/crake_tile/views/crake_tile_ff.lib" }
+
+# scan chains of the top are stitched in the layout; tile chains pass through
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement; the RTL declares the ports and ties the top's own scan_out bits low"
+
+[power]
+macro_mw.fakeram_256x128 = 6.0
+macro_mw.fakeram_256x64 = 3.0
