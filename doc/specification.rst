@@ -322,3 +322,82 @@ Every flop is a scan flop. Each scan chain holds at most 300 flops. Each tile
 has ``TILE_CHAINS`` chains, and each tile chain runs between its own pair of
 top-level ports. The top has ``TOP_CHAINS`` chains of its own.
 
+
+Sizes and tile count
+--------------------
+
+The first synthesis of each level, at SS with LVT and SLVT cells, gave these
+counts (gatesyn 0.19.0, before scan, clock tree and repair):
+
+=========== ====== ====== ===================================================
+Level       Cells  Flops  Note
+=========== ====== ====== ===================================================
+crake_tile  12,411 1,830  21 multipliers, 12 stages, sets and load registers
+crake_oce   19,514 5,673  tile as a black box; the egress holds 40% of it
+=========== ====== ====== ===================================================
+
+Sixteen tiles give about 218,000 cells in all, and twelve about 168,000. Both
+lie below the planned 430,000, and sixteen comes nearest, so ``TILE_ROWS`` is
+4. No logic was added to reach a size. Only valid bits, counters, pointers and
+state machines carry a reset, which keeps the tile's reset logic to a few
+dozen flops (review finding R12).
+
+After the result repeaters and the second row-repeater copy were added, the
+top holds 6,829 flops, which fill ``TOP_CHAINS`` = 24 chains of at most 285
+flops. Each tile's 1,830 flops fill ``TILE_CHAINS`` = 8 chains of at most 229.
+
+Floorplan
+---------
+
+======================== ===================================================
+Item                     Size
+======================== ===================================================
+tile                     88.02 x 41.58 um (2.12:1), 59.4% utilization placed
+block                    421.2 x 280.8 um (1.50:1)
+band                     97.2 um high, between the second and third tile rows
+central channel          24.95 um
+plain tile channels      9.99 um between columns, 6.47 um between rows
+======================== ===================================================
+
+The tile is sized from its placed cell area. Synthesis gives about 1,820 um2
+of cells, and scan flops, taps and repair bring it to about 2,090 um2, so a
+core of 86.4 x 40.5 um (3,500 um2) holds it at 60%. All tile pins are on its
+west edge. The two tiles west of the central channel are mirrored (MY), so
+every tile's pin edge faces the channel. Inside the tile the pipeline
+registers stand in one column group a stage, with bit rows in bit order, and
+data flows away from the pin edge.
+
+The band holds, from west to east, the ingress at the west pins, the two pose
+buffers, the object banks in four facing pairs (frame 0 bank ``b`` mirrored
+against frame 1 bank ``b``, with their pins facing a 20 um channel that holds
+the bank's address and read-data logic) and the egress at the east pins. The
+block is as wide as the four tile columns with their channels, and is then
+widened to 3:2. Rows are removed outside the band and the central channel,
+and around every macro within a 2 um halo, so the top's logic stays in the
+band and the channel.
+
+Power
+-----
+
+=========== ================= =============================== ===============
+Level       Signal layers     Supply                          Static IR share
+=========== ================= =============================== ===============
+crake_tile  M1 to M5          M1 and M2 rails, M5 straps/pins 0.8%
+crake_oce   M1 to M7          rails, M5 to M7 straps, M8/M9   2.2%
+                              mesh
+=========== ================= =============================== ===============
+
+The two shares add to the 3% budget, because a tile's own drop comes on top
+of the top level's drop at its supply pins. The top is fed at 40 bump sites on
+the M9 straps at a 50 um pitch, alternating VDD and VSS. For IR analysis each
+object bank draws 6 mW and each pose buffer 3 mW.
+
+Vt mix
+------
+
+Cells are LVT, with SLVT only where synthesis or repair needs it, up to 28% of
+cells. Following the energy-delay balance of "Power Performance Tradeoffs in
+Design for SoCs" (Zyuban and Strenski, section I, hardware intensity), SLVT
+goes to the cells on the paths with the least slack rather than to whole
+stages, and repair keeps each cell's threshold voltage. The first placement
+gave 14.5% SLVT in the tile and 0.2% in the top.
