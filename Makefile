@@ -44,7 +44,7 @@ endef
 # Settings of every layout session of a level
 # $(call layout_env,LEVEL)
 layout_env = FLOW_DESIGN=$(1) FLOW_CORNERS="ss ff" FLOW_SDC=$($(1)_FLOW_SDC) \
-    FLOW_VIEWS_SS="$($(1)_VIEWS_SS)" FLOW_VIEWS_FF="$($(1)_VIEWS_FF)" FLOW_LEFS="$($(1)_LEFS)" \
+    FLOW_VIEWS_SS="$($(1)_VIEWS_SS)" FLOW_VIEWS_TT="$($(1)_VIEWS_TT)" FLOW_VIEWS_FF="$($(1)_VIEWS_FF)" FLOW_LEFS="$($(1)_LEFS)" \
     FLOW_DENSITY=$($(1)_DENSITY)
 
 # Files that every layout session of a level reads
@@ -129,10 +129,41 @@ $(eval $(call placed_report,crake_tile,shift,$(TILE)/10_place_detail.odb))
 $(eval $(call placed_check,crake_tile,func,$(TILE)/10_place_detail.odb))
 $(eval $(call placed_check,crake_tile,shift,$(TILE)/10_place_detail.odb))
 
-.PHONY: crake_tile-place crake_tile-report crake_tile-check crake_tile-check-bitslice
+# Clock tree, repair, routing, ECO and fill
+$(eval $(call layout_stage,crake_tile,11_cts,flow/cts.tcl,$(TILE)/10_place_detail.odb,flow/crake_tile/cts.tcl tools/hooks/clock_tree.tcl flow/stage_figures.tcl))
+$(eval $(call layout_stage,crake_tile,12_repair_tree,flow/repair_tree.tcl,$(TILE)/11_cts.odb,flow/stage_figures.tcl))
+$(eval $(call layout_stage,crake_tile,13_route_global,flow/route_global.tcl,$(TILE)/12_repair_tree.odb,flow/crake_tile/route.tcl flow/stage_figures.tcl))
+$(eval $(call layout_stage,crake_tile,14_route_detail,flow/route_detail.tcl,$(TILE)/13_route_global.odb,flow/stage_figures.tcl flow/extract.tcl))
+$(eval $(call layout_stage,crake_tile,15_eco,flow/eco.tcl,$(TILE)/14_route_detail.odb,flow/stage_figures.tcl flow/extract.tcl))
+$(eval $(call layout_stage,crake_tile,16_fill,flow/fill.tcl,$(TILE)/15_eco.odb,flow/stage_figures.tcl flow/extract.tcl))
+
+# Final database and DEF, with the hand-off netlist and each corner's parasitics
+TILE_FINAL = $(TILE)/final
+TILE_VIEWS = $(TILE)/views
+$(eval $(call content_sum,$(TILE_FINAL)/crake_tile.sum,$(TILE)/16_fill.odb flow/write_final.tcl $(call layout_inputs,crake_tile),$(call layout_env,crake_tile) $(PNR_RUN)))
+$(TILE_FINAL)/crake_tile.odb: $(TILE_FINAL)/crake_tile.sum
+	@echo "layout: crake_tile final"
+	@mkdir -p $(TILE_VIEWS)
+	@$(call layout_env,crake_tile) FLOW_INPUT=$(TILE)/16_fill.odb FLOW_OUTPUT=$(TILE_FINAL)/crake_tile FLOW_VIEWS=$(TILE_VIEWS)/crake_tile \
+	    $(PNR_RUN) flow/write_final.tcl > $(TILE_FINAL)/crake_tile.log 2>&1 || { tail -20 $(TILE_FINAL)/crake_tile.log; exit 1; }
+$(TILE_FINAL)/crake_tile.def $(TILE_VIEWS)/crake_tile.v $(foreach corner,ss tt ff,$(TILE_VIEWS)/crake_tile_$(corner).spef): $(TILE_FINAL)/crake_tile.odb ;
+
+# GDS: the final DEF with the cells' layouts merged in by KLayout
+GDS_RUN = klayout -zz -r
+$(eval $(call content_sum,$(TILE_FINAL)/gds.sum,$(TILE_FINAL)/crake_tile.def flow/write_gds.py tools/tools.mk,$(GDS_RUN)))
+$(TILE_FINAL)/crake_tile.gds: $(TILE_FINAL)/gds.sum
+	@echo "gds: crake_tile"
+	@FLOW_INPUT=$(TILE_FINAL)/crake_tile.def FLOW_OUTPUT=$@ \
+	    $(GDS_RUN) flow/write_gds.py > $(TILE_FINAL)/gds.log 2>&1 || { tail -20 $(TILE_FINAL)/gds.log; exit 1; }
+
+.PHONY: crake_tile-final crake_tile-gds
+crake_tile-final: $(TILE_FINAL)/crake_tile.odb
+crake_tile-gds: $(TILE_FINAL)/crake_tile.gds
+
+.PHONY: crake_tile-place crake_tile-report crake_tile-check crake_tile-check-bitslice crake_tile-check-routed
 crake_tile-place: $(TILE)/10_place_detail.odb
 crake_tile-report: $(TILE)/reports/func_figures.rpt $(TILE)/reports/shift_figures.rpt
-crake_tile-check: crake_tile-check-func crake_tile-check-shift crake_tile-check-bitslice
+crake_tile-check: crake_tile-check-func crake_tile-check-shift crake_tile-check-bitslice crake_tile-check-routed
 
 # Hold the placed registers to the plan that the bit-slice stage wrote
 crake_tile-check-bitslice: $(TILE)/10_place_detail.odb
@@ -141,44 +172,80 @@ crake_tile-check-bitslice: $(TILE)/10_place_detail.odb
 	    $(PNR_RUN) flow/crake_tile/check_bitslice.tcl > $(TILE)/checks/bitslice.log 2>&1; \
 	    status=$$?; grep -E '^check: ' $(TILE)/checks/bitslice.log; exit $$status
 
-# Tile views for the top: functional constraints without the input drivers,
-# whose delay a timing model would count into every arc
-TILE_VIEWS = $(TILE)/views
-$(TILE_VIEWS)/crake_tile_clocks.sdc: constraints/crake_tile_clocks.sdc
+# Hold the routed tile to the same checks: placement, constraints and chains,
+# and every pipeline register still in its slot after repair and the ECO
+crake_tile-check-routed: $(TILE_FINAL)/crake_tile.odb
+	@mkdir -p $(TILE)/checks
+	@$(call layout_env,crake_tile) FLOW_SDC=$(crake_tile_SDC_func) FLOW_INPUT=$< \
+	    $(PNR_RUN) flow/check_placed.tcl > $(TILE)/checks/routed.log 2>&1; \
+	    status=$$?; grep -E '^check: ' $(TILE)/checks/routed.log; \
+	    if [ $$status -ne 0 ]; then tail -40 $(TILE)/checks/routed.log; echo "check: crake_tile routed failed"; exit 1; fi
+	@$(call layout_env,crake_tile) FLOW_PLAN=$(TILE)/6_bitslice.plan FLOW_INPUT=$< \
+	    $(PNR_RUN) flow/crake_tile/check_bitslice.tcl > $(TILE)/checks/bitslice_routed.log 2>&1; \
+	    status=$$?; grep -E '^check: ' $(TILE)/checks/bitslice_routed.log; exit $$status
+
+# Tile views for the top, from the final database. The timing views read
+# functional constraints without the input drivers, whose delay a timing model
+# would count into every arc.
+TILE_MODEL_SDC = $(TILE_VIEWS)/model
+$(TILE_MODEL_SDC)/crake_tile_clocks.sdc: constraints/crake_tile_clocks.sdc
 	@mkdir -p $(@D)
 	@sed '/set_driving_cell/d' $< > $@
-$(TILE_VIEWS)/crake_tile_func.sdc: constraints/crake_tile_func.sdc
+$(TILE_MODEL_SDC)/crake_tile_func.sdc: constraints/crake_tile_func.sdc
 	@mkdir -p $(@D)
-	@sed 's#constraints/crake_tile_clocks.sdc#$(TILE_VIEWS)/crake_tile_clocks.sdc#' $< > $@
-TILE_VIEW_INPUTS = $(TILE)/10_place_detail.odb $(TILE_VIEWS)/crake_tile_func.sdc $(TILE_VIEWS)/crake_tile_clocks.sdc $(call layout_inputs,crake_tile)
+	@sed 's#constraints/crake_tile_clocks.sdc#$(TILE_MODEL_SDC)/crake_tile_clocks.sdc#' $< > $@
+TILE_VIEW_INPUTS = $(TILE_FINAL)/crake_tile.odb $(call layout_inputs,crake_tile)
 
 # Write each corner's timing view in a session of its own
 define tile_timing_view
-$(eval $(call content_sum,$(TILE_VIEWS)/$(1).sum,flow/write_views.tcl $(TILE_VIEW_INPUTS),$(PNR_RUN)))
+$(eval $(call content_sum,$(TILE_VIEWS)/$(1).sum,flow/write_views.tcl $(TILE_VIEWS)/crake_tile_$(1).spef $(TILE_MODEL_SDC)/crake_tile_func.sdc $(TILE_MODEL_SDC)/crake_tile_clocks.sdc $(TILE_VIEW_INPUTS),$(PNR_RUN)))
 $(TILE_VIEWS)/crake_tile_$(1).lib: $(TILE_VIEWS)/$(1).sum
 	@echo "views: crake_tile $(1) timing"
-	@$(call layout_env,crake_tile) FLOW_CORNERS=$(1) FLOW_SDC=$(TILE_VIEWS)/crake_tile_func.sdc \
-	    FLOW_INPUT=$(TILE)/10_place_detail.odb FLOW_OUTPUT=$$@ \
+	@$(call layout_env,crake_tile) FLOW_CORNERS=$(1) FLOW_SDC=$(TILE_MODEL_SDC)/crake_tile_func.sdc \
+	    FLOW_INPUT=$(TILE_FINAL)/crake_tile.odb FLOW_SPEF=$(TILE_VIEWS)/crake_tile_$(1).spef FLOW_OUTPUT=$$@ \
 	    $(PNR_RUN) flow/write_views.tcl > $(TILE_VIEWS)/$(1).log 2>&1 || { tail -20 $(TILE_VIEWS)/$(1).log; exit 1; }
 endef
 $(eval $(call tile_timing_view,ss))
 $(eval $(call tile_timing_view,ff))
+$(eval $(call tile_timing_view,tt))
 
 $(eval $(call content_sum,$(TILE_VIEWS)/abstract.sum,flow/write_abstract.tcl $(TILE_VIEW_INPUTS),$(PNR_RUN)))
 $(TILE_VIEWS)/crake_tile.lef: $(TILE_VIEWS)/abstract.sum
 	@echo "views: crake_tile abstract"
-	@$(call layout_env,crake_tile) FLOW_SDC=$(TILE_VIEWS)/crake_tile_func.sdc FLOW_BLOCKED_LAYERS="M1 M2 M3 M4 M5" \
-	    FLOW_INPUT=$(TILE)/10_place_detail.odb FLOW_OUTPUT=$@ \
+	@$(call layout_env,crake_tile) FLOW_BLOCKED_LAYERS="M1 M2 M3 M4 M5" \
+	    FLOW_INPUT=$(TILE_FINAL)/crake_tile.odb FLOW_OUTPUT=$@ \
 	    $(PNR_RUN) flow/write_abstract.tcl > $(TILE_VIEWS)/abstract.log 2>&1 || { tail -20 $(TILE_VIEWS)/abstract.log; exit 1; }
 
-.PHONY: crake_tile-views
-crake_tile-views: $(TILE_VIEWS)/crake_tile_ss.lib $(TILE_VIEWS)/crake_tile_ff.lib $(TILE_VIEWS)/crake_tile.lef
+# Write each mode's constraints as the routed tile reads them
+define tile_mode_view
+$(eval $(call content_sum,$(TILE_VIEWS)/$(1).sum,flow/write_sdc.tcl $(crake_tile_SDC_$(1)) $(TILE_VIEWS)/crake_tile_ss.spef $(TILE_VIEW_INPUTS),$(PNR_RUN)))
+$(TILE_VIEWS)/crake_tile_$(1).sdc: $(TILE_VIEWS)/$(1).sum
+	@echo "views: crake_tile $(1) constraints"
+	@$(call layout_env,crake_tile) FLOW_SDC=$(crake_tile_SDC_$(1)) FLOW_SPEF=$(TILE_VIEWS)/crake_tile_ss.spef \
+	    FLOW_INPUT=$(TILE_FINAL)/crake_tile.odb FLOW_OUTPUT=$$@ \
+	    $(PNR_RUN) flow/write_sdc.tcl > $(TILE_VIEWS)/$(1).log 2>&1 || { tail -20 $(TILE_VIEWS)/$(1).log; exit 1; }
+endef
+$(eval $(call tile_mode_view,func))
+$(eval $(call tile_mode_view,shift))
 
-# Picture of the placed tile
-$(eval $(call content_sum,$(TILE)/image.sum,$(TILE)/10_place_detail.odb flow/save_image.tcl tools/tools.mk,$(VIEWER_RUN)))
+# Scan chains as the final netlist holds them
+$(eval $(call content_sum,$(TILE_VIEWS)/chains.sum,flow/write_chains.tcl $(TILE_VIEW_INPUTS),$(PNR_RUN)))
+$(TILE_VIEWS)/crake_tile.chains: $(TILE_VIEWS)/chains.sum
+	@echo "views: crake_tile scan chains"
+	@$(call layout_env,crake_tile) FLOW_INPUT=$(TILE_FINAL)/crake_tile.odb FLOW_OUTPUT=$@ \
+	    $(PNR_RUN) flow/write_chains.tcl > $(TILE_VIEWS)/chains.log 2>&1 || { tail -20 $(TILE_VIEWS)/chains.log; exit 1; }
+
+.PHONY: crake_tile-views
+crake_tile-views: $(TILE_VIEWS)/crake_tile_ss.lib $(TILE_VIEWS)/crake_tile_ff.lib $(TILE_VIEWS)/crake_tile_tt.lib $(TILE_VIEWS)/crake_tile.lef \
+    $(TILE_VIEWS)/crake_tile.v $(foreach corner,ss tt ff,$(TILE_VIEWS)/crake_tile_$(corner).spef) \
+    $(TILE_VIEWS)/crake_tile_func.sdc $(TILE_VIEWS)/crake_tile_shift.sdc $(TILE_VIEWS)/crake_tile.chains \
+    $(TILE_FINAL)/crake_tile.gds
+
+# Picture of the routed tile
+$(eval $(call content_sum,$(TILE)/image.sum,$(TILE_FINAL)/crake_tile.def flow/save_image.tcl tools/tools.mk,$(VIEWER_RUN)))
 $(TILE)/crake_tile.png: $(TILE)/image.sum
 	@echo "image: crake_tile"
-	@FLOW_LEFS= FLOW_INPUT=$(TILE)/10_place_detail.def FLOW_OUTPUT=$@ \
+	@FLOW_LEFS= FLOW_INPUT=$(TILE_FINAL)/crake_tile.def FLOW_OUTPUT=$@ \
 	    $(VIEWER_RUN) flow/save_image.tcl > $(TILE)/image.log 2>&1 || { tail -20 $(TILE)/image.log; exit 1; }
 
 .PHONY: crake_tile-image
@@ -221,3 +288,4 @@ clean:
 	rm -rf $(BUILD)/crake_tile
 
 -include flow/crake_oce/rules.mk
+include checks.mk

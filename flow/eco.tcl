@@ -1,0 +1,72 @@
+# Timing ECO on the routed database
+
+set clock_tree_built 1
+source flow/open.tcl
+source flow/stage_figures.tcl
+source flow/extract.tcl
+
+set block [ord::get_db_block]
+set setup_margin 0
+set hold_margin 6
+
+# Time the routed wires as extracted
+extract_for_timing $env(FLOW_OUTPUT).before.spef
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Note each cell's master and place and each net's pins, to find what the repair touches
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+}
+
+# Repair the ends and limits that still miss, and legalize the new cells
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Take the wires off every net whose pins changed, moved or were resized
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]])} {
+        dict set touched $name 1
+    }
+}
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route the touched nets again
+global_route -end_incremental
+detailed_route -output_drc $env(FLOW_OUTPUT).drc.rpt -verbose 1
+
+# Save the routes before extraction, which drops the router's patches
+write_db $env(FLOW_OUTPUT).odb
+write_def $env(FLOW_OUTPUT).def
+
+# Time on extracted wires
+extract_for_timing $env(FLOW_OUTPUT).spef
+stage_figures $env(FLOW_OUTPUT)
