@@ -51,9 +51,9 @@
       "+test=extremes",
       "+test=extremes +bp=random +stall=50 +seed=5",
       "+test=reset",
-      "+test=reset +stall=30 +bp=random +seed=3",
-      "+test=reset +bp=toggle +seed=7",
-      "+test=workload +stall=60 +bp=random +seed=11"
+      "+test=reset +stall=30 +bp=random +seed=3 +repeat=2",
+      "+test=pressure +bp=random +ready=1",
+      "+test=pressure"
     ]
   },
   "spec": "doc/specification.rst",

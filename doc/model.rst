@@ -101,13 +101,15 @@ To regenerate every case, or only some, run::
 
 The generator uses a fixed seed for each case, so the files come out the same
 on every run. It prints the size of each case, an estimate of its length in
-clock cycles, counts of the tests it contains and the goals that the case
-meets. It stops with ``FAIL`` when a goal is missed. The cycle estimate follows
-rows, batch slots and frame holds only, so take it as a size guide.
+clock cycles, counts of the tests it contains, the holds it expects and the
+goals that the case meets. It stops with ``FAIL`` when a goal is missed. The
+estimate follows rows, batch slots and the three holds only, and it leaves out
+back-pressure, so take it as a size guide.
 
 The model's own checks run with ``python3 tests/model/test_model.py`` (or
 under pytest). They cover three hand-worked tests, the two-boxes-heading-west
-case, the shortfall of exactly 4,096 and the batch and reset rules. One check
+case, the shortfall of exactly 4,096, the batch and reset rules and a stream
+whose unused bits are filled at random. One check
 replaces the floor shift by a shift that truncates toward zero and fails
 unless the hand-worked tests then fail. To see the whole suite fail that way,
 add ``--broken``.
@@ -123,16 +125,22 @@ Case           Words  Cycles   Contents
 ``workload``   1,603  5,300    One frame and one configuration, then 64
                                trajectories in 16 full batches, so every row
                                runs four batches back to back. No test
-                               collides, and 16% of the tests fall inside the
-                               inflation radius. The testbench measures
-                               throughput and records activity on this case.
-``collisions`` 1,306  3,700    Collisions in steps 0, 1, 2, 3, 5, 7, 14 and
-                               15, touching (margin 0), shallow and deep ones.
-                               A lane collides early while the others run on,
-                               a batch ends entirely in step 0, and further
-                               batches follow on the same rows. Batches of 1,
-                               2 and 3 trajectories end with the end-of-batch
-                               flag.
+                               collides, and 18% of the tests fall inside the
+                               inflation radius. Every trajectory also meets
+                               near ties of the ego-axis gaps (see below). The
+                               testbench measures throughput and records
+                               activity on this case.
+``collisions`` 1,450  4,200    Four batches open the case in which every lane
+                               ends in a collision with the deep box in steps
+                               3 to 6, which saturates the cost. Each row is
+                               still busy when the next of them closes, so
+                               every tile gets one. Then collisions in steps
+                               0, 1, 2, 3, 5, 7, 14 and 15, touching (margin
+                               0), shallow and deep ones. A lane collides early
+                               while the others run on, a batch ends entirely
+                               in step 0, and further batches follow on the
+                               same rows. Batches of 1, 2 and 3 trajectories
+                               end with the end-of-batch flag.
 ``reconfig``   3,571  6,400    Frame 1 loads while batches run on frame 0, a
                                configuration then selects frame 1, and frame 0
                                is reloaded while frame 1 is in use. Five
@@ -141,7 +149,7 @@ Case           Words  Cycles   Contents
                                partial batch is closed by a frame header and
                                one by a configuration header. The 18 batches
                                fill all eight slots and reuse each.
-``extremes``   1,144  2,200    Headings of 0, 90, 180 and 270 degrees, ego and
+``extremes``   1,144  3,200    Headings of 0, 90, 180 and 270 degrees, ego and
                                box both at (-2048, 0), vectors with -2048 and
                                2047 components and the zero vector, centres at
                                -2^19 and 2^19 - 1, half-extents of 0 and 2,047,
@@ -157,10 +165,64 @@ Case           Words  Cycles   Contents
                                configuration, frame and trajectories follow,
                                and a last batch uses the frame that was loaded
                                before the first reset.
+``pressure``   5,756  39,700   80 batches of 1 to 4 trajectories for the
+                               eight batch slots, meant to run with
+                               ``out_ready`` high in 1% of the cycles. Every
+                               unused bit is random, and every payload word
+                               carries the trajectory kind in bits 127:124.
+                               The case opens with one round for each row
+                               (see below). Then eight long batches hold every
+                               slot when a second configuration arrives, three
+                               batches later a third configuration writes the
+                               first one's set while its batches still run and
+                               is held, and a reload of frame 0 closes a batch
+                               on that frame and is held until the batch has
+                               been read.
 ============== ====== ======== ================================================
 
 The cycle column is the generator's estimate. The ``collisions``,
-``reconfig`` and ``reset`` cases place their collisions on three boxes per
-step that lie far from the road (a deep one of 2,047 x 2,047, one that is met
-at a margin of exactly 0 and a shallow one at -35). The other boxes are placed
-so that they clear every trajectory of the case.
+``reconfig``, ``reset`` and ``pressure`` cases place their collisions on three
+boxes per step that lie far from the road (a deep one of 2,047 x 2,047, one
+that is met at a margin of exactly 0 and a shallow one at -35). The other
+boxes are placed so that they clear every trajectory of the case.
+
+Which row takes a batch is free, and a fault can sit in one tile or one row
+sequencer alone, so every special test must reach all 16 tiles. The
+generator cannot see the rows, so the cases are built to spread their
+batches. In a simulation of the RTL the row field of the results showed every
+tile with four ``workload`` trajectories and the four saturating
+``collisions`` batches on rows 0 to 3.
+
+Near ties
+~~~~~~~~~
+
+The margin is the larger of the two ego-axis gaps and the two box-axis gaps.
+A wrong choice between the two ego-axis gaps shows in the cost only when the
+two gaps lie close together, both lie above the box-axis gaps, and the margin
+is inside the inflation radius. Outside a collision this needs a box turned by
+up to 2 degrees against the ego and placed beside one of its corners, because
+a box-axis gap exceeds the tie otherwise. The generator slides such a box
+along the ego's y axis until the two gaps are 1 to 7 apart, and keeps it when
+it clears every other trajectory of its step. For each of the 64 workload
+trajectories it adds ties until a misread of any of bits 1 to 21 of either
+gap would change that trajectory's cost, which takes about five ties each.
+The goal fails when a trajectory misses a bit or saturates its cost, which
+would hide the ties. Bit 0 is left out, because it needs ties exactly 1
+apart and takes ten times as long to place.
+
+Pressure rounds
+~~~~~~~~~~~~~~~
+
+A row reserves its next batch only once every result of the batch before the
+running one has left the east port. A row that reserved too early shows only
+when a tile then holds three results, which needs slow results and a row
+that runs short batches while the others are busy. Each round of the
+``pressure`` case therefore opens with four batches that the rows take in
+turn: the round's row gets one that ends in step 7, and the others get ones
+that end in step 3 or 4 and then three long batches. Five short batches
+follow, whose lanes all collide in step 0 or 1, and they fall to the round's
+row alone while the results of the opening batches still drain. An idle
+time of 7,000 cycles lets every result leave before the next round. The RTL
+gives a batch that two rows could take to the row of lower index, which is
+why each opening batch must still run when the next one closes. With another
+choice the rounds still pass, but a round may miss its row.

@@ -12,7 +12,8 @@ from crake_model import Box, Config, Pose
 
 CASE_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
-SEEDS = {"workload": 101, "collisions": 202, "reconfig": 303, "extremes": 404, "reset": 505}
+SEEDS = {"workload": 101, "collisions": 202, "reconfig": 303, "extremes": 404, "reset": 505,
+         "pressure": 606}
 
 # Half-length and half-width ranges of the roadside classes
 SHAPES = {
@@ -84,7 +85,7 @@ def clears(box, poses, ego):
 
 # Without a spread the boxes line the whole road. With one they crowd
 # around the mean ego position of each step.
-def road_frame(rng, trajectories, ego, absent=0, spread=None):
+def road_frame(rng, trajectories, ego, absent=0, spread=None, placed=None):
     frame = []
     for step in range(model.STEPS):
         poses = [poses[step] for poses in trajectories]
@@ -92,12 +93,13 @@ def road_frame(rng, trajectories, ego, absent=0, spread=None):
         if spread:
             centre = sum(pose.x for pose in poses) // len(poses)
             x_range, y_range = (centre - spread, centre + spread), (300, 900)
-        boxes = []
+        boxes = list(placed[step]) if placed else []
+        first = len(boxes)
         while len(boxes) < TRAP_DEEP:
             candidate = roadside_box(rng, x_range, y_range)
             if clears(candidate, poses, ego):
                 boxes.append(candidate)
-        for index in rng.sample(range(TRAP_DEEP), absent):
+        for index in rng.sample(range(first, TRAP_DEEP), absent):
             boxes[index] = boxes[index]._replace(present=False)
         boxes += [TRAPS[index] for index in sorted(TRAPS)]
         frame.append(boxes)
@@ -132,15 +134,108 @@ def road_with_trap(rng, ego, trap=None, step=None):
     return poses
 
 
+# Near ties of the two ego-axis gaps
+
+TIE_BITS = range(1, 22)
+
+
+def invert_bit(value, bit):
+    value = (value & ((1 << 22) - 1)) ^ (1 << bit)
+    return value - (1 << 22) if value >> 21 else value
+
+
+# Bits of either ego-axis gap that change the shortfall when they are misread
+# in the comparison that picks the larger of the two
+def tie_bits(stages, radius):
+    gaps = [stages["g%d" % axis] for axis in range(4)]
+    bits = set()
+    for operand in (0, 1):
+        for bit in range(22):
+            compared = gaps[:2]
+            compared[operand] = invert_bit(compared[operand], bit)
+            larger = gaps[0] if compared[0] > compared[1] else gaps[1]
+            margin = max(larger, gaps[2], gaps[3])
+            if (radius - margin if margin < radius else 0) != stages["shortfall"]:
+                bits.add((operand, bit))
+    return bits
+
+
+# Turn a box by up to 2 degrees against the ego, put it beside one of its
+# corners and slide it along the ego's y axis, until its ego-axis gaps are 1
+# to 7 apart and both above the box-axis gaps, with the margin in the outer
+# half of the radius. A tie that lies further apart leaves low bits
+# unchecked, and one under a box-axis gap hides the comparison altogether.
+# The box must also show at least two of the bits still missing.
+def tie_box(rng, pose, ego, radii, others, missing):
+    yaw = math.atan2(pose.sin, pose.cos)
+    for attempt in range(5000):
+        kind = rng.choice(sorted(SHAPES))
+        lengths, widths = SHAPES[kind]
+        length, width = rng.randint(*lengths), rng.randint(*widths)
+        radius = radii[kind]
+        margin = rng.randint(radius // 2, radius * 7 // 8)
+        along = rng.choice((-1, 1)) * (ego[0] + length + margin)
+        across = rng.choice((-1, 1)) * (ego[1] + width + margin)
+        vector = heading(math.degrees(yaw) + rng.uniform(-2.0, 2.0))
+        for slide in range(-20, 21):
+            x = along * math.cos(yaw) - (across + slide) * math.sin(yaw)
+            y = along * math.sin(yaw) + (across + slide) * math.cos(yaw)
+            box = Box(pose.x + round(x), pose.y + round(y), *vector, length, width, kind, True)
+            stages = model.sat_test(pose, ego[0], ego[1], box, radius).stages
+            gaps = [stages["g%d" % axis] for axis in range(4)]
+            difference = gaps[0] - gaps[1]
+            if not (0 < stages["margin"] < radius and 1 <= abs(difference) <= 7
+                    and max(gaps[2:]) < stages["margin"]):
+                continue
+            bits = tie_bits(stages, radius)
+            if len(bits & missing) >= min(2, len(missing)) and clears(box, others, ego):
+                return box, bits
+    return None, set()
+
+
+# Place ties for each trajectory until a misread of any bit of either gap
+# changes its cost. Bit 0 is left out, because it needs ties exactly 1 apart
+# and takes ten times as long to place.
+def place_ties(rng, trajectories, ego, radii):
+    placed = {step: [] for step in range(model.STEPS)}
+    wanted = {(operand, bit) for operand in (0, 1) for bit in TIE_BITS}
+    for index, poses in enumerate(trajectories):
+        seen = set()
+        for count in range(2 * model.STEPS):
+            step = (index + 7 * count) % model.STEPS
+            others = [other[step] for other in trajectories if other is not poses]
+            box, bits = tie_box(rng, poses[step], ego, radii, others, wanted - seen)
+            if box:
+                placed[step].append(box)
+                seen |= bits
+            if wanted <= seen:
+                break
+        else:
+            raise ValueError("trajectory %d misses ties for %s" % (index, sorted(wanted - seen)))
+    return placed
+
+
 # Case assembly
 
 class Case:
 
-    def __init__(self, name):
+    def __init__(self, name, noise=False):
         self.name = name
         self.rng = random.Random(SEEDS[name])
         self.events = []
         self.ids = set()
+        self.noise = noise
+
+    # Fill the unused bits from bit low up at random when the case asks for it.
+    # Payload words also get the trajectory kind in bits 127:124, so a parser
+    # that takes them for headers fails.
+    def fill(self, word, low, payload=False):
+        if not self.noise:
+            return word
+        word |= self.rng.getrandbits(124 - low) << low
+        if payload:
+            word |= model.KIND_TRAJECTORY << 124
+        return word
 
     def new_id(self, ident=None):
         while ident is None or ident in self.ids:
@@ -152,14 +247,17 @@ class Case:
         self.events += [(model.EVENT_WORD, word) for word in words]
 
     def config(self, config):
-        self.words(model.config_packet(config))
+        header, word = model.config_packet(config)
+        self.words([self.fill(header, 0), self.fill(word, 119, payload=True)])
 
     def frame(self, target, frame, cut=None):
-        packet = model.frame_packet(target, frame)
+        header, *boxes = model.frame_packet(target, frame)
+        packet = [self.fill(header, 1)] + [self.fill(word, 90, payload=True) for word in boxes]
         self.words(packet if cut is None else packet[:cut])
 
     def trajectory(self, poses, end_of_batch=False, ident=None, cut=None):
-        packet = model.trajectory_packet(self.new_id(ident), poses, end_of_batch)
+        header, *words = model.trajectory_packet(self.new_id(ident), poses, end_of_batch)
+        packet = [self.fill(header, 33)] + words
         self.words(packet if cut is None else packet[:cut])
 
     # Flag the last trajectory of a partial batch, a full one closes by itself
@@ -183,10 +281,14 @@ class Case:
 def workload():
     case = Case("workload")
     ego = (300, 120)
-    trajectories = [road_trajectory(case.rng) for index in range(64)]
-    print("  placing boxes clear of 64 trajectories")
-    frame = road_frame(case.rng, trajectories, ego, spread=1500)
     config = Config(*ego, (256, 384, 320, 512, 200, 448, 300, 640), 0)
+    trajectories = [road_trajectory(case.rng) for index in range(64)]
+    print("  placing ego-axis ties for 64 trajectories")
+    ties = place_ties(case.rng, trajectories, ego, config.radii)
+    print("  %d ties, at most %d in one step" % (sum(map(len, ties.values())),
+                                                 max(map(len, ties.values()))))
+    print("  placing boxes clear of 64 trajectories")
+    frame = road_frame(case.rng, trajectories, ego, spread=1500, placed=ties)
 
     case.frame(0, frame)
     case.config(config)
@@ -201,8 +303,12 @@ def collisions():
     case = Case("collisions")
     ego = (300, 120)
     config = Config(*ego, (256, 384, 320, 512, 200, 448, 2000, 640), 0)
-    # Lanes as (trap, step), None for a clean run
-    plan = [
+    # Lanes as (trap, step), None for a clean run. The first four batches end
+    # every lane in a saturating collision after step 3, so each row is still
+    # busy when the next one closes and every tile sees one.
+    deep = [3, 4, 5, 6]
+    plan = [[(TRAP_DEEP, deep[(lane + batch) % 4]) for lane in range(4)] for batch in range(4)]
+    plan += [
         [(TRAP_TOUCH, 0), (TRAP_SHALLOW, 3), (TRAP_DEEP, 15), None],
         [(TRAP_DEEP, 0), (TRAP_TOUCH, 0), (TRAP_SHALLOW, 0), (TRAP_SHALLOW, 0)],
         [(TRAP_SHALLOW, 7)],
@@ -487,7 +593,99 @@ def reset():
     return case
 
 
-CASES = [workload, collisions, reconfig, extremes, reset]
+# Batch slots used up under back-pressure, with configuration and frame holds
+
+def pressure():
+    case = Case("pressure", noise=True)
+    ego = (300, 120)
+    first = Config(*ego, (256, 384, 320, 512, 200, 448, 2000, 640), 0)
+    second = Config(*ego, (300, 200, 400, 256, 350, 150, 1500, 500), 1)
+    third = Config(*ego, (128, 256, 64, 1024, 96, 200, 2500, 700), 0)
+    fourth = Config(*ego, (400, 100, 640, 256, 320, 128, 1000, 300), 0)
+
+    # Keep one ego size, so every trap pose collides as planned
+    def lanes(*plan):
+        return [road_with_trap(case.rng, ego, *(lane or ())) for lane in plan]
+
+    # Short batches end every lane in a collision in step 0 or 1, so their
+    # results come while the batches before them still wait at the east port
+    traps = [TRAP_SHALLOW, TRAP_TOUCH, TRAP_DEEP]
+
+    def short(size, shift=0):
+        return lanes(*[(traps[(lane + shift) % 3], (lane + shift) % 2) for lane in range(size)])
+
+    # One round for each row. The rows take the four opening batches in turn,
+    # because each runs past the next one's closing, and rows of lower index win
+    # a batch that two could take. The round's row gets the one that ends in
+    # step 7, the others end in step 3 or 4 and then take long ones, so the
+    # short batches that follow fall to the round's row alone. The idle time
+    # lets the results drain between rounds.
+    rounds = []
+    for row in range(4):
+        opening = [lanes(*[(traps[(lane + index) % 3], 7 if index == row else 3 + lane % 2)
+                           for lane in range(4)]) for index in range(4)]
+        rounds.append(opening + [lanes(None, None, None, None) for index in range(3)]
+                      + [short(4, index) for index in range(5)])
+
+    # Batches of every size, in stream order. The first configuration's last
+    # eight batches are long, so they hold every slot when the second one
+    # arrives and still run when the third one does.
+    long_batches = [lanes(None, None, None, None), lanes(None, (TRAP_SHALLOW, 9), None, None),
+                    lanes(None, None), lanes(None, None, None, None),
+                    lanes(None, None, None, None), lanes(None, None, None),
+                    lanes(None, None, None, None), lanes(None, None, (TRAP_SHALLOW, 12), None)]
+    before = [short(4), short(1, 1), short(4, 2), lanes((TRAP_SHALLOW, 3), None, (TRAP_TOUCH, 1)),
+              short(2)] + long_batches
+    between = [short(4, 1), lanes(None, None, (TRAP_SHALLOW, 4), None), short(1)]
+    again = [short(4), lanes(None, None, (TRAP_SHALLOW, 2), None), short(4, 2),
+             lanes((TRAP_SHALLOW, 5), None), short(4, 1), lanes((TRAP_SHALLOW, 0), None, None)]
+    after = [lanes(None, (TRAP_SHALLOW, 1), None, None), short(4, 1), short(1, 2), short(4),
+             lanes(None, None, (TRAP_TOUCH, 7)), short(4, 2), lanes((TRAP_TOUCH, 12), None, None),
+             short(4), lanes(None), short(4, 1)]
+
+    def flat(batches):
+        return [poses for batch in batches for poses in batch]
+
+    print("  placing boxes for three frame loads")
+    frame_first = road_frame(case.rng, flat(sum(rounds, []) + before + again), ego, absent=3)
+    frame_second = road_frame(case.rng, flat(between), ego)
+    frame_reload = road_frame(case.rng, flat(after), ego, absent=5)
+
+    # Hand each row its round
+    case.frame(0, frame_first)
+    case.frame(1, frame_second)
+    case.config(first)
+    for batches in rounds:
+        for batch in batches:
+            case.batch(batch)
+        case.idle(7000)
+
+    # Fill every slot on the first configuration and frame
+    for batch in before:
+        case.batch(batch)
+
+    # The second configuration takes the other set while every slot is in use
+    case.config(second)
+    for batch in between:
+        case.batch(batch)
+
+    # The third writes the first one's set while its long batches still run,
+    # so its word is held
+    case.config(third)
+    for batch in again[:-1]:
+        case.batch(batch)
+    for poses in again[-1]:
+        case.trajectory(poses)
+
+    # Reload frame 0 behind a batch on it, closed by the frame header
+    case.frame(0, frame_reload)
+    case.config(fourth)
+    for batch in after:
+        case.batch(batch)
+    return case
+
+
+CASES = [workload, collisions, reconfig, extremes, reset, pressure]
 
 
 # Test counts for the progress report
@@ -497,7 +695,19 @@ class Coverage:
     def __init__(self):
         self.counts = dict.fromkeys(["tests", "inside radius", "collisions",
                                      "shortfall saturations", "relative cosine 2048",
-                                     "rotation extremes", "offset beyond 2^19"], 0)
+                                     "rotation extremes", "offset beyond 2^19",
+                                     "fully tied trajectories"], 0)
+        self.wanted = {(operand, bit) for operand in (0, 1) for bit in TIE_BITS}
+        self.tied = None
+        self.cost = 0
+
+    # Count the last trajectory as tied when its ties cover every wanted bit and
+    # its cost did not saturate, which would hide them
+    def next_trajectory(self):
+        if self.tied is not None and self.cost < model.COST_MAX and self.wanted <= self.tied:
+            self.counts["fully tied trajectories"] += 1
+        self.tied = set()
+        self.cost = 0
 
     def __call__(self, step, pose, config, box, test, cost):
         stages = test.stages
@@ -508,13 +718,16 @@ class Coverage:
         self.counts["relative cosine 2048"] += stages["rc"] == 2048
         self.counts["rotation extremes"] += stages["rc"] == 4096 or abs(stages["rs"]) == 4095
         self.counts["offset beyond 2^19"] += max(abs(stages["dx"]), abs(stages["dy"])) >= 1 << 19
+        if abs(stages["g0"] - stages["g1"]) <= 32 and stages["shortfall"] > 0:
+            self.tied |= tie_bits(stages, config.radii[box.kind])
+        self.cost = cost
 
     def report(self):
         return ", ".join("%s %d" % item for item in self.counts.items())
 
 
 # Rough engine timing, for sizing the cases only. It follows rows, batch
-# slots and frame holds and leaves out the pipeline and the result path.
+# slots and the holds, and leaves out the pipeline and the result path.
 class TimedEngine(model.Engine):
 
     STEP_CYCLES = 64
@@ -525,7 +738,8 @@ class TimedEngine(model.Engine):
         self.clock = 0
         self.rows = [0] * 4
         self.running = []
-        self.holds = {"slot": 0, "frame": 0}
+        self.current_set = 0
+        self.holds = {"slot": 0, "frame": 0, "configuration": 0}
 
     def run(self, events):
         for code, value in events:
@@ -538,25 +752,44 @@ class TimedEngine(model.Engine):
                 self.clock += max(value, 4) + 5
                 self.rows = [self.clock] * 4
                 self.running = []
+                self.current_set = 0
                 self.reset()
         self.finish()
-        return max([self.clock] + [end for end, frame in self.running])
+        self.observe.next_trajectory()
+        return max([self.clock] + [end for end, frame, used in self.running])
 
     def _header(self, word):
         kind = model.packet_kind(word)
         if kind == model.KIND_FRAME:
             target = model.field(word, 0, 1)
             self.close_batch()
-            ends = [end for end, frame in self.running if frame == target and end > self.clock]
+            ends = [end for end, frame, used in self.running
+                    if frame == target and end > self.clock]
             if ends:
                 self.holds["frame"] += 1
                 self.clock = max(ends)
         if kind == model.KIND_TRAJECTORY and not self.open_batch:
-            ends = sorted(end for end, frame in self.running if end > self.clock)
+            ends = sorted(end for end, frame, used in self.running if end > self.clock)
             if len(ends) >= self.SLOTS:
                 self.holds["slot"] += 1
                 self.clock = ends[-self.SLOTS]
         super()._header(word)
+
+    # Hold a configuration word while a batch still uses the set it writes
+    def _payload(self):
+        if self.kind == model.KIND_CONFIG:
+            target = 1 - self.current_set
+            ends = [end for end, frame, used in self.running
+                    if used == target and end > self.clock]
+            if ends:
+                self.holds["configuration"] += 1
+                self.clock = max(ends)
+            self.current_set = target
+        super()._payload()
+
+    def _trajectory(self):
+        self.observe.next_trajectory()
+        super()._trajectory()
 
     def close_batch(self):
         if self.open_batch:
@@ -564,26 +797,40 @@ class TimedEngine(model.Engine):
             row = self.rows.index(min(self.rows))
             start = max(self.clock, self.rows[row])
             self.rows[row] = start + steps * self.STEP_CYCLES
-            self.running.append((self.rows[row] + 20, self.config.frame))
+            self.running.append((self.rows[row] + 20, self.config.frame, self.current_set))
         super().close_batch()
+
+
+def batch_sizes(results):
+    return {sum(r.batch == b for r in results) for b in {r.batch for r in results}}
+
+
+# Four batches in a row whose every lane ends in a saturated collision
+def saturated_run(results):
+    batches = sorted({r.batch for r in results})
+    full = [sum(r.batch == b and r.collided and r.cost == model.COST_MAX for r in results) == 4
+            for b in batches]
+    return any(all(full[index:index + 4]) for index in range(len(full) - 3))
 
 
 # What each case must contain
 GOALS = {
     "workload": [
         ("64 or more trajectories in full batches",
-         lambda results, counts: len(results) >= 64 and all(
-             sum(r.batch == b for r in results) == 4 for b in {r.batch for r in results})),
+         lambda results, counts: len(results) >= 64 and batch_sizes(results) == {4}),
         ("no collision", lambda results, counts: counts["collisions"] == 0),
         ("a tenth of the tests inside the radius",
          lambda results, counts: counts["inside radius"] * 10 >= counts["tests"]),
+        ("ego-axis ties in every trajectory that show bits %d to %d of both gaps"
+         % (TIE_BITS[0], TIE_BITS[-1]),
+         lambda results, counts: counts["fully tied trajectories"] == len(results)),
     ],
     "collisions": [
         ("collisions in steps 0, 3 and 15",
          lambda results, counts: {0, 3, 15} <= {r.step for r in results if r.collided}),
         ("batches of 1, 2 and 3 trajectories",
-         lambda results, counts: {1, 2, 3} <= {sum(r.batch == b for r in results)
-                                               for b in {r.batch for r in results}}),
+         lambda results, counts: {1, 2, 3} <= batch_sizes(results)),
+        ("four batches in a row saturated in every lane", lambda results, counts: saturated_run(results)),
     ],
     "reconfig": [
         ("more batches than slots", lambda results, counts: len({r.batch for r in results}) > 8),
@@ -603,6 +850,14 @@ GOALS = {
     "reset": [
         ("results before the first two resets and after the last",
          lambda results, counts: {r.segment for r in results} == {0, 1, 3}),
+    ],
+    "pressure": [
+        ("three times as many batches as slots",
+         lambda results, counts: len({r.batch for r in results}) >= 24),
+        ("batches of 1, 2, 3 and 4 trajectories",
+         lambda results, counts: batch_sizes(results) == {1, 2, 3, 4}),
+        ("a configuration hold and a frame hold",
+         lambda results, counts: counts["configuration holds"] > 0 and counts["frame holds"] > 0),
     ],
 }
 
@@ -636,12 +891,14 @@ def main(argv):
         print("  %d events, %d stream words, about %d cycles" % (len(case.events), words, cycles))
         print("  " + summarize(results))
         print("  " + coverage.report())
-        print("  holds: %d for a batch slot, %d for a frame"
-              % (timed.holds["slot"], timed.holds["frame"]))
+        print("  holds: %d for a batch slot, %d for a frame, %d for a configuration"
+              % (timed.holds["slot"], timed.holds["frame"], timed.holds["configuration"]))
 
         # Check the case goals
+        counts = dict(coverage.counts)
+        counts.update(("%s holds" % kind, count) for kind, count in timed.holds.items())
         for text, goal in GOALS[case.name]:
-            if not goal(results, coverage.counts):
+            if not goal(results, counts):
                 print("FAIL %s: %s" % (case.name, text))
                 return 1
             print("  goal met: " + text)

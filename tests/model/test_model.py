@@ -1,5 +1,6 @@
 # crake-oce model self-checks
 
+import random
 import sys
 from pathlib import Path
 
@@ -237,10 +238,38 @@ def test_reset_segments():
     assert [(r.id, r.batch, r.segment) for r in results] == [(1, 0, 0), (4, 1, 1)]
 
 
+# Unused bits of every word, and a header kind in the top bits of payload
+# words, must leave every result as it is
+def test_unused_bits_ignored():
+    noise = random.Random(7)
+
+    def fill(word, low, payload=False):
+        word |= noise.getrandbits(124 - low) << low
+        return word | model.KIND_TRAJECTORY << 124 if payload else word
+
+    frame = [[box(300, 60 * index, EAST, 100, 50, kind=index % 8) for index in range(64)]
+             for step in range(16)]
+    config = Config(100, 50, (100, 200, 300, 400, 500, 600, 700, 800), 0)
+    header, *boxes = model.frame_packet(0, frame)
+    clean = [header] + boxes
+    filled = [fill(header, 1)] + [fill(word, 90, payload=True) for word in boxes]
+    header, word = model.config_packet(config)
+    clean += [header, word]
+    filled += [fill(header, 0), fill(word, 119, payload=True)]
+    for ident in range(3):
+        header, *poses = model.trajectory_packet(ident, straight_poses(), end_of_batch=ident == 2)
+        clean += [header] + poses
+        filled += [fill(header, 33)] + poses
+
+    expected = model.run_case([(model.EVENT_WORD, word) for word in clean])
+    assert any(result.cost for result in expected)
+    assert model.run_case([(model.EVENT_WORD, word) for word in filled]) == expected
+
+
 TESTS = [test_separating, test_touching, test_deep_collision, test_r1_west_pair,
          test_rotation_range, test_r7_shortfall_saturates, test_accumulation_saturates,
          test_absent_box, test_word_round_trip, test_batch_closing, test_undefined_state,
-         test_reset_segments]
+         test_reset_segments, test_unused_bits_ignored]
 
 
 # A floor shift that truncates toward zero must be caught. Run the hand-worked
