@@ -289,3 +289,4 @@ clean:
 
 -include flow/crake_oce/rules.mk
 include checks.mk
+include own.mk

@@ -126,9 +126,11 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low, and must be held low for at least 4
-cycles of ``clk``. ``in_ready`` and ``out_valid`` are low from the first edge
-at which ``rst_n`` is sampled low until the edge after the logic has left
-reset, so no word is taken and no result is offered in that time. When the
+cycles of ``clk``. It is sampled by one register at the west pins, so
+``in_ready`` and ``out_valid`` fall at the edge after the first one at which
+``rst_n`` is sampled low, four edges before the logic enters reset, and stay
+low until the edge after the logic has left reset. No word is taken and no
+result is offered while the logic is in reset. When the
 engine alone is reset, the sender abandons the packet it was sending and its
 next word is a header. After a reset the configuration is undefined until the
 next configuration packet, batches in flight are lost with their results, and

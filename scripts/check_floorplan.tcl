@@ -117,6 +117,8 @@ proc settings_top_layer {design} {
 # Signal wires above a layer, once the level is routed
 proc check_wires {top_layer} {
     set above 0
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
     foreach net [$::block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             continue
@@ -125,8 +127,9 @@ proc check_wires {top_layer} {
         if {$wire eq "NULL"} {
             continue
         }
-        foreach shape [$wire getShapes] {
-            if {[regexp {M([0-9]+)} [[$shape getTechLayer] getName] -> number] && $number > $top_layer} {
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {![$shape isVia] && [regexp {M([0-9]+)} [[$shape getTechLayer] getName] -> number] && $number > $top_layer} {
                 incr above
                 break
             }

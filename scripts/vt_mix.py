@@ -42,9 +42,14 @@ def main():
     parser.add_argument("--max-slvt-pct", type=float, default=28.0)
     args = parser.parse_args()
 
-    levels = {"crake_tile": (count_def(args.tile), 1)}
-    if args.top:
-        levels["crake_oce"] = (count_def(args.top), 1)
+    try:
+        levels = {"crake_tile": (count_def(args.tile), 1)}
+        if args.top is not None:
+            levels["crake_oce"] = (count_def(args.top), 1)
+    except (OSError, SystemExit) as error:
+        print(f"FAIL {error}")
+        print("VT MIX FAIL")
+        return 1
     total = {}
     failed = False
     for name, (counts, _) in levels.items():

@@ -1,0 +1,219 @@
+# The project's own checks
+
+include tools/own.mk
+
+OWN = $(BUILD)/own
+OWN_TILE = $(BUILD)/crake_tile
+OWN_OCE = $(BUILD)/crake_oce
+PYTHON = python3
+
+# The checks read other levels' builds as they stand and never rebuild them,
+# so no target here has them as prerequisites. A check fails when one of its
+# inputs is missing.
+
+# Tile: its final database, DEF, netlist, parasitics and chains
+OWN_TILE_ODB = $(OWN_TILE)/final/crake_tile.odb
+OWN_TILE_DEF = $(OWN_TILE)/final/crake_tile.def
+OWN_TILE_NETLIST = $(OWN_TILE)/views/crake_tile.v
+OWN_TILE_CHAINS = $(OWN_TILE)/views/crake_tile.chains
+
+# Top: the DEF of its latest checkpoint, found once and only when a check
+# needs it. The final database comes with its views: netlist, parasitics and
+# chains. An earlier checkpoint gets its netlist and parasitics written here,
+# and its chains are those of the stitching stage.
+OWN_OCE_DEF = $(eval OWN_OCE_DEF := $(or $(shell $(PYTHON) scripts/latest_checkpoint.py $(OWN_OCE) crake_oce),$(OWN_OCE)/no-checkpoint.def))$(OWN_OCE_DEF)
+OWN_OCE_ODB = $(OWN_OCE_DEF:.def=.odb)
+OWN_OCE_FINAL = $(filter $(OWN_OCE)/final/%,$(OWN_OCE_DEF))
+OWN_OCE_VIEWS = $(OWN_OCE)/views
+OWN_OCE_CHAINS = $(if $(OWN_OCE_FINAL),$(OWN_OCE_VIEWS)/crake_oce.chains,$(lastword $(wildcard $(OWN_OCE)/*_scan_stitch.chains)))
+OWN_OCE_MODES = func constraints/crake_oce_func.sdc shift constraints/crake_oce_shift.sdc
+
+# Sources of the RTL simulations: the design with the project's SRAM and clock gate models
+OWN_RTL = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
+
+# Cell models of gate-level runs, with the other threshold voltages mapped onto RVT
+OWN_CELL_MODELS = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+OWN_SRAM_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+
+# $(call own_fresh,STAMP,FILES): true when STAMP holds the sums of FILES
+own_fresh = { [ -f $(1) ] && sha256sum $(2) 2>/dev/null | cmp -s - $(1); }
+
+$(OWN)/cells/vt_wrappers.v: scripts/cell_wrappers.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/cell_wrappers.py --models $(OWN_CELL_MODELS) --output $@
+
+# Top netlist of the latest checkpoint, taken again when that changes
+$(OWN)/netlist/crake_oce.v: FORCE
+	@mkdir -p $(@D)
+	@test -f "$(OWN_OCE_ODB)" || { echo "netlist: no checkpoint of crake_oce"; exit 1; }
+	@if [ -n "$(OWN_OCE_FINAL)" ]; then \
+	    if ! $(call own_fresh,$@.sum,$(OWN_OCE_VIEWS)/crake_oce.v); then \
+	        echo "netlist: crake_oce from $(OWN_OCE_VIEWS)/crake_oce.v"; \
+	        cp $(OWN_OCE_VIEWS)/crake_oce.v $@ && sha256sum $(OWN_OCE_VIEWS)/crake_oce.v > $@.sum; fi; \
+	elif ! $(call own_fresh,$@.sum,$(OWN_OCE_ODB) flow/write_netlist.tcl flow/open.tcl); then \
+	    echo "netlist: crake_oce from $(OWN_OCE_ODB)"; \
+	    $(call layout_env,crake_oce) FLOW_DROP_PORTS= FLOW_INPUT=$(OWN_OCE_ODB) FLOW_OUTPUT=$@ \
+	        $(PNR_RUN) flow/write_netlist.tcl > $(@D)/crake_oce.log 2>&1 || { tail -20 $(@D)/crake_oce.log; rm -f $@; exit 1; }; \
+	    sha256sum $(OWN_OCE_ODB) flow/write_netlist.tcl flow/open.tcl > $@.sum; fi
+
+# Top parasitics of the latest checkpoint: the final views' extraction, or
+# else extracted or estimated here
+OWN_OCE_VIEW_SPEFS = $(OWN_OCE_VIEWS)/crake_oce_ss.spef $(OWN_OCE_VIEWS)/crake_oce_ff.spef
+$(OWN)/timing/crake_oce.source: FORCE
+	@mkdir -p $(@D)
+	@test -f "$(OWN_OCE_ODB)" || { echo "parasitics: no checkpoint of crake_oce"; exit 1; }
+	@if [ -n "$(OWN_OCE_FINAL)" ]; then \
+	    if ! $(call own_fresh,$@.sum,$(OWN_OCE_VIEW_SPEFS)); then \
+	        rm -f $@; \
+	        for corner in ss ff; do cp $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef $(@D)/crake_oce_$$corner.spef || exit 1; done; \
+	        echo "extracted from the routes of $(OWN_OCE_ODB), as its views hold them" > $@; \
+	        sha256sum $(OWN_OCE_VIEW_SPEFS) > $@.sum; fi; \
+	elif ! $(call own_fresh,$@.sum,$(OWN_OCE_ODB) scripts/top_parasitics.tcl flow/open.tcl); then \
+	    rm -f $@; \
+	    $(call layout_env,crake_oce) FLOW_INPUT=$(OWN_OCE_ODB) CHECK_OUTPUT=$(@D)/crake_oce \
+	        $(PNR_RUN) scripts/top_parasitics.tcl > $(@D)/parasitics.log 2>&1 || { tail -20 $(@D)/parasitics.log; exit 1; }; \
+	    sha256sum $(OWN_OCE_ODB) scripts/top_parasitics.tcl flow/open.tcl > $@.sum; fi
+	@sed 's/^/parasitics: /' $@
+
+# Checks
+#
+# Each check runs as own-run-NAME, which prints its output, keeps it in
+# $(OWN)/logs/NAME.log and leaves its exit status in $(OWN)/status/NAME, so
+# own-checks runs every check even after one has failed.
+OWN_CHECKS = latency reset-x scan flat-timing vt floorplan
+
+# $(call own_run,NAME,COMMANDS,PREREQUISITES)
+define own_run
+.PHONY: own-run-$(1)
+own-run-$(1): $(3)
+	@mkdir -p $(OWN)/logs $(OWN)/status
+	@rm -f $(OWN)/status/$(1)
+	@start=$$$$SECONDS; { $(2); } 2>&1 | tee $(OWN)/logs/$(1).log; status=$$$${PIPESTATUS[0]}; \
+	    echo $$$$status > $(OWN)/status/$(1); \
+	    echo "$(1): $$$$((SECONDS - start)) s, status $$$$status, log $(OWN)/logs/$(1).log"
+endef
+
+# Both latency bounds on the RTL
+$(eval $(call own_run,latency,\
+    $(PYTHON) scripts/check_latency.py --simulator '$(OWN_SIM)' --build $(OWN)/latency --sources $(OWN_RTL)))
+
+# Control outputs after the shortest reset from an unknown state, on the RTL
+# and on the top's latest netlist with the tile netlist in each tile instance
+$(eval $(call own_run,reset-x,\
+    $(PYTHON) scripts/check_reset_x.py --simulator '$(OWN_SIM)' --build $(OWN)/reset_x/rtl --sources $(OWN_RTL); \
+    rtl=$$$$?; \
+    $(PYTHON) scripts/check_reset_x.py --simulator '$(OWN_SIM_GATES)' --build $(OWN)/reset_x/netlist \
+        --sources $(OWN_CELL_MODELS) $(OWN)/cells/vt_wrappers.v $(OWN_SRAM_MODELS) $(OWN)/netlist/crake_oce.v $(OWN_TILE_NETLIST) \
+        --netlist $(OWN)/netlist/crake_oce.v; \
+    [ $$$$? -eq 0 ] && [ $$$$rtl -eq 0 ],\
+    $(OWN)/cells/vt_wrappers.v $(OWN)/netlist/crake_oce.v))
+
+# Shift through every chain of the tile's final netlist, then of the top's
+# latest netlist with the tile netlist in each tile instance
+$(eval $(call own_run,scan,\
+    $(PYTHON) scripts/check_scan.py --top crake_tile --netlists $(OWN_TILE_NETLIST) \
+        --chains crake_tile=$(OWN_TILE_CHAINS) --expect-chains 8 \
+        --models $(OWN_CELL_MODELS) $(OWN)/cells/vt_wrappers.v \
+        --simulator '$(OWN_SIM_GATES)' --build $(OWN)/scan/crake_tile; \
+    tile=$$$$?; \
+    $(PYTHON) scripts/check_scan.py --top crake_oce --netlists $(OWN)/netlist/crake_oce.v $(OWN_TILE_NETLIST) \
+        --chains crake_oce=$$(OWN_OCE_CHAINS) crake_tile=$(OWN_TILE_CHAINS) --expect-chains 152 \
+        --models $(OWN_CELL_MODELS) $(OWN)/cells/vt_wrappers.v $(OWN_SRAM_MODELS) \
+        --simulator '$(OWN_SIM_GATES)' --build $(OWN)/scan/crake_oce; \
+    [ $$$$? -eq 0 ] && [ $$$$tile -eq 0 ],\
+    $(OWN)/cells/vt_wrappers.v $(OWN)/netlist/crake_oce.v))
+
+# Setup, hold and skew of the top with every tile instance flat, in both modes
+OWN_TIMING_INPUTS = CHECK_TOP_NETLIST=$(OWN)/netlist/crake_oce.v CHECK_TILE_NETLIST=$(OWN_TILE_NETLIST) \
+    CHECK_TOP_SPEF_SS=$(OWN)/timing/crake_oce_ss.spef CHECK_TOP_SPEF_FF=$(OWN)/timing/crake_oce_ff.spef \
+    CHECK_TILE_SPEF_SS=$(OWN_TILE)/views/crake_tile_ss.spef CHECK_TILE_SPEF_FF=$(OWN_TILE)/views/crake_tile_ff.spef \
+    CHECK_PARASITICS=$(OWN)/timing/crake_oce.source \
+    CHECK_MODES="$(OWN_OCE_MODES)"
+$(eval $(call own_run,flat-timing,\
+    $(OWN_TIMING_INPUTS) $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(OWN)/timing/flat.log \
+        | grep --line-buffered -E '^(timing:|FLAT TIMING)'; test $$$${PIPESTATUS[0]} -eq 0,\
+    $(OWN)/netlist/crake_oce.v $(OWN)/timing/crake_oce.source))
+
+# SLVT share of each level and of the whole macro
+$(eval $(call own_run,vt,\
+    $(PYTHON) scripts/vt_mix.py --tile $(OWN_TILE_DEF) --top $$(OWN_OCE_DEF)))
+
+# Floorplan and scan targets of the routed tile and of the top's latest checkpoint
+$(eval $(call own_run,floorplan,\
+    mkdir -p $(OWN)/floorplan && \
+    CHECK_DESIGN=crake_tile CHECK_INPUT=$(OWN_TILE_ODB) $(PNR_RUN) scripts/check_floorplan.tcl > $(OWN)/floorplan/crake_tile.log 2>&1; \
+    tile=$$$$?; grep -E '^(floorplan:|FLOORPLAN)' $(OWN)/floorplan/crake_tile.log; \
+    CHECK_DESIGN=crake_oce CHECK_INPUT=$$(OWN_OCE_ODB) $(PNR_RUN) scripts/check_floorplan.tcl > $(OWN)/floorplan/crake_oce.log 2>&1; \
+    top=$$$$?; grep -E '^(floorplan:|FLOORPLAN)' $(OWN)/floorplan/crake_oce.log; \
+    if [ $$$$tile -eq 0 ] && [ $$$$top -eq 0 ]; then echo "FLOORPLAN PASS"; else echo "FLOORPLAN FAIL"; false; fi))
+
+# One target a check, and one for them all
+.PHONY: $(addprefix check-,$(OWN_CHECKS)) own-checks
+$(addprefix check-,$(OWN_CHECKS)): check-%: own-run-%
+	@exit $$(cat $(OWN)/status/$*)
+
+own-checks: $(addprefix own-run-,$(OWN_CHECKS))
+	@failed=0; for check in $(OWN_CHECKS); do \
+	    status=$$(cat $(OWN)/status/$$check 2>/dev/null || echo 1); \
+	    if [ "$$status" -eq 0 ]; then echo "own-checks: $$check PASS"; else echo "own-checks: $$check FAIL"; failed=1; fi; done; \
+	    if [ $$failed -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; exit 1; fi
+
+# Deliberate faults
+#
+# Each fault-NAME target runs one check on a broken copy of one of its inputs,
+# made in $(OWN)/faults/ by a script in tests/faults/, and ends in that
+# check's FAIL line.
+OWN_FAULTS = $(OWN)/faults
+OWN_FAULT_CHAIN = 5
+OWN_FAULT_POSITION = 100
+
+.PHONY: fault-latency fault-reset-x fault-scan fault-flat-timing fault-vt fault-floorplan
+
+# A second stage in the result repeater: 6 cycles from the final update to out_valid
+fault-latency:
+	@mkdir -p $(OWN_FAULTS)/latency
+	@$(PYTHON) tests/faults/latency_result_stage.py rtl/crake_result_repeater.v $(OWN_FAULTS)/latency/crake_result_repeater.v
+	@$(PYTHON) scripts/check_latency.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/latency \
+	    --sources $(filter-out rtl/crake_result_repeater.v,$(OWN_RTL)) $(OWN_FAULTS)/latency/crake_result_repeater.v
+
+# No reset on the tiles' result_valid registers: unknown for one cycle of the reset
+fault-reset-x:
+	@mkdir -p $(OWN_FAULTS)/reset_x
+	@$(PYTHON) tests/faults/reset_result_valid.py rtl/crake_tile_datapath.v $(OWN_FAULTS)/reset_x/crake_tile_datapath.v
+	@$(PYTHON) scripts/check_reset_x.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/reset_x \
+	    --sources $(filter-out rtl/crake_tile_datapath.v,$(OWN_RTL)) $(OWN_FAULTS)/reset_x/crake_tile_datapath.v
+
+# One flop of a tile chain that takes D while shifting
+fault-scan: $(OWN)/cells/vt_wrappers.v
+	@mkdir -p $(OWN_FAULTS)/scan
+	@flop=$$(awk '$$1 == "chain" { chain = $$2 } chain == $(OWN_FAULT_CHAIN) && $$1 == $(OWN_FAULT_POSITION) { print $$2 }' $(OWN_TILE_CHAINS)); \
+	    $(PYTHON) tests/faults/scan_enable_low.py $(OWN_TILE_NETLIST) $(OWN_FAULTS)/scan/crake_tile.v "$$flop"
+	@$(PYTHON) scripts/check_scan.py --top crake_tile --netlists $(OWN_FAULTS)/scan/crake_tile.v \
+	    --chains crake_tile=$(OWN_TILE_CHAINS) --expect-chains 8 \
+	    --models $(OWN_CELL_MODELS) $(OWN)/cells/vt_wrappers.v \
+	    --simulator '$(OWN_SIM_GATES)' --build $(OWN_FAULTS)/scan
+
+# Every wire of the tile ten times heavier
+fault-flat-timing: $(OWN)/netlist/crake_oce.v $(OWN)/timing/crake_oce.source
+	@mkdir -p $(OWN_FAULTS)/timing
+	@for corner in ss ff; do $(PYTHON) tests/faults/timing_heavy_wires.py \
+	    $(OWN_TILE)/views/crake_tile_$$corner.spef $(OWN_FAULTS)/timing/crake_tile_$$corner.spef; done
+	@$(OWN_TIMING_INPUTS) CHECK_TILE_SPEF_SS=$(OWN_FAULTS)/timing/crake_tile_ss.spef CHECK_TILE_SPEF_FF=$(OWN_FAULTS)/timing/crake_tile_ff.spef \
+	    $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(OWN_FAULTS)/timing/flat.log \
+	    | grep --line-buffered -E '^(timing:|FLAT TIMING)'; test $${PIPESTATUS[0]} -eq 0
+
+# Half of the tile's LVT cells made SLVT
+fault-vt:
+	@mkdir -p $(OWN_FAULTS)/vt
+	@$(PYTHON) tests/faults/vt_half_slvt.py $(OWN_TILE_DEF) $(OWN_FAULTS)/vt/crake_tile.def
+	@$(PYTHON) scripts/vt_mix.py --tile $(OWN_FAULTS)/vt/crake_tile.def --top $(OWN_OCE_DEF)
+
+# A tile port moved to the north edge
+fault-floorplan:
+	@mkdir -p $(OWN_FAULTS)/floorplan
+	@FAULT_INPUT=$(OWN_TILE_ODB) FAULT_OUTPUT=$(OWN_FAULTS)/floorplan/crake_tile.odb \
+	    $(PNR_RUN) tests/faults/move_pin.tcl > $(OWN_FAULTS)/floorplan/fault.log 2>&1 || { tail -20 $(OWN_FAULTS)/floorplan/fault.log; exit 1; }
+	@grep '^fault:' $(OWN_FAULTS)/floorplan/fault.log
+	@CHECK_DESIGN=crake_tile CHECK_INPUT=$(OWN_FAULTS)/floorplan/crake_tile.odb \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(OWN_FAULTS)/floorplan/check.log 2>&1; \
+	    status=$$?; grep -E '^(floorplan:|FLOORPLAN)' $(OWN_FAULTS)/floorplan/check.log; exit $$status
