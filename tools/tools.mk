@@ -50,3 +50,6 @@ define equiv_job
   echo "report_json: 'report.json'"; \
   echo "log_file: 'equivalence.log'"; } > $(1)
 endef
+
+# Four-state run of the top-level bench: $(call bench_sim,PLUSARGS)
+bench_sim = $(SIM_RUN) -Irtl $(sort $(wildcard rtl/*.v)) $(wildcard tb/models/*.v) tb/crake_oce_tb.sv --top crake_oce_tb $(1) +period_ns=0.937
