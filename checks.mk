@@ -48,3 +48,9 @@ ci: model-test
 	$(MAKE) crake_tile-ci crake_tile-floorplan crake_tile-signoff-early
 	$(MAKE) crake_tile-views
 	$(MAKE) crake_oce-place crake_oce-floorplan crake_oce-signoff-early
+
+# One bench run in the four-state simulator: make sim RUN="+test=workload"
+RUN ?= +test=workload
+.PHONY: sim
+sim:
+	$(call bench_sim,$(RUN))

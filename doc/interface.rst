@@ -161,3 +161,8 @@ results of several tiles ready in one cycle    round-robin between tiles; the or
 results of one tile                            leave in the order of their batches
 two rows free when a batch closes              one of them takes it; which one is free
 ============================================== ===============================================
+
+The input skid buffer holds two words, so a hold takes effect up to two words
+after the word that it applies to. For example, the trajectory header that
+would open a ninth batch and its first payload word are taken, and the second
+payload word is held until a batch slot is freed.

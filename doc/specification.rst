@@ -327,7 +327,7 @@ Sizes and tile count
 --------------------
 
 The first synthesis of each level, at SS with LVT and SLVT cells, gave these
-counts (gatesyn 0.19.0, before scan, clock tree and repair):
+counts (the synthesis tool of tools/README.rst, before scan, clock tree and repair):
 
 =========== ====== ====== ===================================================
 Level       Cells  Flops  Note

@@ -4,74 +4,57 @@ Verification plan
 The top-level testbench, ``crake_oce_tb`` (``tb/crake_oce_tb.sv``), drives
 one ``crake_oce`` instance, ``dut``, through its west stream and checks every
 result word on its east stream against the results of the bit-exact model. It
-reads a pair of case files written by the model, sends the stream events of
-one file and compares what leaves the east port with the other. It uses no
-hierarchical reference into the design, no DPI and no parameter override, and
-it writes no file, so the same bench runs on the RTL and on every netlist.
+reads the two files of a case, sends the stream events of one and compares
+what leaves the east port with the other. It uses no hierarchical reference
+into the design, no DPI and no parameter override, and it writes no file, so
+the same bench runs on the RTL and on every netlist.
 
 The bench runs once for each line of the table below, from the project's
 root, with ``+period_ns=0.937`` added last. Each run ends with ``BENCH PASS``
-or ``BENCH FAIL``.
+or ``BENCH FAIL``. The last column names the findings of the design review
+that the run answers.
 
-=== ============================================= ============================================== ==========
-Run Plusargs                                      What it covers                                 Findings
-=== ============================================= ============================================== ==========
-1   ``+test=workload``                            64 trajectories in full batches, no collision, R4
-                                                  throughput figure and the activity for power
-2   ``+test=workload +bp=toggle``                 ``out_ready`` toggling every cycle             R8, R10
-3   ``+test=collisions``                          collisions in steps 0, 3 and 15, partial       R2, C3
-                                                  batches, more batches on a row after an early
-                                                  end
-4   ``+test=collisions +stall=30 +bp=random       random input gaps and random ``out_ready``     R8, R10
+=== ================================================ ============================================== ============
+Run Plusargs                                         What it covers                                 Findings
+=== ================================================ ============================================== ============
+1   ``+test=workload``                               64 trajectories in full batches, no collision, R4
+                                                     throughput figure and the activity for power
+2   ``+test=workload +bp=toggle``                    ``out_ready`` toggling every cycle             R8, R10
+3   ``+test=collisions``                             collisions from step 0 to step 15, batches of  R2, C3
+                                                     1 to 4, more batches on a row after an early
+                                                     end
+4   ``+test=collisions +stall=30 +bp=random          random input gaps and random ``out_ready``     R2, R8, R10
     +seed=2``
-5   ``+test=reconfig``                            a new pose every step, configuration changes   R6, R14, C2
-                                                  between back-to-back batches, frame reloads,
-                                                  every batch slot reused
-6   ``+test=reconfig +bp=long``                   ``out_ready`` held low for 3,000 cycles at a   R5
-                                                  time
-7   ``+test=extremes``                            headings of 0, 90 and 180 degrees, (-2048, 0)  R1, R7
-                                                  pairs, coordinate corners, radius 4,095 with
-                                                  a margin of -1, saturated costs
-8   ``+test=extremes +bp=random +stall=50         the same under random gaps and back-pressure   R1, R7, R8
+5   ``+test=reconfig``                               a new pose every step, configuration changes   R6, R14, C2
+                                                     between back-to-back batches, frame reloads,
+                                                     every batch slot reused
+6   ``+test=reconfig +bp=long``                      ``out_ready`` held low for 3,000 cycles at a   R5
+                                                     time
+7   ``+test=extremes``                               headings of 0, 90 and 180 degrees, (-2048, 0)  R1, R7
+                                                     pairs, coordinate corners, radius 4,095 with
+                                                     a margin of -1, saturated costs
+8   ``+test=extremes +bp=random +stall=50            the same under random gaps and back-pressure   R1, R7, R8
     +seed=5``
-9   ``+test=reset``                               three resets in mid-packet, with results in    R3, C1, C4
-                                                  flight, at the minimum length and longer
-10  ``+test=reset +stall=30 +bp=random +seed=3``  the same resets at other points of traffic     R3, C4
-11  ``+test=reset +bp=toggle +seed=7``            the same with ``out_ready`` toggling           R3, R8
-12  ``+test=workload +bp=random +ready=1``        ``out_ready`` high in about 1% of cycles, so   R5
-                                                  results drain slowly and each row must wait
-                                                  for its earlier batch to leave
-=== ============================================= ============================================== ==========
+9   ``+test=reset``                                  three resets in mid-packet, with results in    R3, C1, C4
+                                                     flight, at the minimum length and longer
+10  ``+test=reset +stall=30 +bp=random +seed=3       the same case twice, with a reset between the  R3, C1, C4
+    +repeat=2``                                      passes, so each reset falls at two points of
+                                                     the traffic
+11  ``+test=pressure +bp=random +ready=1``           80 batches for eight slots with ``out_ready``  R5, R10, C2
+                                                     high in 1% of the cycles, configuration and
+                                                     frame holds, noise in every unused bit
+12  ``+test=pressure``                               the same case with a free east port, so the    R4, R5
+                                                     batch turnovers are timed
+=== ================================================ ============================================== ============
 
-Every run also covers R10: the checker accepts any order between tiles and
-checks the order of each tile's own results. Findings R9, R11, R12 and R13
-concern timing, placement and synthesis and are covered by the layout and
-synthesis runs.
+Every run also covers R10, because the checker accepts any order between tiles
+and checks the order of each tile's own results. Findings R9, R11, R12 and
+R13 concern timing, placement and synthesis and are covered by the layout and
+synthesis runs. The sign-off command repeats every run on the synthesized and
+the final netlist, from random start states and from all ones.
 
-Case files
-----------
-
-The model writes each case as two text files in ``tests/cases``, named after
-the case. ``NAME.in`` holds one event a line, as a decimal code and a
-hexadecimal value.
-
-==== ============================================================================
-Code Event
-==== ============================================================================
-0    a west stream word, 32 hexadecimal digits
-1    an engine reset here, with ``rst_n`` low for the given number of cycles
-     (0 means the minimum of 4); the packet in progress is abandoned, so the
-     next word is a header
-2    the given number of idle cycles, with ``in_valid`` low
-==== ============================================================================
-
-``NAME.exp`` holds one expected result a line: ID (8 hexadecimal digits),
-cost (6 hexadecimal digits), collided (0 or 1), end step (1 hexadecimal
-digit), batch (decimal, global, in closing order), lane (0 to 3) and segment
-(decimal, the number of resets before it). Every result of the last segment
-must arrive exactly once. A result of an earlier segment may be lost to the
-reset that ends its segment, but it must never arrive twice or after that
-reset.
+The cases, their file format and the meaning of a segment are described in
+the reference model document (Case files and Test cases).
 
 Stimulus
 --------
@@ -98,11 +81,16 @@ exactly. Idle events hold ``in_valid`` low for their length.
            offered after it has been high for at least 1,000 cycles, then high
 ========== ========================================================================
 
+With ``+repeat=N`` the case is sent N times. Once every result of a pass has
+arrived, ``rst_n`` is held low for 4 cycles and the case starts again, with
+the random gaps and back-pressure continuing from where they were. The
+segments of the second pass follow those of the first.
+
 Reset
 -----
 
 Every run starts with ``rst_n`` low for the minimum of 4 cycles, and the first
-word is offered all through that reset. A reset event of the case file drives
+word is offered all through that reset. A reset event of the case drives
 ``rst_n`` low for its length in mid-traffic, right after the last word before
 it has been taken. The bench offers the next word, a header, in every cycle of
 the reset and in the first cycle after ``rst_n`` rises, and holds it until it
@@ -121,27 +109,48 @@ random states and from all ones.
 Checks
 ------
 
-============================ ======================================================================
-Check                        Rule
-============================ ======================================================================
-ID                           known, in the current segment, and received once
-result fields                cost, collided and end step equal to the model's
-bit 63                       zero
-batch row                    every result of a batch carries the same row field (bits 62:61)
-tile order                   each tile (row field and lane) sends its results in increasing batch
-                             order; any order between tiles is accepted
-valid/ready                  ``out_valid`` and ``out_data`` hold while ``out_valid`` is high and
-                             ``out_ready`` is low
-reset                        ``in_ready`` and ``out_valid`` low while the logic is in reset, and no
-                             word taken then
-unknown values               ``in_ready`` and ``out_valid`` never X once reset has acted, and
-                             ``out_data`` never X while ``out_valid`` is high (four-state
-                             simulators)
-completion                   every result of the last segment received once the stream is sent
-extra results                none for 200 cycles after the last expected result
-watchdog                     a word taken or a result received at least every 20,000 cycles
-                             (``+watchdog=N``)
-============================ ======================================================================
+================== =============================================================================
+Check              Rule
+================== =============================================================================
+ID                 known, in the current segment, received once, and only after the last word
+                   of its trajectory was taken
+result fields      cost, collided and end step equal to the model's
+bit 63             zero
+rows               every result of a batch carries the same row field (bits 62:61), and each
+                   row takes its batches in closing order
+tile order         each tile (row field and lane) sends its results in increasing batch order;
+                   any order between tiles is accepted
+valid/ready        ``out_valid`` and ``out_data`` hold while ``out_valid`` is high and
+                   ``out_ready`` is low
+holds              a word is held for at most 64 cycles unless a hold of the specification
+                   covers it or one of the two words before it (the input skid buffer)
+turnover           with ``+bp=none``, a tile's result after a batch that ran to step 15 comes
+                   exactly 1,024 + 64 (s\ :sub:`new` - s\ :sub:`old`) cycles after its result of
+                   that batch, where s is the end step, less two cycles for each result that
+                   left the east port in the 32 cycles before either of them
+reset              ``in_ready`` and ``out_valid`` low while the logic is in reset, and no word
+                   taken then
+unknown values     ``in_ready`` and ``out_valid`` never X once reset has acted, and
+                   ``out_data`` never X while ``out_valid`` is high (four-state simulators)
+completion         every result of the last segment received once the stream is sent
+extra results      none for 200 cycles after the last expected result
+watchdog           a word taken or a result received at least every 20,000 cycles
+                   (``+watchdog=N``)
+================== =============================================================================
+
+The hold check follows the specification's three holds. A trajectory header
+that opens a batch may wait while eight batches are open, a batch counting as
+open from its first header until its last result has left. The first box word
+of a frame may wait while an open batch uses that frame, and a configuration
+payload word while an open batch uses the configuration set that it writes.
+Any other word, and these words when no hold applies, must be taken within 64
+cycles, which covers the pose-buffer write that waits for sequencer reads. A
+leaked batch slot therefore shows as a header held with seven batches open.
+
+The turnover and throughput checks count an interval only when its batch had
+been queued at least 128 cycles before the tile's previous result. A batch is
+queued when its fourth trajectory or its end-of-batch trajectory has been
+taken, and otherwise when the next word has been taken.
 
 The run prints its progress (words sent and results checked) as it goes. On
 a mismatch it prints the expected and the received fields. It stops after 8
@@ -151,14 +160,10 @@ Throughput
 ----------
 
 The workload run prints ``FIGURE cycles_per_trajectory N``, the mean number of
-cycles between successive results of one tile over all tiles. Only the steady
-window is counted: the first result of each tile is skipped, and an interval
-counts only when its batch was queued at least 128 cycles before the tile's
-previous result, so the input kept every row busy. A batch is queued when its
-fourth trajectory or its end-of-batch trajectory has been taken, and
-otherwise when the next word has been taken. The specification's goal is at
-most 1,034 cycles. Other runs print the same mean on a ``throughput`` line
-for information.
+cycles between successive results of one tile over all tiles, counted over
+the queued intervals only, with the first result of each tile skipped. The
+specification's goal is at most 1,034 cycles. Other runs print the same mean
+on a ``throughput`` line for information.
 
 What the testbench does not check
 ---------------------------------
@@ -166,16 +171,18 @@ What the testbench does not check
 Some rules of the specification cannot be seen at the ports, and the bench
 checks them only through their effect on the results:
 
-* Which row takes a batch, and the order in which rows take closed batches,
-  are not checked beyond a batch staying on one row and each tile keeping
-  batch order.
-* The holds on the west stream (configuration set, target frame, free batch
-  slot) are not timed. A hold that fails shows as a wrong cost.
+* Which row takes a batch is free and is not checked.
+* The time at which a hold ends is checked against the last result of a
+  batch, not against its last box, so a frame or configuration hold that ends
+  late but before that result is not seen.
+* After a batch that ended in all its lanes before step 15, the time to the
+  next batch is not checked, because the specification gives no figure for
+  the loads in between.
 * The latency bounds from the bank address to the accumulator and from the
   accumulator to ``out_valid`` are measured by their own script, not here.
 * ``scan_en`` is held low. Scan shift is simulated by its own script.
 * A result lost to a reset is counted and printed but not required, because
-  the case file cannot say which results leave before the reset acts.
+  the case cannot say which results leave before the reset acts.
 
 Running the testbench
 ---------------------
@@ -188,8 +195,11 @@ Build and run one case with Verilator from the project's root:
        -Mdir build/tb/obj -Irtl rtl/*.v tb/models/*.v tb/crake_oce_tb.sv
    build/tb/obj/Vcrake_oce_tb +test=workload +period_ns=0.937
 
-The four-state simulator runs the same sources with the same plusargs. Its
-command stands with the other tool commands in ``tools/``.
+The four-state simulator runs the same sources with the same plusargs:
+
+.. code-block:: sh
+
+   make sim RUN="+test=reset +stall=30 +bp=random +seed=3"
 
 =================== =========================================================
 Plusarg             Use
@@ -197,9 +207,10 @@ Plusarg             Use
 ``+test=NAME``      case name, read from ``tests/cases/NAME.in`` and ``.exp``
 ``+cases=DIR``      another folder of case files
 ``+bp=MODE``        ``none``, ``toggle``, ``random`` or ``long``
-``+stall=PERCENT``  probability of an input gap before each word
 ``+ready=PERCENT``  share of cycles with ``out_ready`` high in ``random`` mode
+``+stall=PERCENT``  probability of an input gap before each word
 ``+seed=N``         seed of the gap and back-pressure generator
+``+repeat=N``       number of passes through the case
 ``+period_ns=P``    clock period, 0.937 if not given
 ``+watchdog=N``     cycles without progress before the run fails
 =================== =========================================================

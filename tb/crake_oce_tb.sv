@@ -5,9 +5,6 @@
 module crake_oce_tb;
 
     localparam integer TILE_ROWS = 4;
-    localparam integer TILE_CHAINS = 8;
-    localparam integer TOP_CHAINS = 24;
-    localparam integer SCAN_WIDTH = TILE_ROWS * 4 * TILE_CHAINS + TOP_CHAINS;
     localparam integer TILES = TILE_ROWS * 4;
 
     localparam integer RESET_MIN = 4;
@@ -19,6 +16,15 @@ module crake_oce_tb;
     localparam integer ERROR_LIMIT = 8;
     localparam integer WORD_REPORT = 2048;
     localparam integer RESULT_REPORT = 16;
+
+    localparam integer HOLD_NEVER = 0;
+    localparam integer HOLD_SLOTS = 1;
+    localparam integer HOLD_FRAME = 2;
+    localparam integer HOLD_CONFIG = 3;
+    localparam integer HOLD_UNKNOWN = 4;
+    localparam integer HOLD_LIMIT = 64;
+    localparam integer SKID_WORDS = 2;
+    localparam integer BATCH_SLOTS = 8;
 
     localparam integer BP_NONE = 0;
     localparam integer BP_TOGGLE = 1;
@@ -51,8 +57,6 @@ module crake_oce_tb;
     wire [63:0] out_data;
     logic out_ready = 1'b0;
     logic scan_en = 1'b0;
-    logic [SCAN_WIDTH-1:0] scan_in = {SCAN_WIDTH{1'b0}};
-    wire [SCAN_WIDTH-1:0] scan_out;
 
     crake_oce dut (
         .clk       (clk),
@@ -64,8 +68,8 @@ module crake_oce_tb;
         .out_data  (out_data),
         .out_ready (out_ready),
         .scan_en   (scan_en),
-        .scan_in   (scan_in),
-        .scan_out  (scan_out)
+        .scan_in   ('0),
+        .scan_out  ()
     );
 
     // Values for the next cycle, applied at the falling edge
@@ -114,6 +118,10 @@ module crake_oce_tb;
     integer batch_size [integer];
     integer batch_queue_word [integer];
     integer batch_last_step [integer];
+    integer batch_frame [integer];
+    integer batch_parity [integer];
+    integer word_hold [$];
+    integer word_hold_value [$];
 
     // West driver state
     integer event_position = 0;
@@ -142,6 +150,12 @@ module crake_oce_tb;
     integer segment_seen [integer];
     integer batch_row [longint];
     integer batch_before [longint];
+    integer batch_results [longint];
+    integer batch_in_use [integer];
+    bit usage_uncertain = 1'b0;
+    integer segment_first_word = 0;
+    integer hold_cycles = 0;
+    bit hold_reported = 1'b0;
     integer row_batch [TILE_ROWS];
     integer tile_batch [TILES];
     integer tile_cycle [TILES];
@@ -325,6 +339,104 @@ module crake_oce_tb;
         end
     endtask
 
+    // Note for each word which hold, if any, may delay it
+    task automatic classify_words();
+        integer remaining;
+        integer kind;
+        integer segment;
+        integer configs;
+        integer frame_select;
+        integer target;
+        integer hold;
+        integer hold_value;
+        integer e;
+        integer batch;
+        longint key;
+        remaining = 0;
+        kind = 0;
+        segment = 0;
+        configs = 0;
+        frame_select = -1;
+        target = 0;
+        for (int i = 0; i < event_count; i++) begin
+            if (event_code[i] == 1) begin
+                remaining = 0;
+                segment++;
+                configs = 0;
+                frame_select = -1;
+            end else if (event_code[i] == 0) begin
+                hold = HOLD_NEVER;
+                hold_value = 0;
+                if (remaining == 0) begin
+                    kind = 32'(event_value[i][127:124]);
+                    case (kind)
+                        1: remaining = 1;
+                        2: remaining = 1024;
+                        3: remaining = 8;
+                        default: remaining = 0;
+                    endcase
+                    if (kind == 2)
+                        target = 32'(event_value[i][0]);
+                    if (kind == 3) begin
+                        key = {32'(segment), event_value[i][31:0]};
+                        if (!expected_index.exists(key)) begin
+                            hold = HOLD_UNKNOWN;
+                        end else if (expected_lane[expected_index[key]] == 0) begin
+                            e = expected_index[key];
+                            batch = expected_batch[e];
+                            hold = HOLD_SLOTS;
+                            hold_value = batch;
+                            batch_frame[batch] = frame_select;
+                            batch_parity[batch] = configs == 0 ? -1 : (configs - 1) % 2;
+                        end
+                    end
+                end else begin
+                    remaining--;
+                    if (kind == 2 && remaining == 1023) begin
+                        hold = HOLD_FRAME;
+                        hold_value = target;
+                    end
+                    if (kind == 1) begin
+                        hold = HOLD_CONFIG;
+                        hold_value = configs % 2;
+                        configs++;
+                        frame_select = 32'(event_value[i][118]);
+                    end
+                end
+                word_hold.push_back(hold);
+                word_hold_value.push_back(hold_value);
+            end
+        end
+    endtask
+
+    // Decide whether a hold of the specification covers one word now
+    function automatic bit hold_applies(input integer hold, input integer hold_value);
+        integer others;
+        if (hold == HOLD_NEVER)
+            return 1'b0;
+        if (hold == HOLD_UNKNOWN || usage_uncertain)
+            return 1'b1;
+        if (hold == HOLD_SLOTS) begin
+            others = batch_in_use.size() - (batch_in_use.exists(hold_value) ? 1 : 0);
+            return others >= BATCH_SLOTS;
+        end
+        foreach (batch_in_use[b]) begin
+            if (hold == HOLD_FRAME && (batch_frame[b] == hold_value || batch_frame[b] < 0))
+                return 1'b1;
+            if (hold == HOLD_CONFIG && (batch_parity[b] == hold_value || batch_parity[b] < 0))
+                return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    // The skid buffer takes up to two words past the one the engine holds
+    function automatic bit hold_allowed(input integer local_word);
+        for (int w = local_word; w >= local_word - SKID_WORDS && w >= segment_first_word; w--)
+            if (hold_applies(word_hold[w], word_hold_value[w]))
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
     // Follow rst_n as the design samples it
     task automatic track_reset();
         if (rst_n === 1'b0) begin
@@ -348,6 +460,10 @@ module crake_oce_tb;
             end
             for (int r = 0; r < TILE_ROWS; r++)
                 row_batch[r] = -1;
+            batch_in_use.delete();
+            usage_uncertain = 1'b0;
+            hold_cycles = 0;
+            segment_first_word = word_position - pass_word_base[pass_index];
         end
     endtask
 
@@ -393,6 +509,10 @@ module crake_oce_tb;
             return;
         end
         result_seen[seen_key] = 1'b1;
+        batch_key = {32'(pass), 32'(expected_batch[e])};
+        batch_results[batch_key] = batch_results.exists(batch_key) ? batch_results[batch_key] + 1 : 1;
+        if (batch_results[batch_key] == batch_size[expected_batch[e]])
+            batch_in_use.delete(expected_batch[e]);
         segment_seen[result_segment] = segment_seen.exists(result_segment) ? segment_seen[result_segment] + 1 : 1;
         results_checked++;
         last_progress = cycle;
@@ -490,6 +610,22 @@ module crake_oce_tb;
 
     // Account for a west transfer at this edge
     task automatic check_west();
+        integer local_word;
+        local_word = word_position - pass_word_base[pass_index];
+
+        // Time a word that no hold of the specification covers
+        if (in_valid === 1'b1 && in_ready !== 1'b1 && reset_acted && !quiet && !settling) begin
+            if (hold_allowed(local_word))
+                hold_cycles = 0;
+            else
+                hold_cycles++;
+            if (hold_cycles > HOLD_LIMIT && !hold_reported) begin
+                fail_check($sformatf("word %0d held for %0d cycles with %0d batches open, and no hold applies",
+                                     word_position, hold_cycles, batch_in_use.size()));
+                hold_reported = 1'b1;
+            end
+        end
+
         if (!(in_valid === 1'b1 && in_ready === 1'b1))
             return;
 
@@ -500,6 +636,13 @@ module crake_oce_tb;
             fail_check($sformatf("word %0d taken while the logic is in reset", word_position));
             return;
         end
+
+        if (word_hold[local_word] == HOLD_SLOTS)
+            batch_in_use[word_hold_value[local_word]] = 1;
+        if (word_hold[local_word] == HOLD_UNKNOWN)
+            usage_uncertain = 1'b1;
+        hold_cycles = 0;
+        hold_reported = 1'b0;
 
         word_cycle.push_back(cycle);
         word_position++;
@@ -645,6 +788,7 @@ module crake_oce_tb;
 
         load_stream({case_dir, "/", test_name, ".in"});
         load_expected({case_dir, "/", test_name, ".exp"});
+        classify_words();
         $display("case %s: %0d words, %0d resets, %0d results, %0d passes; bp %s, ready %0d%%, stall %0d%%, seed %0d, period %0.3f ns",
                  test_name, word_total, reset_total, expected_count, pass_total, bp_name, ready_percent,
                  stall_percent, seed, period_ns);
