@@ -22,4 +22,4 @@ From ``build/crake_tile/reports/func_figures.rpt``::
 
 The eight chains hold 229 flops each (the last 227). The placed netlist was
 proved equal to the RTL with ``scan_en`` held at 0. Clocks were ideal, so hold
-here says little. The layout picture is ``images/crake_tile_placed.png``.
+here says little. The picture of the routed tile is ``images/crake_tile_routed.png`` (tile-route-1).
