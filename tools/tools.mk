@@ -53,3 +53,10 @@ endef
 
 # Four-state run of the top-level bench: $(call bench_sim,PLUSARGS)
 bench_sim = $(SIM_RUN) -Irtl $(sort $(wildcard rtl/*.v)) $(wildcard tb/models/*.v) tb/crake_oce_tb.sv --top crake_oce_tb $(1) +period_ns=0.937
+
+# Each tool that the build names is installed
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(VIEWER) $(SIM) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
