@@ -42,7 +42,7 @@ model-test:
 
 # Every landing
 .PHONY: ci
-ci: model-test
+ci: tools-present model-test
 	$(MAKE) crake_tile-signoff-function
 	$(MAKE) crake_oce-signoff-function
 	$(MAKE) crake_tile-ci crake_tile-floorplan crake_tile-signoff-early
