@@ -78,11 +78,11 @@ foreach net {VDD VSS} {
 # repair buffers and inverters, and count its flops
 set chain_limit 300
 
-# Find what a chain net reaches next through up to eight buffers or
+# Find what a chain net reaches next through up to sixteen buffers or
 # inverters: {flop INST}, {port}, {block} or {}
 proc chain_next {net port} {
     set front [list $net]
-    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
         set later {}
         foreach net $front {
             if {$port in [lmap bterm [$net getBTerms] { $bterm getName }]} {

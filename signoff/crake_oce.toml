@@ -2,6 +2,12 @@ include = ["signoff/crake_oce.limits.toml", "signoff/crake_oce_bumps.toml"]
 design = "designs/crake_oce.json"
 patience = 3
 
+# The tile's views and GDS as its own flow writes them. A run can point them
+# elsewhere with -D.
+[vars]
+tile_views = "build/crake_tile/views"
+tile_final = "build/crake_tile/final"
+
 [files]
 synth = "build/crake_oce/synth/crake_oce.v"
 def = "build/crake_oce/final/crake_oce.def"
@@ -62,9 +68,9 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "crake_tile"
-lef = "build/crake_tile/views/crake_tile.lef"
-gds = "build/crake_tile/final/crake_tile.gds"
-lib = { slow = "build/crake_tile/views/crake_tile_ss.lib", fast = "build/crake_tile/views/crake_tile_ff.lib" }
+lef = "$tile_views/crake_tile.lef"
+gds = "$tile_final/crake_tile.gds"
+lib = { slow = "$tile_views/crake_tile_ss.lib", typical = "$tile_views/crake_tile_tt.lib", fast = "$tile_views/crake_tile_ff.lib" }
 
 # scan chains of the top are stitched in the layout; tile chains pass through
 [[inserted]]
@@ -72,6 +78,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement; the RTL declares the ports and ties the top's own scan_out bits low"
+
+# The top bit of the result word is always zero
+[[allow]]
+what = "constant_output"
+names = ["out_data[63]"]
+reason = "bit 63 of the result word is zero by the interface definition, so the egress ties it low"
 
 [power]
 macro_mw.fakeram_256x128 = 6.0

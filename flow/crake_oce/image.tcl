@@ -1,4 +1,4 @@
-# Placement picture
+# Top layout picture
 
 set platform $env(FLOW_HOME)/platforms/asap7
 

@@ -65,14 +65,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts "macros: bank $bank at [snap $x 0.054] $bank_y $orientation"
 }
 
-# Pose buffers, stacked west of the banks with their pins towards them
+# Pose buffers, stacked west of the banks with their pins towards them. A gap of
+# 40 M4 tracks parts the stack, because a wire to a pin at the top of the lower
+# buffer otherwise runs too close to the upper buffer's obstruction.
 set buffer_x [snap [expr {[lindex $pair_x 0] - $bank_gap - $buffer_width}] 0.054]
+set buffer_gap 1.92
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
     if {![regexp {g_buffer\\?\[([0-9]+)\\?\]} [$inst getName] -> buffer]} {
         error "macros: pose buffer [$inst getName] has no index in its name"
     }
-    set y [expr {$bank_y + (1 - $buffer) * $buffer_height}]
+    set y [format %.3f [expr {$bank_y - $buffer_gap / 2.0 + (1 - $buffer) * ($buffer_height + $buffer_gap)}]]
     place_block $inst $buffer_x $y MY
     puts "macros: pose buffer $buffer at $buffer_x $y MY"
 }

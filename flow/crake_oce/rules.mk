@@ -2,9 +2,11 @@
 
 OCE = $(BUILD)/crake_oce
 
-# The tile enters as a hardened block: its abstract and timing views from the
-# tile's placed database. OCE_TILE_VIEWS can point elsewhere on the command line.
+# The tile enters as a hardened block: its abstract, timing views and chains from
+# the tile's final database, and its GDS. OCE_TILE_VIEWS and OCE_TILE_FINAL can
+# point elsewhere on the command line.
 OCE_TILE_VIEWS ?= $(BUILD)/crake_tile/views
+OCE_TILE_FINAL ?= $(BUILD)/crake_tile/final
 crake_oce_SRAM_LIBERTY = $(LIBRARY)/fakeram_256x128.lib $(LIBRARY)/fakeram_256x64.lib
 crake_oce_VIEWS_SS = $(OCE_TILE_VIEWS)/crake_tile_ss.lib $(crake_oce_SRAM_LIBERTY)
 crake_oce_VIEWS_FF = $(OCE_TILE_VIEWS)/crake_tile_ff.lib $(crake_oce_SRAM_LIBERTY)
@@ -49,6 +51,132 @@ $(OCE)/crake_oce.png: $(OCE)/image.sum
 	@echo "image: crake_oce"
 	@FLOW_LEFS="$(crake_oce_LEFS)" FLOW_INPUT=$(OCE)/9_place_detail.def FLOW_OUTPUT=$@ \
 	    $(VIEWER_RUN) flow/crake_oce/image.tcl > $(OCE)/image.log 2>&1 || { tail -20 $(OCE)/image.log; exit 1; }
+
+# Clock tree, repair, routing, ECO and fill
+$(eval $(call layout_stage,crake_oce,10_cts,flow/cts.tcl,$(OCE)/9_place_detail.odb,flow/crake_oce/cts.tcl flow/crake_oce/clock_groups.tcl tools/hooks/clock_tree.tcl flow/stage_figures.tcl))
+$(eval $(call layout_stage,crake_oce,11_repair_tree,flow/repair_tree.tcl,$(OCE)/10_cts.odb,flow/stage_figures.tcl))
+$(eval $(call layout_stage,crake_oce,12_route_global,flow/route_global.tcl,$(OCE)/11_repair_tree.odb,flow/crake_oce/route.tcl flow/stage_figures.tcl))
+
+# Give the stages that route in detail eight threads
+OCE_THREADS := $(THREADS)
+THREADS := 8
+$(eval $(call layout_stage,crake_oce,13_route_detail,flow/route_detail.tcl,$(OCE)/12_route_global.odb,flow/stage_figures.tcl flow/extract.tcl))
+$(eval $(call layout_stage,crake_oce,14_eco,flow/eco.tcl,$(OCE)/13_route_detail.odb,flow/stage_figures.tcl flow/extract.tcl))
+THREADS := $(OCE_THREADS)
+$(eval $(call layout_stage,crake_oce,15_fill,flow/fill.tcl,$(OCE)/14_eco.odb,flow/stage_figures.tcl flow/extract.tcl))
+
+# Final database and DEF, with the hand-off netlist and each corner's parasitics
+OCE_FINAL = $(OCE)/final
+OCE_VIEWS = $(OCE)/views
+$(eval $(call content_sum,$(OCE_FINAL)/crake_oce.sum,$(OCE)/15_fill.odb flow/write_final.tcl $(call layout_inputs,crake_oce),$(call layout_env,crake_oce) $(PNR_RUN)))
+$(OCE_FINAL)/crake_oce.odb: $(OCE_FINAL)/crake_oce.sum
+	@echo "layout: crake_oce final"
+	@mkdir -p $(OCE_VIEWS)
+	@$(call layout_env,crake_oce) FLOW_INPUT=$(OCE)/15_fill.odb FLOW_OUTPUT=$(OCE_FINAL)/crake_oce FLOW_VIEWS=$(OCE_VIEWS)/crake_oce \
+	    $(PNR_RUN) flow/write_final.tcl > $(OCE_FINAL)/crake_oce.log 2>&1 || { tail -20 $(OCE_FINAL)/crake_oce.log; exit 1; }
+$(OCE_FINAL)/crake_oce.def $(OCE_VIEWS)/crake_oce.v $(foreach corner,ss tt ff,$(OCE_VIEWS)/crake_oce_$(corner).spef): $(OCE_FINAL)/crake_oce.odb ;
+
+# GDS: the final DEF with the cells' layouts and the tile's GDS merged in. The
+# kit's SRAMs have no layout and stay empty cells.
+OCE_GDS_ENV = FLOW_LEFS="$(crake_oce_LEFS)" FLOW_GDS=$(OCE_TILE_FINAL)/crake_tile.gds FLOW_EMPTY_CELLS="fakeram_256x128 fakeram_256x64"
+$(eval $(call content_sum,$(OCE_FINAL)/gds.sum,$(OCE_FINAL)/crake_oce.def $(OCE_TILE_FINAL)/crake_tile.gds $(crake_oce_LEFS) flow/write_gds.py tools/tools.mk,$(OCE_GDS_ENV) $(GDS_RUN)))
+$(OCE_FINAL)/crake_oce.gds: $(OCE_FINAL)/gds.sum
+	@echo "gds: crake_oce"
+	@$(OCE_GDS_ENV) FLOW_INPUT=$(OCE_FINAL)/crake_oce.def FLOW_OUTPUT=$@ \
+	    $(GDS_RUN) flow/write_gds.py > $(OCE_FINAL)/gds.log 2>&1 || { tail -20 $(OCE_FINAL)/gds.log; exit 1; }
+
+.PHONY: crake_oce-final crake_oce-gds
+crake_oce-final: $(OCE_FINAL)/crake_oce.odb
+crake_oce-gds: $(OCE_FINAL)/crake_oce.gds
+
+# Hand-off views from the final database. The timing views read functional
+# constraints without the input drivers, whose delay a timing model would
+# count into every arc.
+OCE_MODEL_SDC = $(OCE_VIEWS)/model
+$(OCE_MODEL_SDC)/crake_oce_clocks.sdc: constraints/crake_oce_clocks.sdc
+	@mkdir -p $(@D)
+	@sed '/set_driving_cell/d' $< > $@
+$(OCE_MODEL_SDC)/crake_oce_func.sdc: constraints/crake_oce_func.sdc
+	@mkdir -p $(@D)
+	@sed 's#constraints/crake_oce_clocks.sdc#$(OCE_MODEL_SDC)/crake_oce_clocks.sdc#' $< > $@
+OCE_VIEW_INPUTS = $(OCE_FINAL)/crake_oce.odb $(call layout_inputs,crake_oce)
+
+# Write each corner's timing view in a session of its own
+define oce_timing_view
+$(eval $(call content_sum,$(OCE_VIEWS)/$(1).sum,flow/write_views.tcl $(OCE_VIEWS)/crake_oce_$(1).spef $(OCE_MODEL_SDC)/crake_oce_func.sdc $(OCE_MODEL_SDC)/crake_oce_clocks.sdc $(OCE_VIEW_INPUTS),$(PNR_RUN)))
+$(OCE_VIEWS)/crake_oce_$(1).lib: $(OCE_VIEWS)/$(1).sum
+	@echo "views: crake_oce $(1) timing"
+	@$(call layout_env,crake_oce) FLOW_CORNERS=$(1) FLOW_SDC=$(OCE_MODEL_SDC)/crake_oce_func.sdc \
+	    FLOW_INPUT=$(OCE_FINAL)/crake_oce.odb FLOW_SPEF=$(OCE_VIEWS)/crake_oce_$(1).spef FLOW_OUTPUT=$$@ \
+	    $(PNR_RUN) flow/write_views.tcl > $(OCE_VIEWS)/$(1).log 2>&1 || { tail -20 $(OCE_VIEWS)/$(1).log; exit 1; }
+endef
+$(eval $(call oce_timing_view,ss))
+$(eval $(call oce_timing_view,ff))
+
+# Abstract with every routing layer of the top blocked over the core, and the
+# M9 supply pins
+$(eval $(call content_sum,$(OCE_VIEWS)/abstract.sum,flow/write_abstract.tcl $(OCE_VIEW_INPUTS),$(PNR_RUN)))
+$(OCE_VIEWS)/crake_oce.lef: $(OCE_VIEWS)/abstract.sum
+	@echo "views: crake_oce abstract"
+	@$(call layout_env,crake_oce) FLOW_BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
+	    FLOW_INPUT=$(OCE_FINAL)/crake_oce.odb FLOW_OUTPUT=$@ \
+	    $(PNR_RUN) flow/write_abstract.tcl > $(OCE_VIEWS)/abstract.log 2>&1 || { tail -20 $(OCE_VIEWS)/abstract.log; exit 1; }
+
+# Write each mode's constraints as the routed top reads them
+define oce_mode_view
+$(eval $(call content_sum,$(OCE_VIEWS)/$(1).sum,flow/write_sdc.tcl $(crake_oce_SDC_$(1)) $(OCE_VIEWS)/crake_oce_ss.spef $(OCE_VIEW_INPUTS),$(PNR_RUN)))
+$(OCE_VIEWS)/crake_oce_$(1).sdc: $(OCE_VIEWS)/$(1).sum
+	@echo "views: crake_oce $(1) constraints"
+	@$(call layout_env,crake_oce) FLOW_SDC=$(crake_oce_SDC_$(1)) FLOW_SPEF=$(OCE_VIEWS)/crake_oce_ss.spef \
+	    FLOW_INPUT=$(OCE_FINAL)/crake_oce.odb FLOW_OUTPUT=$$@ \
+	    $(PNR_RUN) flow/write_sdc.tcl > $(OCE_VIEWS)/$(1).log 2>&1 || { tail -20 $(OCE_VIEWS)/$(1).log; exit 1; }
+endef
+$(eval $(call oce_mode_view,func))
+$(eval $(call oce_mode_view,shift))
+
+# Scan chains as the final netlist holds them, the tiles' own chains taken in
+OCE_CHAINS_ENV = FLOW_BLOCK_CHAINS="crake_tile $(OCE_TILE_VIEWS)/crake_tile.chains"
+$(eval $(call content_sum,$(OCE_VIEWS)/chains.sum,flow/write_chains.tcl $(OCE_TILE_VIEWS)/crake_tile.chains $(OCE_VIEW_INPUTS),$(OCE_CHAINS_ENV) $(PNR_RUN)))
+$(OCE_VIEWS)/crake_oce.chains: $(OCE_VIEWS)/chains.sum
+	@echo "views: crake_oce scan chains"
+	@$(call layout_env,crake_oce) $(OCE_CHAINS_ENV) FLOW_INPUT=$(OCE_FINAL)/crake_oce.odb FLOW_OUTPUT=$@ \
+	    $(PNR_RUN) flow/write_chains.tcl > $(OCE_VIEWS)/chains.log 2>&1 || { tail -20 $(OCE_VIEWS)/chains.log; exit 1; }
+
+.PHONY: crake_oce-views
+crake_oce-views: $(OCE_VIEWS)/crake_oce_ss.lib $(OCE_VIEWS)/crake_oce_ff.lib $(OCE_VIEWS)/crake_oce.lef \
+    $(OCE_VIEWS)/crake_oce.v $(foreach corner,ss tt ff,$(OCE_VIEWS)/crake_oce_$(corner).spef) \
+    $(OCE_VIEWS)/crake_oce_func.sdc $(OCE_VIEWS)/crake_oce_shift.sdc $(OCE_VIEWS)/crake_oce.chains \
+    $(OCE_FINAL)/crake_oce.gds
+
+# Clock arrival at the top's registers, the SRAMs and the tile registers, on the
+# final routes at each corner, typical too
+OCE_CLOCK_ENV = FLOW_CORNERS="ss tt ff" FLOW_VIEWS_TT="$(OCE_TILE_VIEWS)/crake_tile_tt.lib $(crake_oce_SRAM_LIBERTY)"
+$(eval $(call content_sum,$(OCE)/reports/clock.sum,flow/crake_oce/clock_report.tcl flow/crake_oce/clock_groups.tcl $(OCE_VIEWS)/crake_oce_ss.spef $(OCE_TILE_VIEWS)/crake_tile_tt.lib $(OCE_VIEW_INPUTS),$(OCE_CLOCK_ENV) $(PNR_RUN)))
+$(OCE)/reports/clock_groups.rpt: $(OCE)/reports/clock.sum
+	@echo "report: crake_oce clock arrival by sink group"
+	@$(call layout_env,crake_oce) $(OCE_CLOCK_ENV) FLOW_SPEF=$(OCE_VIEWS)/crake_oce_ss.spef FLOW_INPUT=$(OCE_FINAL)/crake_oce.odb FLOW_OUTPUT=$@ \
+	    $(PNR_RUN) flow/crake_oce/clock_report.tcl > $(OCE)/reports/clock.log 2>&1 || { tail -20 $(OCE)/reports/clock.log; exit 1; }
+	@cat $@
+
+# Picture of the routed top
+$(eval $(call content_sum,$(OCE)/routed_image.sum,$(OCE_FINAL)/crake_oce.def flow/crake_oce/image.tcl $(crake_oce_LEFS) tools/tools.mk,$(VIEWER_RUN)))
+$(OCE)/crake_oce_routed.png: $(OCE)/routed_image.sum
+	@echo "image: crake_oce routed"
+	@FLOW_LEFS="$(crake_oce_LEFS)" FLOW_INPUT=$(OCE_FINAL)/crake_oce.def FLOW_OUTPUT=$@ \
+	    $(VIEWER_RUN) flow/crake_oce/image.tcl > $(OCE)/routed_image.log 2>&1 || { tail -20 $(OCE)/routed_image.log; exit 1; }
+
+.PHONY: crake_oce-clock crake_oce-routed-image
+crake_oce-clock: $(OCE)/reports/clock_groups.rpt
+crake_oce-routed-image: $(OCE)/crake_oce_routed.png
+
+# Hold the routed top to the placement, constraint and chain checks
+.PHONY: crake_oce-check-routed
+crake_oce-check-routed: $(OCE_FINAL)/crake_oce.odb
+	@mkdir -p $(OCE)/checks
+	@$(call layout_env,crake_oce) FLOW_SDC=$(crake_oce_SDC_func) FLOW_INPUT=$< \
+	    $(PNR_RUN) flow/check_placed.tcl > $(OCE)/checks/routed.log 2>&1; \
+	    status=$$?; grep -E '^check: ' $(OCE)/checks/routed.log; \
+	    if [ $$status -ne 0 ]; then tail -40 $(OCE)/checks/routed.log; echo "check: crake_oce routed failed"; exit 1; fi
 
 .PHONY: crake_oce-place crake_oce-report crake_oce-image crake_oce-check
 crake_oce-place: $(OCE)/9_place_detail.odb $(OCE)/reports/func_figures.rpt $(OCE)/reports/shift_figures.rpt \
