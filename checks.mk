@@ -58,9 +58,10 @@ sim:
 # Every level from the sources to GDS and hand-off views, the sign-off
 # command on each, then the project's own checks. Run it as make -k signoff,
 # so that one level's failure does not stop the others.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff signoff-crake_tile signoff-crake_oce
 signoff: signoff-crake_tile signoff-crake_oce own-checks
 signoff-crake_tile: crake_tile-gds crake_tile-views crake_tile-check crake_tile-image
-	$(SIGNOFF) run signoff/crake_tile.toml
+	$(SIGNOFF) run signoff/crake_tile.toml $(SIGNOFF_FLAGS)
 signoff-crake_oce: crake_oce-gds crake_oce-views crake_oce-image | signoff-crake_tile
-	$(SIGNOFF) run signoff/crake_oce.toml
+	$(SIGNOFF) run signoff/crake_oce.toml $(SIGNOFF_FLAGS)
