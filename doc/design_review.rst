@@ -28,7 +28,8 @@ Findings of the first review
      - 2047 stands for 1.0 and any 12-bit value is accepted. The relative
        cosine and sine are 14-bit signed with 13-bit magnitudes, and every
        intermediate width covers the whole input range.
-     - model self-test; run ``test=extremes``
+     - model self-test (``tests/model/test_model.py``); run
+       ``test=extremes``
    * - R2
      - A tile clock gate enabled by tile state alone never clocks in the next
        batch's loads after an early collision, so the lane gives no result and
@@ -62,7 +63,7 @@ Findings of the first review
      - medium
      - A row reserves a batch only when every result of the batch before the
        running one has left the east port.
-     - run ``test=reconfig +bp=long``
+     - runs ``test=reconfig +bp=long`` and ``test=pressure +bp=random +ready=1``
    * - R6
      - A set rewritten a step ahead is still read by the last tests of the
        previous step, so costs at step and batch boundaries are wrong.
@@ -88,7 +89,9 @@ Findings of the first review
      - medium
      - The egress keeps its own copy of the IDs, written when each header is
        accepted.
-     - placed timing of the top at SS, worst result-path slack (runs/)
+     - placed timing of the top at SS, worst result-path slack (runs
+       top-place-2 and top-place-3); sign-off timing of the routed top
+       (top-route-1)
    * - R10
      - "Results leave in completion order" is false under back-pressure with
        a round-robin arbiter.
@@ -102,8 +105,8 @@ Findings of the first review
        bit-slice placement.
      - medium
      - T0 to T11 and the result register are placed by script.
-     - bit-slice placement check on the placed tile; on the routed tile it is
-       open until the tile is routed
+     - bit-slice placement check on the placed and the routed tile
+       (``make crake_tile-check``, run tile-route-1)
    * - R12
      - A synchronous reset on every flop contradicts reset-free datapath
        registers and costs about 2,000 cells a tile.
@@ -150,8 +153,9 @@ Cases of the second review
      - high
      - The gate's enable also holds T11's valid bit and the registered
        reset. The result register is ungated.
-     - run ``test=reset`` and the sign-off command's gate-level runs from
-       random starts and from all ones; the four-state reset simulation
+     - run ``test=reset``, the sign-off command's gate-level runs from
+       random starts and from all ones, and the four-state reset check
+       (``make check-reset-x``)
    * - C2
      - A batch reserved at step 15 is neither queued nor running, so a held
        frame or configuration packet for its frame or set is let through and
@@ -159,8 +163,8 @@ Cases of the second review
      - high
      - A batch uses its frame and configuration set from closing until its
        last box has been read, reserved or not, and the holds count it.
-     - run ``test=reconfig`` (frame reload queued behind a closed batch on
-       that frame)
+     - run ``test=pressure`` (a frame reload closing a batch on that frame
+       and held about 1,050 cycles; a configuration held over a set in use)
    * - C3
      - The tile ports named no set, so a tile that picks the pose set by step
        parity disagrees with a sequencer that toggles sets when a batch ends

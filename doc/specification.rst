@@ -401,3 +401,11 @@ Design for SoCs" (Zyuban and Strenski, section I, hardware intensity), SLVT
 goes to the cells on the paths with the least slack rather than to whole
 stages, and repair keeps each cell's threshold voltage. The first placement
 gave 14.5% SLVT in the tile and 0.2% in the top.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5b7c7d9``, after the first placement of the top
+led to the result repeaters and the second row-repeater copy. Every later
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit. Coverage of the bench at freeze is 100% of lines and branches.
