@@ -149,7 +149,7 @@ proc chain_length {index} {
     while {$flops <= $::chain_limit} {
         set next {}
         set front [list $net]
-        for {set depth 0} {$depth < 8 && $next eq "" && [llength $front]} {incr depth} {
+        for {set depth 0} {$depth < 16 && $next eq "" && [llength $front]} {incr depth} {
             set later {}
             foreach net $front {
                 if {$port in [lmap bterm [$net getBTerms] { $bterm getName }]} {
