@@ -1,4 +1,17 @@
 name,figure,value
+crake_oce,bench_cycles_per_trajectory,1024
+crake_oce,cell_area_um2,4853.26
+crake_oce,core_area_um2,118273
+crake_oce,die_area_um2,118273
+crake_oce,excepted_endpoints,0
+crake_oce,exceptions,2
+crake_oce,hold_slack_ns,0.010068
+crake_oce,period_ns,0.937
+crake_oce,power_mw,227.536
+crake_oce,setup_slack_ns,0.122954
+crake_oce,synth_cells,20529
+crake_oce,timed_endpoints,35278
+crake_oce,wire_length_um,803850
 crake_tile,bench_cycles_per_trajectory,1024
 crake_tile,cell_area_um2,2135.14
 crake_tile,core_area_um2,3499.2
