@@ -14,6 +14,7 @@ top-place-1    crake_oce  placement       -1,572    -1,154,300 +0.6  150,000  no
 top-place-2    crake_oce  placement       0 (+76)   0          -2.4  701      not run 4,208
 top-place-3    crake_oce  placement       0 (+91)   0          +0.3  not run  not run 4,884
 top-route-1    crake_oce  sign-off        0 (+123)  0          +10.1 0        0       4,853
+release-1      both       sign-off        0 (+42.5) 0          +10.1 0        0       2,135 / 4,853
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The
