@@ -44,3 +44,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_trajectory"
 max = 1034
+
+# outline at RTL freeze: 421.2 x 280.8 um (1.50:1), from four tile columns with 10 um plain channels and the SRAM band
+[[goal]]
+figure = "die_area_um2"
+max = 119500

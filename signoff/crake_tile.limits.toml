@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.028]
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# outline at RTL freeze: 88.02 x 41.58 um (2.12:1), the core sized for 60% utilization of the placed cells
+[[goal]]
+figure = "die_area_um2"
+max = 3700
