@@ -336,11 +336,14 @@ crake_tile  12,411 1,830  21 multipliers, 12 stages, sets and load registers
 crake_oce   19,514 5,673  tile as a black box; the egress holds 40% of it
 =========== ====== ====== ===================================================
 
-Sixteen tiles give about 218,000 cells in all, and twelve about 168,000. Both
-lie below the planned 430,000, and sixteen comes nearest, so ``TILE_ROWS`` is
-4. No logic was added to reach a size. Only valid bits, counters, pointers and
-state machines carry a reset, which keeps the tile's reset logic to a few
-dozen flops (review finding R12).
+Sixteen tiles give about 218,000 cells in all, and twelve about 168,000. The
+requirements estimated 26,000 cells a tile and 430,000 in all, and sixteen
+tiles come nearest, so ``TILE_ROWS`` is 4, its largest value. The planned size
+is corrected to what synthesis gives at that value: about 12,400 cells a tile
+and 20,000 in the top, and about 260,000 placed in all once scan, the clock
+tree and repair are in. No logic is added to reach the earlier estimate. Only
+valid bits, counters, pointers and state machines carry a reset, which keeps
+the tile's reset logic to a few dozen flops (review finding R12).
 
 After the result repeaters and the second row-repeater copy were added, the
 top holds 6,829 flops, which fill ``TOP_CHAINS`` = 24 chains of at most 285
