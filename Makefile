@@ -288,5 +288,25 @@ clean:
 	rm -rf $(BUILD)/crake_tile
 
 -include flow/crake_oce/rules.mk
+
+# Hold at FF on the routed level, by path class, in one mode
+# $(call hold_report,LEVEL,MODE,SDC,FINAL,VIEWS)
+define hold_report
+$(eval $(call content_sum,$(BUILD)/$(1)/reports/hold_$(2).sum,$(4)/$(1).odb $(5)/$(1)_ff.spef flow/report_hold.tcl $(3) $(call layout_inputs,$(1)),$(PNR_RUN)))
+$(BUILD)/$(1)/reports/hold_$(2)_ff.rpt: $(BUILD)/$(1)/reports/hold_$(2).sum
+	@echo "report: $(1) hold $(2)"
+	@$(call layout_env,$(1)) FLOW_CORNERS=ff FLOW_MODE=$(2) FLOW_SDC=$(3) FLOW_SPEF=$(5)/$(1)_ff.spef FLOW_HOLD_MARGIN=6 \
+	    FLOW_INPUT=$(4)/$(1).odb FLOW_OUTPUT=$$@ \
+	    $(PNR_RUN) flow/report_hold.tcl > $(BUILD)/$(1)/reports/hold_$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/reports/hold_$(2).log; exit 1; }
+	@grep '^hold:' $(BUILD)/$(1)/reports/hold_$(2).log
+endef
+$(eval $(call hold_report,crake_tile,func,$(crake_tile_SDC_func),$(TILE_FINAL),$(TILE_VIEWS)))
+$(eval $(call hold_report,crake_tile,shift,$(crake_tile_SDC_shift),$(TILE_FINAL),$(TILE_VIEWS)))
+$(eval $(call hold_report,crake_oce,func,$(crake_oce_SDC_func),$(OCE_FINAL),$(OCE_VIEWS)))
+$(eval $(call hold_report,crake_oce,shift,$(crake_oce_SDC_shift),$(OCE_FINAL),$(OCE_VIEWS)))
+
+.PHONY: hold-reports
+hold-reports: $(foreach level,crake_tile crake_oce,$(foreach mode,func shift,$(BUILD)/$(level)/reports/hold_$(mode)_ff.rpt))
+
 include checks.mk
 include own.mk
