@@ -112,7 +112,9 @@ crake_tile_FLOW_SDC = constraints/crake_tile_clocks.sdc
 crake_tile_SDC_FILES = constraints/crake_tile_clocks.sdc
 crake_tile_SDC_func = constraints/crake_tile_func.sdc
 crake_tile_SDC_shift = constraints/crake_tile_shift.sdc
-crake_tile_DENSITY = 0.65
+# Placement density at the placed utilization, so that the logic spreads into
+# the east of the core instead of crowding the register columns
+crake_tile_DENSITY = 0.60
 
 $(eval $(call synthesis,crake_tile))
 $(eval $(call layout_stage,crake_tile,2_floorplan,flow/floorplan.tcl,$(TILE)/synth/crake_tile.v,flow/crake_tile/floorplan.tcl))

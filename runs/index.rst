@@ -15,8 +15,18 @@ top-place-2    crake_oce  placement       0 (+76)   0          -2.4  701      no
 top-place-3    crake_oce  placement       0 (+91)   0          +0.3  not run  not run 4,884
 top-route-1    crake_oce  sign-off        0 (+123)  0          +10.1 0        0       4,853
 release-1      both       sign-off        0 (+42.5) 0          +10.1 0        0       2,135 / 4,853
+tile-place-2a  crake_tile global route    0 (+18.3) 0          +8.7  0        not run 2,138
+tile-place-2b  crake_tile global route    0 (+27.3) 0          +9.2  0        not run 2,139
+tile-place-2c  crake_tile global route    0 (+21.8) 0          +6.2  0        not run 2,125
+tile-place-2d  crake_tile global route    0 (+25.6) 0          +7.8  0        not run 2,163
+tile-place-2e  crake_tile global route    0 (+22.8) 0          +9.3  0        not run 2,166
+tile-place-2f  crake_tile global route    0 (+14.7) 0          +6.1  0        not run 2,129
+tile-place-2   crake_tile sign-off        0 (+40.6) 0          +11.9 0        0       2,162
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
-Placement runs have ideal clocks, so their hold figures say little. The
-routed figures are the sign-off command's, and 104 gcell edges of tile-route-1
-cut into the router's reserve without any edge short of tracks.
+Placement runs have ideal clocks, so their hold figures say little. The runs
+tile-place-2a to 2f are the variants of tile-place-2's record, taken to global
+route, in its table's order without the chosen one. The routed figures are
+the sign-off command's. Overflow counts edges short of real tracks; the edges
+that only cut into the router's reserve are given in each record (104 in
+tile-route-1, 26 in tile-place-2).

@@ -122,7 +122,9 @@ proc bitslice_logic_area {places} {
 
 # Left edges of the columns in database units, pushed clear of the tap cells.
 # The gap before each group follows the area of the logic that feeds it, so
-# the multipliers get room and the short stages stand close together.
+# the multipliers get room. Each gap also gets 6% of the logic's total, which
+# keeps a short stage's column from standing close against the next group's,
+# where global routing ran out of its reserve across the pair.
 proc bitslice_columns {columns logic_area core_left core_right site taps} {
     global bitslice_slot bitslice_column_gap bitslice_edge_gap
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -141,7 +143,7 @@ proc bitslice_columns {columns logic_area core_left core_right site taps} {
     set free [expr {$core_right - $core_left - 2 * $edge_gap - $used}]
     set stages [lrange [dict keys $groups] 1 end]
     set logic_total [tcl::mathop::+ {*}[lmap stage $stages { dict get $logic_area $stage }]]
-    set weights [lmap stage $stages { expr {[dict get $logic_area $stage] + 0.02 * $logic_total} }]
+    set weights [lmap stage $stages { expr {[dict get $logic_area $stage] + 0.06 * $logic_total} }]
     set weight_total [tcl::mathop::+ {*}$weights]
     set group_gaps {}
     foreach weight $weights {
