@@ -1,58 +1,484 @@
 Integration notes
 =================
 
-crake-oce is delivered as a hard macro with its layout database, GDS, LEF,
-Liberty views at SS and FF, a netlist, SPEF and SDC for each mode, and its
-scan-chain definitions. This page tells you what the SoC must provide and
-what it can expect at the macro's boundary.
+crake-oce is the trajectory obstacle-cost engine of the planning SoC, built as
+an ASAP7 hard macro of 421.2 x 280.8 um that runs from one clock, ``clk``, at
+937 ps (1.067 GHz). Packets enter on a 128-bit valid/ready stream on the west
+edge and results leave on a 64-bit valid/ready stream on the east edge. The
+SoC carries two engines, one for each redundant planning channel. This page
+tells you what each engine needs from the SoC and what you can expect at its
+boundary. The packet and result formats are in the interface document.
 
-Clock and reset
----------------
+Every figure below names the build file or report that it was read from. Unless
+stated otherwise these are the files of the release-1 run, which rebuilt both
+levels from a clean checkout and signed them off, so you can refresh each
+figure from the same file of a later release run.
 
-Drive ``clk`` at 937 ps (1.067 GHz) in functional mode and at 10 ns or slower
-during scan shift. The clock pin is at the centre of the south edge. The
-macro's clock latency is given in its Liberty views. Balance your clock tree
-to the macro's clock pin with that latency.
+The macro is delivered as these views, all under ``build/crake_oce/``.
 
-``rst_n`` is synchronous and active low, and must be held low for at least 4
-cycles of ``clk``. It is sampled by one register at the west pins, so it needs
-the same setup and hold as the west stream. While the engine is in reset, and
-for the cycle after, ``in_ready`` and ``out_valid`` are low.
+================================ ========================================= ========================
+View                             File                                      Make target
+================================ ========================================= ========================
+abstract                         ``views/crake_oce.lef``                   ``crake_oce-views``
+timing at SS (0.63 V, 100 C)     ``views/crake_oce_ss.lib``                ``crake_oce-views``
+timing at FF (0.77 V, 0 C)       ``views/crake_oce_ff.lib``                ``crake_oce-views``
+netlist                          ``views/crake_oce.v``                     ``crake_oce-views``
+parasitics, SS, TT and FF        ``views/crake_oce_{ss,tt,ff}.spef``       ``crake_oce-views``
+constraints per mode             ``views/crake_oce_{func,shift}.sdc``      ``crake_oce-views``
+scan chains                      ``views/crake_oce.chains``                ``crake_oce-views``
+layout                           ``final/crake_oce.gds``, ``.def``         ``crake_oce-gds``
+================================ ========================================= ========================
 
-When the engine alone is reset, the trajectory sampler must abandon the packet
-it was sending, and its next word must be a header. Batches in flight are lost
-with their results, the configuration must be sent again, and an object frame
-whose packet the reset cut short must be sent again.
+The Liberty views are written from the functional constraints, so they hold
+the functional arcs only. Shift mode is timed with the shift constraints
+against the netlist and parasitics.
 
-Streams
--------
+Outline and pins
+----------------
 
-The west stream is a 128-bit valid/ready interface from the trajectory
-sampler, and the east stream a 64-bit valid/ready interface to the ranking
-unit. The packet and result formats are in the interface document. Each
-stream connects straight to registers next to its pins, so the budgets are
-375 ps on every west stream pin (``in_valid``, ``in_data`` and ``in_ready``)
-and 470 ps on every east stream pin (``out_valid``, ``out_data`` and
-``out_ready``), counted from the macro's mean clock arrival.
+The outline is a rectangle of 421.2 x 280.8 um with its origin at the lower
+left corner (LEF ``SIZE``). Signal pins are on all four edges:
 
-``out_ready`` only enables the output register and its skid buffer. You can
-hold it low for any time without losing a result.
+* west: the input stream and ``rst_n``, on M4, within the height of the SRAM
+  band between the second and third tile rows
+* east: the result stream, on M4, over the same band
+* south: ``clk`` at the centre of the edge, ``scan_en`` about 2 um east of it, and
+  the scan ports of tile rows 2 and 3 and of the top's lower chains, on M5
+* north: the scan ports of tile rows 0 and 1 and of the top's upper chains,
+  on M5
 
-Scan
-----
+Stream pins stand 0.624 um apart. On the west edge ``in_ready`` is the
+northernmost pin, followed southwards by ``in_valid``, ``rst_n`` and
+``in_data[127]`` down to ``in_data[0]``. On the east edge ``out_ready`` is the
+northernmost pin, followed by ``out_valid`` and ``out_data[63]`` down to
+``out_data[0]``. Each pin shape is 0.024 um wide and reaches 0.084 um into
+the outline.
 
-Every flop is a scan flop. ``scan_en`` high selects shift. Each chain holds at
-most 300 flops and runs from one ``scan_in`` bit to the ``scan_out`` bit of
-the same index. The chain definitions are delivered with the macro.
+The table gives the pins by bus. Spans are the pin centres along the edge,
+measured from the origin. Input capacitance and the largest output load are
+those of the SS view.
 
-Note that ``in_ready`` and ``out_valid`` are not forced low while ``scan_en``
-is high. During shift the neighbouring blocks must be in test mode too, with
-their stream registers in their own chains, so the toggling is not taken as
-traffic.
+.. generated: pins
+..
+   Written by scripts/integration_tables.py from build/crake_oce/views/crake_oce.lef, build/crake_oce/views/crake_oce_ss.lib, build/crake_oce/views/crake_oce_ff.lib, build/crake_oce/views/crake_oce.chains
+   after make crake_oce-views. Rerun it rather than edit the table.
+
+=========================== === ==== ===== ================== ===== =========== =============
+Pins                        Dir Bits Edge  Span (um)          Layer Cap (fF)    Max load (fF)
+=========================== === ==== ===== ================== ===== =========== =============
+``clk``                     in  1    south 210.588            M5    12.9
+``rst_n``                   in  1    west  179.724            M4    1.7
+``in_valid``                in  1    west  180.348            M4    0.6
+``in_data[127:0]``          in  128  west  99.852 to 179.100  M4    0.6 to 2.9
+``in_ready``                out 1    west  180.972            M4                92.2
+``out_valid``               out 1    east  160.044            M4                92.2
+``out_data[63:0]``          out 64   east  120.108 to 159.420 M4                92.2
+``out_ready``               in  1    east  160.668            M4    0.7
+``scan_en``                 in  1    south 212.604            M5    8.4
+``scan_in[151:140, 63:0]``  in  76   north 1.020 to 352.092   M5    1.1 to 22.6
+``scan_in[139:64]``         in  76   south 1.020 to 352.092   M5    1.1 to 18.3
+``scan_out[151:140, 63:0]`` out 76   north 1.980 to 353.100   M5                92.2
+``scan_out[139:64]``        out 76   south 1.980 to 353.100   M5                92.2 to 184.3
+=========================== === ==== ===== ================== ===== =========== =============
+
+.. end of generated: pins
+
+The port budgets (see `Port budgets by mode`_) were signed off with every
+input driven by a ``BUFx4_ASAP7_75t_L`` and every output loaded with 4 fF.
+Note that the ``scan_in`` pins that lead straight into a tile carry the
+largest loads in the table. ``out_data[63]`` is tied low, because bit 63 of
+the result word is zero.
+
+Orientation and keep-out
+------------------------
+
+Place the macro in R0. The LEF gives no ``SYMMETRY``, so your placer will
+offer no other orientation, and the macro was signed off in R0 alone. Neither
+mirror suits the SoC in any case:
+
+* MY swaps the west and east edges, so the input stream would face the
+  ranking unit and the result stream the trajectory sampler. It also moves
+  every M9 VDD strap to where a VSS strap was, since the VDD straps stand at
+  x = 4.05 + 5.4k um and the VSS straps at x = 1.35 + 5.4k um. Your bump map
+  would then no longer fit.
+* MX keeps both streams on their sides and keeps the M9 straps and the bump
+  sites, because the straps run the full height and the bump rows are
+  symmetric about the middle of the outline. It would move ``clk`` and
+  ``scan_en`` to the north edge, swap the edges of the scan ports and reverse
+  the order of the stream pins along each edge. No MX view was written or
+  checked.
+
+Place the two engines of the SoC side by side in R0, each with its own bump
+sites as given below.
+
+The abstract obstructs M1 to M9 over the whole outline, and 0.023 um beyond
+the north and south edges, so you cannot route over the macro on any layer.
+The LEF also lists under ``VDD`` and ``VSS`` the ends of the macro's M1 and
+M2 rails and of its M6 and M8 straps where they meet the west and east edges,
+as slivers 18 to 40 nm deep. They are not connection points. Connect the
+supply at the M9 straps only.
+
+Keep a halo of 2 um on every side free of cells, and of wires other than
+those to the macro's pins, as the macro itself does around its own SRAMs and
+tiles, so that no rail or wire of yours meets those shapes. Keep other macros at least 10 um from the west and east edges
+along the stream pin spans. The 131 west wires leave on M4 at a pitch of
+0.624 um and need about 6.3 um of M5 tracks (131 at 0.048 um) to turn, which
+with the halo gives about 8.3 um. This channel is derived here and was not
+checked by a run.
 
 Power
 -----
 
-The macro's supply straps on M9 are fed at bump sites at a 50 um pitch,
-alternating VDD and VSS. The static IR budget is 3% of the supply, of which
-the top level takes 2.2% and each tile 0.8%.
+The macro has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V nominal
+(0.63 V at SS and 0.77 V at FF). It has no power domains and no power
+switches. Its grid, as the top's grid script builds it, is listed below. The
+tiles bring their own M1 and M2 rails and M5 straps, which the top's M6
+straps join.
+
+===== ============ ============ ========== ======================================
+Layer Width (um)   Pitch (um)   Direction  Use
+===== ============ ============ ========== ======================================
+M1    0.018        0.54         horizontal standard-cell rails, VDD and VSS apart
+M2    0.018        0.54         horizontal rails over M1
+M5    0.12         5.4          vertical   straps in the band and central channel,
+                                           stopping at the tiles
+M6    0.288        10.8         horizontal straps, joining the tiles' M5 straps
+M7    0.544        10.8         vertical   straps
+M8    1.6          5.4          horizontal straps
+M9    1.6          5.4          vertical   78 straps a net, the supply pins
+===== ============ ============ ========== ======================================
+
+On M8 and M9 the VDD and VSS straps stand 1.1 um apart, so a VDD strap and a
+VSS strap alternate every 2.7 um. The M9 straps are the macro's supply pins
+and run the full height.
+
+Bump sites
+~~~~~~~~~~
+
+The macro was analysed with 40 bumps over it, on a grid of 8 columns by
+5 rows at a 50 um pitch. Bump ``(c, r)`` stands at x = 35.1 + 50c um and
+y = 40.4 + 50r um from the origin, for c = 0 to 7 and r = 0 to 4. It carries
+VDD where c + r is even and VSS where it is odd, so each rail has 20 bumps
+and the bump in the lower left corner is VDD. Each bump was taken as a 16 um
+pad that feeds every M9 strap of its net under it, at three points 6 um apart
+along the strap. That gives 180 feed points on VDD and 171 on VSS, because
+the pads of column 1 cover only two VSS straps. The points stand in
+``signoff/crake_oce_bumps.toml``, which ``make crake_oce-report`` writes from
+the placed top.
+
+Your bumps must feed the M9 straps at these sites, or at sites at least as
+close together, because the static drop below assumes them.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification limits the static IR drop to 3% of the supply on each rail.
+Because a tile's own drop comes on top of the top level's drop at the tile's
+supply pins, the limit is shared out between the macro's two levels, and both
+are measured from ideal supplies at the bump feed points.
+
+=========== ======= ==================== ==================================================
+Level       Share   Release-1 drop       Worst place
+=========== ======= ==================== ==================================================
+crake_oce   2.2%    VDD 1.62%, VSS 1.63% pose buffers (11.3 mV and 11.4 mV)
+crake_tile  0.8%    VDD 0.30%, VSS 0.27% a clock buffer (2.1 mV and 1.9 mV)
+macro       3.0%    1.93% at most        sum of the two worst drops
+=========== ======= ==================== ==================================================
+
+The figures are the sign-off run's (``ir`` check of
+``build/signoff/crake_oce/report.json`` and ``build/signoff/crake_tile/report.json``).
+The drop in your package, bumps and redistribution layer is not part of the
+3% and comes on top of it. If your budget counts from the package to the
+cells, reserve 3% of it for the macro. The macro needs 1.93% with the power
+assumed here, but that figure is an estimate (see `Estimates`_).
+
+Consumption
+~~~~~~~~~~~
+
+The sign-off run puts the macro at 227.5 mW at TT on the sustained workload,
+about 325 mA a rail at 0.7 V, or about 16 mA for each bump.
+
+===================================== ===========
+Part                                  Power (mW)
+===================================== ===========
+16 tiles, 7.60 mW each                121.6
+8 object banks and 2 pose buffers     84.5
+top-level logic and clock             21.5
+total                                 227.5
+===================================== ===========
+
+The SRAM figure is the specification's assumption of 6 mW for each
+256x128 bank and 3 mW for each 256x64 buffer (54.0 mW), to which the sign-off
+command adds the 30.5 mW that the SRAMs' typical Liberty views give. Both the
+power and the IR drop above use that sum. Source: ``power`` check of the same
+reports.
+
+Clock
+-----
+
+Drive ``clk`` at 937 ps in functional mode and at 10 ns or slower in shift
+mode. The pin takes 12.9 fF at SS. The macro has one clock tree from ``clk``
+to every register of the top, to the tiles' clock pins and to the SRAMs.
+
+The Liberty views give the delay from ``clk`` to the macro's registers as its
+clock tree path tables. The table below reads them for a rising edge at two
+input slews.
+
+.. generated: clock
+..
+   Written by scripts/integration_tables.py from build/crake_oce/views/crake_oce.lef, build/crake_oce/views/crake_oce_ss.lib, build/crake_oce/views/crake_oce_ff.lib, build/crake_oce/views/crake_oce.chains
+   after make crake_oce-views. Rerun it rather than edit the table.
+
+====== ============= ======================= =======================
+Corner Conditions    Rise at 20 ps slew (ps) Rise at 40 ps slew (ps)
+====== ============= ======================= =======================
+SS     0.63 V, 100 C 295.8 to 333.8          297.9 to 335.9
+FF     0.77 V, 0 C   195.5 to 221.3          196.7 to 222.4
+====== ============= ======================= =======================
+
+.. end of generated: clock
+
+The port budgets count from the mean clock arrival at the 221 registers next
+to the stream pins. The sign-off run reads it as follows, with each of those
+registers within the skew given of the mean (the limit is 46.9 ps, 5% of the
+period). Source: ``clocks`` check of ``build/signoff/crake_oce/report.json``.
+
+====== ======================= ===================
+Corner Mean arrival (ps)       Port skew (ps)
+====== ======================= ===================
+SS     340.3                   9.5
+TT     260.3                   9.0
+FF     217.0                   8.7
+====== ======================= ===================
+
+Balance your tree so that the registers that drive and take the streams are
+clocked at about that mean arrival, that is, let ``clk`` reach the macro that
+much earlier than those registers.
+
+Skew that you may add
+~~~~~~~~~~~~~~~~~~~~~
+
+Call the mean arrival above ``t_m``, and let ``s`` be the clock arrival at one
+of your boundary registers minus ``t_m``. The macro met its setup checks with
+its inputs arriving 375 ps (west) or 470 ps (east) after ``t_m``, and with
+its outputs leaving that much of the next cycle to the outside. It met its
+hold checks with a minimum delay of 0 on every port. The 28 ps setup and 8 ps
+hold uncertainty are charged in those checks, and every port register was
+timed at its own arrival, so the macro's port skew lies inside them too.
+
+Your side of each path must then meet these bounds, in ps, where ``A`` is your
+register's clock-to-output plus the wire to the pin and ``D`` is the wire from
+the pin plus your register's setup time. For hold, take ``A`` at its fastest,
+and ``D`` as the fastest wire less your register's hold time.
+
+===================================================== ============== ===========
+Path                                                  Setup          Hold
+===================================================== ============== ===========
+your register to ``in_valid``, ``in_data``, ``rst_n`` A <= 375 - s   A >= -s
+your register to ``out_ready``                        A <= 470 - s   A >= -s
+``in_ready`` to your register                         D <= 375 + s   D >= s
+``out_valid``, ``out_data`` to your register          D <= 470 + s   D >= s
+===================================================== ============== ===========
+
+The bounds count the macro's uncertainty for the whole path. If your own
+uncertainty is larger, take the difference off your side as well. Because
+every minimum delay is 0, the hold column binds first: your boundary
+registers may be clocked later than ``t_m`` by no more than your fastest
+wire from an output pin, and earlier by no more than your fastest path to an
+input pin. At ``s`` = 0 your side has the whole 375 ps and 470 ps for setup.
+
+The Liberty views time the macro as built, and in your own analysis they will
+show more margin than the budgets. The budgets are what the macro guarantees.
+
+Port budgets by mode
+--------------------
+
+These are the budgets of the sign-off configuration for the top
+(``signoff/crake_oce.limits.toml`` and ``signoff/crake_oce.toml``). Each is the
+outside's share of the cycle, counted from the mean clock arrival, and every
+minimum delay is 0.
+
+================================ ========== ============== ==============
+Ports                            Direction  func (937 ps)  shift (10 ns)
+================================ ========== ============== ==============
+``in_valid``, ``in_data``        in         375 ps         375 ps
+``rst_n``                        in         375 ps         375 ps
+``in_ready``                     out        375 ps         375 ps
+``out_ready``                    in         470 ps         470 ps
+``out_valid``, ``out_data``      out        470 ps         470 ps
+``scan_in``                      in         374.8 ps       4.0 ns
+``scan_out``                     out        374.8 ps       4.0 ns
+``scan_en``                      in         held at 0      held at 1
+================================ ========== ============== ==============
+
+The scan budgets are 40% of each mode's period. The streams keep their
+functional budgets in shift mode.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. Hold it low for at least 4 cycles
+of ``clk``. It is sampled by one register at the west pins, so it has the
+budget of the west stream. From that register a pipeline takes every flop of
+both levels into reset on the same edge, five edges after the pin.
+
+``in_ready`` and ``out_valid`` fall at the edge after the first one at which
+``rst_n`` is sampled low, and stay low until the edge after the logic has left
+reset. No word is taken and no result is offered in between.
+
+When you reset an engine, the trajectory sampler must abandon the packet it
+was sending, and its next word must be a header. Batches in flight are lost
+with their results. The configuration is undefined until the next
+configuration packet, and an object frame whose packet the reset cut short
+must be sent again. Frames that were written completely keep their contents.
+
+Scan
+----
+
+Every flop is a scan flop, and the macro has 152 chains. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 127 are the tiles' own, eight
+a tile, and run through the tile between ports beside its pin edge. Chains
+128 to 151 hold the top's flops. The table below is read from the chain
+definitions, which list every flop of every chain in shift order.
+
+.. generated: chains
+..
+   Written by scripts/integration_tables.py from build/crake_oce/views/crake_oce.lef, build/crake_oce/views/crake_oce_ss.lib, build/crake_oce/views/crake_oce_ff.lib, build/crake_oce/views/crake_oce.chains
+   after make crake_oce-views. Rerun it rather than edit the table.
+
+======== ======= ================= ============ ===== ==================
+Flops of Chains  Flops a chain     Out inverted Edge  Span (um)
+======== ======= ================= ============ ===== ==================
+tile 0,0 7:0     7 x 229, 1 x 227  yes          north 84.108 to 99.132
+tile 0,1 15:8    7 x 229, 1 x 227  yes          north 182.124 to 197.148
+tile 0,2 23:16   7 x 229, 1 x 227  yes          north 224.076 to 239.052
+tile 0,3 31:24   7 x 229, 1 x 227  yes          north 322.092 to 337.068
+tile 1,0 39:32   7 x 229, 1 x 227  yes          north 68.124 to 83.100
+tile 1,1 47:40   7 x 229, 1 x 227  yes          north 166.140 to 181.116
+tile 1,2 55:48   7 x 229, 1 x 227  yes          north 240.060 to 255.084
+tile 1,3 63:56   7 x 229, 1 x 227  yes          north 338.076 to 353.100
+tile 2,0 71:64   7 x 229, 1 x 227  yes          south 68.124 to 83.100
+tile 2,1 79:72   7 x 229, 1 x 227  yes          south 166.140 to 181.116
+tile 2,2 87:80   7 x 229, 1 x 227  yes          south 240.060 to 255.084
+tile 2,3 95:88   7 x 229, 1 x 227  yes          south 338.076 to 353.100
+tile 3,0 103:96  7 x 229, 1 x 227  yes          south 84.108 to 99.132
+tile 3,1 111:104 7 x 229, 1 x 227  yes          south 182.124 to 197.148
+tile 3,2 119:112 7 x 229, 1 x 227  yes          south 224.076 to 239.052
+tile 3,3 127:120 7 x 229, 1 x 227  yes          south 322.092 to 337.068
+top      139:128 12 x 285          yes          south 1.020 to 24.012
+top      151:140 11 x 285, 1 x 274 yes/no       north 1.020 to 24.012
+======== ======= ================= ============ ===== ==================
+
+.. end of generated: chains
+
+No chain holds more than 285 flops, against the specification's limit of
+300, so a full load takes 285 shift cycles, or 2.85 us at 10 ns.
+
+ASAP7's scan flop has only an inverting output, so every flop inverts the
+bit that it passes on. The chain definitions give, for each flop, whether it
+holds the inverse of the bit shifted in at ``scan_in``, and for each chain
+whether ``scan_out`` is inverted. A chain of odd length inverts.
+
+Shift at 10 ns or slower with ``scan_en`` high. ``scan_en`` also enables
+every tile's clock gate, so every flop shifts. The budgets of shift mode give
+the outside 4.0 ns on ``scan_in`` and ``scan_out``. ``scan_en`` is held by
+case analysis in both modes, so no path from it is timed. Change it only
+while ``clk`` is stopped, and leave at least one shift period before the next
+rising edge. That rule is not checked by any timing run.
+
+In functional mode you must tie ``scan_en`` low. ``scan_in`` can be tied to
+either level, and ``scan_out`` can be left open. Note that each ``scan_out``
+is driven by a functional flop, so it toggles with traffic.
+
+Note that ``in_ready`` and ``out_valid`` are not forced low while ``scan_en``
+is high. During shift the neighbouring blocks must be in test mode too, with
+their stream registers in their own chains, so that the toggling is not taken
+as traffic. The SRAMs' enables are not held off during shift either, so a
+shift can write the object banks and pose buffers at random. This was read
+from the RTL and not simulated. After a scan test, reset the engine and send
+the configuration and both object frames again.
+
+Redundant channels
+------------------
+
+Each engine is fully synchronous. After a reset, only its datapath
+registers, configuration sets and memories keep values from before, and by
+the specification no result depends on them except in the cases listed
+below. Two engines that
+leave reset on the same edge and then see the same words on the same edges,
+with the same ``out_ready``, therefore give the same result words on the same
+edges. The four-state reset check (``make check-reset-x``) found no unknown
+``in_ready``, ``out_valid`` or tile result valid after the shortest reset,
+on the RTL and on the routed netlist.
+
+When the two engines see the same packets with different timing, for
+example a gap in ``in_valid`` or a different ``out_ready`` pattern, each
+trajectory still gets the same cost, collided flag and end step. Every result
+equals that of scoring the packets one after another in arrival order. What
+timing can change is given below, with the other cases that break identical
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Effect
+   * - different ``in_valid`` or ``out_ready`` timing
+     - the order of results between tiles, and the row field (bits 62:61),
+       which the interface leaves free
+   * - reset of one engine alone
+     - that engine loses its batches in flight and their results, and its
+       configuration is undefined
+   * - trajectory before the first configuration packet after a reset
+     - scored with an undefined configuration
+   * - object frame never written completely since power-up, or cut short
+       by a reset
+     - scored against undefined SRAM contents
+   * - scan shift of an engine
+     - every flop and both frames overwritten
+
+To compare the two channels, match results by trajectory ID and compare bits
+60:0 (ID, cost, collided flag and end step). Compare the row field only when
+the engines run on the same edges. The results of one tile leave in the order
+of its batches, but a result word does not name its tile, so match by ID.
+Use IDs that do not repeat while a result with
+the same ID can still be outstanding in either engine. An engine holds at
+most eight batches of up to four trajectories.
+
+After any case in the table other than timing, reset both engines together,
+then send the configuration and both object frames to both before you
+compare again.
+
+Estimates
+---------
+
+The SRAMs (``fakeram_256x128`` and ``fakeram_256x64``) have typical-only
+timing views and no layout. The sign-off run derates their cells by 10% in
+place of 5%, and takes their power as assumed above. Every figure that rests
+on them is an estimate, and you must check it again with the real SRAM
+views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - What to check with real SRAM views
+   * - setup and hold at 937 ps, and the minimum period of the Liberty views
+       (818.3 ps at SS, 466.5 ps at FF), which include the SRAM paths
+     - every path to and from an SRAM pin at SS and FF, with the SRAMs' own
+       slow and fast views
+   * - clock insertion delay and skew
+     - the tree's balance with the SRAMs' real clock pin load
+   * - power (227.5 mW) and bump current
+     - the SRAMs' real read and write power at full rate
+   * - static IR drop (1.93% in all)
+     - the drop with that power
+   * - GDS, DRC and LVS
+     - merge the SRAMs' layouts, then run DRC and LVS on the merged GDS,
+       since LVS took the SRAMs as black boxes at their LEF pins
+
+The stream port paths end at registers and do not touch an SRAM, so the
+port budgets and the pin timing of the Liberty views do not rest on the SRAM
+views.
