@@ -80,7 +80,7 @@ $(OWN)/timing/crake_oce.source: FORCE
 # Each check runs as own-run-NAME, which prints its output, keeps it in
 # $(OWN)/logs/NAME.log and leaves its exit status in $(OWN)/status/NAME, so
 # own-checks runs every check even after one has failed.
-OWN_CHECKS = latency reset-x scan flat-timing vt floorplan
+OWN_CHECKS = latency reset-x scan flat-timing crosstalk vt floorplan
 
 # $(call own_run,NAME,COMMANDS,PREREQUISITES)
 define own_run
@@ -134,6 +134,20 @@ $(eval $(call own_run,flat-timing,\
         | grep --line-buffered -E '^(timing:|FLAT TIMING)'; test $$$${PIPESTATUS[0]} -eq 0,\
     $(OWN)/netlist/crake_oce.v $(OWN)/timing/crake_oce.source))
 
+# Crosstalk bound of the top: its most coupled nets, then flat setup with
+# every coupling counted twice and flat hold with none, in both modes
+OWN_CROSSTALK = $(OWN)/crosstalk
+$(eval $(call own_run,crosstalk,\
+    mkdir -p $(OWN_CROSSTALK) && rm -f $(OWN_CROSSTALK)/coupled_nets.txt; \
+    $(call layout_env,crake_oce) FLOW_INPUT=$$(OWN_OCE_ODB) CHECK_SPEF=$(OWN)/timing/crake_oce_ss.spef \
+        CHECK_OUTPUT=$(OWN_CROSSTALK)/coupled_nets.txt $(PNR_RUN) scripts/coupled_nets.tcl > $(OWN_CROSSTALK)/coupled_nets.log 2>&1; \
+    nets=$$$$?; grep -E '^(coupling:|COUPLING)' $(OWN_CROSSTALK)/coupled_nets.log; \
+    $(OWN_TIMING_INPUTS) CHECK_COUPLED_NETS=$(OWN_CROSSTALK)/coupled_nets.txt \
+        $(PNR_RUN) scripts/check_crosstalk.tcl 2>&1 | tee $(OWN_CROSSTALK)/flat.log \
+        | grep --line-buffered -E '^(crosstalk:|CROSSTALK)'; \
+    [ $$$${PIPESTATUS[0]} -eq 0 ] && [ $$$$nets -eq 0 ],\
+    $(OWN)/netlist/crake_oce.v $(OWN)/timing/crake_oce.source))
+
 # SLVT share of each level and of the whole macro
 $(eval $(call own_run,vt,\
     $(PYTHON) scripts/vt_mix.py --tile $(OWN_TILE_DEF) --top $$(OWN_OCE_DEF)))
@@ -167,7 +181,7 @@ OWN_FAULTS = $(OWN)/faults
 OWN_FAULT_CHAIN = 5
 OWN_FAULT_POSITION = 100
 
-.PHONY: fault-latency fault-reset-x fault-scan fault-flat-timing fault-vt fault-floorplan
+.PHONY: fault-latency fault-reset-x fault-scan fault-flat-timing fault-crosstalk fault-vt fault-floorplan
 
 # A second stage in the result repeater: 6 cycles from the final update to out_valid
 fault-latency:
@@ -201,6 +215,20 @@ fault-flat-timing: $(OWN)/netlist/crake_oce.v $(OWN)/timing/crake_oce.source
 	@$(OWN_TIMING_INPUTS) CHECK_TILE_SPEF_SS=$(OWN_FAULTS)/timing/crake_tile_ss.spef CHECK_TILE_SPEF_FF=$(OWN_FAULTS)/timing/crake_tile_ff.spef \
 	    $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(OWN_FAULTS)/timing/flat.log \
 	    | grep --line-buffered -E '^(timing:|FLAT TIMING)'; test $${PIPESTATUS[0]} -eq 0
+
+# The row broadcasts' couplings five times too large in the top's parasitics
+fault-crosstalk: $(OWN)/netlist/crake_oce.v $(OWN)/timing/crake_oce.source
+	@mkdir -p $(OWN_FAULTS)/crosstalk
+	@rm -f $(OWN_FAULTS)/crosstalk/coupled_nets.txt
+	@for corner in ss ff; do $(PYTHON) tests/faults/crosstalk_broadcast_coupling.py \
+	    $(OWN)/timing/crake_oce_$$corner.spef $(OWN_FAULTS)/crosstalk/crake_oce_$$corner.spef || exit 1; done
+	@$(call layout_env,crake_oce) FLOW_INPUT=$(OWN_OCE_ODB) CHECK_SPEF=$(OWN_FAULTS)/crosstalk/crake_oce_ss.spef \
+	    CHECK_OUTPUT=$(OWN_FAULTS)/crosstalk/coupled_nets.txt $(PNR_RUN) scripts/coupled_nets.tcl > $(OWN_FAULTS)/crosstalk/coupled_nets.log 2>&1; \
+	    grep -E '^(coupling:|COUPLING)' $(OWN_FAULTS)/crosstalk/coupled_nets.log
+	@$(OWN_TIMING_INPUTS) CHECK_TOP_SPEF_SS=$(OWN_FAULTS)/crosstalk/crake_oce_ss.spef CHECK_TOP_SPEF_FF=$(OWN_FAULTS)/crosstalk/crake_oce_ff.spef \
+	    CHECK_COUPLED_NETS=$(OWN_FAULTS)/crosstalk/coupled_nets.txt \
+	    $(PNR_RUN) scripts/check_crosstalk.tcl 2>&1 | tee $(OWN_FAULTS)/crosstalk/flat.log \
+	    | grep --line-buffered -E '^(crosstalk:|CROSSTALK)'; test $${PIPESTATUS[0]} -eq 0
 
 # Half of the tile's LVT cells made SLVT
 fault-vt:
