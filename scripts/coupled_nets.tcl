@@ -96,7 +96,7 @@ proc total_capacitance {name} {
 
 # First register, macro or port that drives a net, through buffers and inverters
 proc source_of {name} {
-    for {set depth 0} {$depth < 8} {incr depth} {
+    for {set depth 0} {$depth < 32} {incr depth} {
         set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
         if {![llength $driver]} {
             set port [get_ports -quiet -of_objects [get_nets $name]]
