@@ -166,16 +166,17 @@ proc judge {label delay check} {
     }
 }
 
-# Coupled share of the flat design's wires, from a reading that keeps couplings
-proc coupled_share {label} {
+# Coupled capacitance of the wires read so far, in fF, from a reading that
+# keeps couplings
+proc coupled_capacitance {label} {
     with_output_to_variable text { report_net_couplings }
     if {![regexp {Wires have ([0-9]+\.[0-9]+) fF, coupled ([0-9]+\.[0-9]+), unnamed ([0-9]+\.[0-9]+)} $text -> wire coupled unnamed]} {
         fail "$label coupling report does not parse"
         return 0
     }
-    set share [expr {$wire > 0 ? ($coupled + $unnamed) / $wire : 0}]
-    puts [format "crosstalk: %s wires %.0f fF, coupled %.0f fF (%.1f%%)" $label $wire [expr {$coupled + $unnamed}] [expr {100 * $share}]]
-    return $share
+    set coupled [expr {$coupled + $unnamed}]
+    puts [format "crosstalk: %s wires %.0f fF, coupled %.0f fF (%.1f%%)" $label $wire $coupled [expr {$wire > 0 ? 100 * $coupled / $wire : 0}]]
+    return $coupled
 }
 
 set summary {}
@@ -189,18 +190,21 @@ foreach {mode sdc} $env(CHECK_MODES) {
         break
     }
 
-    # Measure the couplings of the whole flat design. Factors on files
-    # without couplings would change nothing, so such files fail here.
+    # Measure the couplings of the top, then of the whole flat design.
+    # Factors on files without couplings would change nothing, so such files
+    # fail here.
     foreach corner $corners {
-        set tag [string toupper $corner]
-        read_spef -corner $corner -keep_capacitive_coupling $env(CHECK_TOP_SPEF_$tag)
+        read_spef -corner $corner -keep_capacitive_coupling $env(CHECK_TOP_SPEF_[string toupper $corner])
+    }
+    set top_coupled [coupled_capacitance "$mode top"]
+    foreach corner $corners {
         foreach tile $tiles {
-            read_spef -corner $corner -keep_capacitive_coupling -path [get_full_name $tile] $env(CHECK_TILE_SPEF_$tag)
+            read_spef -corner $corner -keep_capacitive_coupling -path [get_full_name $tile] $env(CHECK_TILE_SPEF_[string toupper $corner])
         }
     }
-    set share [coupled_share "$mode flat design"]
-    if {$share <= 0} {
-        fail "$mode the parasitics hold no couplings"
+    set flat_coupled [coupled_capacitance "$mode flat design"]
+    if {$top_coupled <= 0 || $flat_coupled <= $top_coupled} {
+        fail "$mode the parasitics of the top or the tile hold no couplings"
         continue
     }
 
