@@ -219,3 +219,35 @@ To see the bench fail on bad data, copy a case to a folder of your own, change
 one cost in the ``.exp`` file and run it with ``+cases=``. The run reports
 the result with the expected and received fields and ends with
 ``BENCH FAIL``.
+
+Crosstalk estimate
+------------------
+
+The sign-off command times without crosstalk, and the top's repair runs
+without the layout tool's crosstalk cures. ``make check-crosstalk`` bounds
+the effect of coupling on the routed top instead. It reads the extracted
+parasitics of the final stage, which keep each coupling as a capacitor
+between two nets.
+
+The check first lists the top's 20 nets with the most coupling, with their
+routed length, the layer that carries most of it and the coupled share of
+their total capacitance. It then times the whole macro flat, with every tile
+instance read from the tile's netlist and SPEF, in both modes and at both
+corners:
+
+========= ================ ================================================
+Pass      Couplings        Judged
+========= ================ ================================================
+extracted as extracted     nothing, the figures are kept for comparison
+setup     each one twice   setup of every path with an end in the top
+hold      none             hold of every path with an end in the top
+========= ================ ================================================
+
+A path with both ends in one tile is listed with its slack but does not fail
+the check, because only the tile's layout can close it. The check fails on a
+missing input, a report that does not parse, parasitics without couplings, a
+loaded net without parasitics or a top without a clock tree, and it ends with
+``CROSSTALK PASS`` or ``CROSSTALK FAIL``. ``make fault-crosstalk`` runs it on
+parasitics in which the row broadcasts' couplings are five times too large,
+and the check fails. The figures, and what the bound leaves out, are in the
+run record top-crosstalk-1.
