@@ -52,10 +52,12 @@ close $handle
 if {[llength $rows] < 20} {
     fail "$env(CHECK_COUPLED_NETS) lists [llength $rows] nets, not 20"
 }
-set shares [lsort -real [lmap row $rows { lindex $row 7 }]]
-set upper [llength [lsearch -all -regexp [lmap row $rows { lindex $row 3 }] {^M[67]$}]]
-puts [format "crosstalk: the top's %d most coupled nets, %d of them mostly on M6 or M7, are %.0f%% to %.0f%% coupled" \
-    [llength $rows] $upper [expr {100 * [lindex $shares 0]}] [expr {100 * [lindex $shares end]}]]
+if {[llength $rows]} {
+    set shares [lsort -real [lmap row $rows { lindex $row 7 }]]
+    set upper [llength [lsearch -all -regexp [lmap row $rows { lindex $row 3 }] {^M[67]$}]]
+    puts [format "crosstalk: the top's %d most coupled nets, %d of them mostly on M6 or M7, are %.0f%% to %.0f%% coupled" \
+        [llength $rows] $upper [expr {100 * [lindex $shares 0]}] [expr {100 * [lindex $shares end]}]]
+}
 
 # Read the cells of both corners and the SRAM views
 define_corners {*}$corners
