@@ -175,32 +175,35 @@ own-checks: $(addprefix own-run-,$(OWN_CHECKS))
 # Deliberate faults
 #
 # Each fault-NAME target runs one check on a broken copy of one of its inputs,
-# made in $(OWN)/faults/ by a script in tests/faults/, and ends in that
-# check's FAIL line.
+# made in $(OWN)/faults/ by a patch or a script in tests/faults/, and ends in
+# that check's FAIL line.
 OWN_FAULTS = $(OWN)/faults
 OWN_FAULT_CHAIN = 5
 OWN_FAULT_POSITION = 100
+OWN_FAULT_FLOP = awk '$$1 == "chain" { chain = $$2 } chain == $(OWN_FAULT_CHAIN) && $$1 == $(OWN_FAULT_POSITION) { print $$2 }' $(OWN_TILE_CHAINS)
 
 .PHONY: fault-latency fault-reset-x fault-scan fault-flat-timing fault-crosstalk fault-vt fault-floorplan
 
 # A second stage in the result repeater: 6 cycles from the final update to out_valid
 fault-latency:
 	@mkdir -p $(OWN_FAULTS)/latency
-	@$(PYTHON) tests/faults/latency_result_stage.py rtl/crake_result_repeater.v $(OWN_FAULTS)/latency/crake_result_repeater.v
+	@patch -s -p1 -o - < tests/faults/latency_result_stage.patch > $(OWN_FAULTS)/latency/crake_result_repeater.v
+	@echo "fault: $(OWN_FAULTS)/latency/crake_result_repeater.v holds a result repeater with two stages"
 	@$(PYTHON) scripts/check_latency.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/latency \
 	    --sources $(filter-out rtl/crake_result_repeater.v,$(OWN_RTL)) $(OWN_FAULTS)/latency/crake_result_repeater.v
 
 # No reset on the tiles' result_valid registers: unknown for one cycle of the reset
 fault-reset-x:
 	@mkdir -p $(OWN_FAULTS)/reset_x
-	@$(PYTHON) tests/faults/reset_result_valid.py rtl/crake_tile_datapath.v $(OWN_FAULTS)/reset_x/crake_tile_datapath.v
+	@patch -s -p1 -o - < tests/faults/reset_result_valid.patch > $(OWN_FAULTS)/reset_x/crake_tile_datapath.v
+	@echo "fault: $(OWN_FAULTS)/reset_x/crake_tile_datapath.v holds a datapath whose result_valid has no reset"
 	@$(PYTHON) scripts/check_reset_x.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/reset_x \
 	    --sources $(filter-out rtl/crake_tile_datapath.v,$(OWN_RTL)) $(OWN_FAULTS)/reset_x/crake_tile_datapath.v
 
 # One flop of a tile chain that takes D while shifting
 fault-scan: $(OWN)/cells/vt_wrappers.v
 	@mkdir -p $(OWN_FAULTS)/scan
-	@flop=$$(awk '$$1 == "chain" { chain = $$2 } chain == $(OWN_FAULT_CHAIN) && $$1 == $(OWN_FAULT_POSITION) { print $$2 }' $(OWN_TILE_CHAINS)); \
+	@flop=$$($(OWN_FAULT_FLOP)); \
 	    $(PYTHON) tests/faults/scan_enable_low.py $(OWN_TILE_NETLIST) $(OWN_FAULTS)/scan/crake_tile.v "$$flop"
 	@$(PYTHON) scripts/check_scan.py --top crake_tile --netlists $(OWN_FAULTS)/scan/crake_tile.v \
 	    --chains crake_tile=$(OWN_TILE_CHAINS) --expect-chains 8 \
@@ -245,3 +248,36 @@ fault-floorplan:
 	@CHECK_DESIGN=crake_tile CHECK_INPUT=$(OWN_FAULTS)/floorplan/crake_tile.odb \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(OWN_FAULTS)/floorplan/check.log 2>&1; \
 	    status=$$?; grep -E '^(floorplan:|FLOORPLAN)' $(OWN_FAULTS)/floorplan/check.log; exit $$status
+
+# Faults planted in place
+#
+# The sign-off command's faults check runs each plant-NAME in its own copy of
+# the project and build, then check-NAME there. A plant target overwrites a
+# built file, so it stops unless FAULT_COPY=yes is given: never give that in a
+# working tree.
+FAULT_COPY = no
+.PHONY: plant-copy plant-scan plant-flat-timing plant-vt plant-floorplan
+
+plant-copy:
+	@test "$(FAULT_COPY)" = yes || { echo "fault: planting overwrites built files, and runs only with FAULT_COPY=yes in a copy"; exit 1; }
+
+# The same flop as fault-scan, in the tile's final netlist
+plant-scan: plant-copy
+	@flop=$$($(OWN_FAULT_FLOP)); \
+	    $(PYTHON) tests/faults/scan_enable_low.py $(OWN_TILE_NETLIST) $(OWN_TILE_NETLIST) "$$flop"
+
+# The tile's parasitics at both corners
+plant-flat-timing: plant-copy
+	@for corner in ss ff; do $(PYTHON) tests/faults/timing_heavy_wires.py \
+	    $(OWN_TILE)/views/crake_tile_$$corner.spef $(OWN_TILE)/views/crake_tile_$$corner.spef || exit 1; done
+
+# The tile's final DEF
+plant-vt: plant-copy
+	@$(PYTHON) tests/faults/vt_half_slvt.py $(OWN_TILE_DEF) $(OWN_TILE_DEF)
+
+# The tile's final database
+plant-floorplan: plant-copy
+	@mkdir -p $(OWN_FAULTS)/floorplan
+	@FAULT_INPUT=$(OWN_TILE_ODB) FAULT_OUTPUT=$(OWN_TILE_ODB) \
+	    $(PNR_RUN) tests/faults/move_pin.tcl > $(OWN_FAULTS)/floorplan/plant.log 2>&1 || { tail -20 $(OWN_FAULTS)/floorplan/plant.log; exit 1; }
+	@grep '^fault:' $(OWN_FAULTS)/floorplan/plant.log
