@@ -85,6 +85,35 @@ what = "constant_output"
 names = ["out_data[63]"]
 reason = "bit 63 of the result word is zero by the interface definition, so the egress ties it low"
 
+# Deliberate faults
+#
+# Each is planted in the faults check's copy of the project and build, and
+# must turn one of the project's own checks from PASS to FAIL. The plant-NAME
+# targets of own.mk overwrite a built file of that copy. Files over 1 MB that
+# a check reads are named under needs, since a large build is copied in part.
+
+# A second register stage in the result repeater
+[[fault]]
+name = "latency"
+patch = "tests/faults/latency_result_stage.patch"
+command = "make check-latency"
+says = "final update to out_valid takes 6 cycles"
+
+# Every wire of the tile ten times heavier, at both corners. The clean and
+# the broken flat timing runs take over a minute together, so this one runs
+# only at a release.
+[[fault]]
+name = "flat_timing"
+build = "make plant-flat-timing FAULT_COPY=yes"
+command = "make check-flat-timing"
+says = "FAIL func ss setup slack"
+release = true
+needs = ["build/crake_oce/final/crake_oce.def", "build/crake_oce/final/crake_oce.odb",
+         "build/crake_oce/views/crake_oce.v", "build/own/netlist/crake_oce.v", "build/crake_tile/views/crake_tile.v",
+         "build/crake_oce/views/crake_oce_ss.spef", "build/crake_oce/views/crake_oce_ff.spef",
+         "build/own/timing/crake_oce_ss.spef", "build/own/timing/crake_oce_ff.spef",
+         "build/crake_tile/views/crake_tile_ss.spef", "build/crake_tile/views/crake_tile_ff.spef"]
+
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram_256x64 = 3.0

@@ -37,3 +37,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement; the RTL declares the ports and ties scan_out low"
+
+# Deliberate faults
+#
+# Each is planted in the faults check's copy of the project and build, and
+# must turn one of the project's own checks from PASS to FAIL. The plant-NAME
+# targets of own.mk overwrite a built file of that copy. Files over 1 MB that
+# a check reads are named under needs, since a large build is copied in part.
+
+# A tile result_valid register without its reset
+[[fault]]
+name = "reset_x"
+patch = "tests/faults/reset_result_valid.patch"
+command = "make check-reset-x"
+says = "result_valid is unknown"
+needs = ["build/crake_oce/final/crake_oce.def", "build/crake_oce/final/crake_oce.odb",
+         "build/crake_oce/views/crake_oce.v", "build/own/netlist/crake_oce.v", "build/crake_tile/views/crake_tile.v"]
+
+# One flop of tile chain 5 that takes D while shifting
+[[fault]]
+name = "scan"
+build = "make plant-scan FAULT_COPY=yes"
+command = "make check-scan"
+says = "crake_tile: FAIL chain 5"
+needs = ["build/crake_oce/final/crake_oce.def", "build/crake_oce/final/crake_oce.odb",
+         "build/crake_oce/views/crake_oce.v", "build/crake_oce/views/crake_oce.chains",
+         "build/own/netlist/crake_oce.v", "build/crake_tile/views/crake_tile.v"]
+
+# Half of the tile's LVT cells made SLVT
+[[fault]]
+name = "vt"
+build = "make plant-vt FAULT_COPY=yes"
+command = "make check-vt"
+says = "FAIL crake_tile: SLVT share"
+needs = ["build/crake_tile/final/crake_tile.def", "build/crake_oce/final/crake_oce.def", "build/crake_oce/final/crake_oce.odb"]
+
+# A tile port moved to the north edge
+[[fault]]
+name = "floorplan"
+build = "make plant-floorplan FAULT_COPY=yes"
+command = "make check-floorplan"
+says = "pin box_valid on the north edge"
+needs = ["build/crake_tile/final/crake_tile.odb", "build/crake_oce/final/crake_oce.def", "build/crake_oce/final/crake_oce.odb"]
