@@ -312,3 +312,4 @@ hold-reports: $(foreach level,crake_tile crake_oce,$(foreach mode,func shift,$(B
 
 include checks.mk
 include own.mk
+include handoff.mk

@@ -1,0 +1,93 @@
+# Hand-off set
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_LEVELS = crake_tile crake_oce
+HANDOFF_VIEWS = views/crake_oce
+PYTHON ?= python3
+
+# Timer of the read-back, and the core clock's period in ps
+TIMER_RUN = sta -no_splash -exit
+HANDOFF_PERIOD = 937
+
+# Kit files that the read-back loads beside each view
+HANDOFF_KIT_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+handoff_kit_liberty = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+    $(firstword $(wildcard $(LIBRARY)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))))
+HANDOFF_CORNER_ss = SS
+HANDOFF_CORNER_ff = FF
+handoff_kit_reference = $(firstword $(wildcard $(LIBRARY)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_2*.lib*))
+
+# Copy every level's files into $(HANDOFF) and write the manifest
+.PHONY: handoff handoff-assemble
+handoff-assemble: crake_tile-views crake_oce-views
+	@$(PYTHON) scripts/handoff_assemble.py --build $(BUILD) --output $(HANDOFF) \
+	    --levels $(HANDOFF_LEVELS) --committed crake_oce
+
+# Assemble, then read every view back. Each read-back runs even after another
+# has failed, and the last line gives the verdict.
+handoff: handoff-assemble
+	@$(MAKE) --no-print-directory handoff-readback
+
+# Read-back commands
+#
+# $(call handoff_liberty,LEVEL,CORNER,CONSTANT_PORTS,LINK_OPTIONS)
+handoff_liberty = $(PYTHON) scripts/handoff_readback.py liberty --level $(1) --corner $(2) \
+    --liberty $(HANDOFF)/$(1)/lib/$(1)_$(2).lib --netlist $(HANDOFF)/$(1)/netlist/$(1).v --constant-ports $(foreach port,$(3),'$(port)') $(4) \
+    --kit-liberty $(call handoff_kit_liberty,$(HANDOFF_CORNER_$(2))) $(crake_oce_SRAM_LIBERTY) \
+    --kit-reference $(call handoff_kit_reference,$(HANDOFF_CORNER_$(2))) \
+    --period $(HANDOFF_PERIOD) --timer '$(TIMER_RUN)' --script scripts/readback_timer.tcl --build $(HANDOFF)/readback/$(1)
+
+# $(call handoff_lef,LEVEL,LEF,BLOCKED_LAYERS)
+handoff_lef = $(PYTHON) scripts/handoff_readback.py lef --level $(1) --lef $(2) \
+    --netlist $(HANDOFF)/$(1)/netlist/$(1).v --def $(HANDOFF)/$(1)/db/$(1).def --blocked-layers $(3) \
+    --kit-lef $(HANDOFF_KIT_LEF) --layout '$(PNR_RUN)' --script scripts/readback_lef.tcl --build $(HANDOFF)/readback/$(1)
+
+# $(call handoff_gds,LEVEL,GDS)
+handoff_gds = $(PYTHON) scripts/handoff_readback.py gds --level $(1) --gds $(2) --lef $(HANDOFF)/$(1)/lef/$(1).lef
+
+# $(call handoff_chains,LEVEL,CHAINS,NETLISTS)
+handoff_chains = $(PYTHON) scripts/handoff_readback.py chains --level $(1) --chains $(2) --netlists $(3) --max-length 300
+
+# The tile's timing views are linked into the top's netlist, where it stands
+# sixteen times. The top's are linked into a socket. scan_en is held at 0 in
+# functional mode, which the timing views are written for, and bit 63 of the
+# result word is tied low, so neither has an arc.
+HANDOFF_TILE_LINK = --link-netlist $(HANDOFF)/crake_oce/netlist/crake_oce.v --link-top crake_oce --instances 16
+HANDOFF_TILE_BLOCKED = M1 M2 M3 M4 M5
+HANDOFF_OCE_BLOCKED = M1 M2 M3 M4 M5 M6 M7
+HANDOFF_TILE_NETLISTS = $(HANDOFF)/crake_tile/netlist/crake_tile.v
+HANDOFF_OCE_NETLISTS = $(HANDOFF)/crake_oce/netlist/crake_oce.v $(HANDOFF_TILE_NETLISTS)
+
+# $(call handoff_run,NAME,COMMAND)
+define handoff_run
+.PHONY: handoff-run-$(1)
+handoff-run-$(1):
+	@mkdir -p $(HANDOFF)/logs $(HANDOFF)/status
+	@rm -f $(HANDOFF)/status/$(1)
+	@{ $(2); } 2>&1 | tee $(HANDOFF)/logs/$(1).log; echo $$$${PIPESTATUS[0]} > $(HANDOFF)/status/$(1)
+endef
+
+HANDOFF_RUNS = liberty-ss-crake_tile liberty-ff-crake_tile liberty-ss-crake_oce liberty-ff-crake_oce \
+    lef-crake_tile lef-crake_oce gds-crake_tile gds-crake_oce chains-crake_tile chains-crake_oce
+
+$(eval $(call handoff_run,liberty-ss-crake_tile,$(call handoff_liberty,crake_tile,ss,scan_en,$(HANDOFF_TILE_LINK))))
+$(eval $(call handoff_run,liberty-ff-crake_tile,$(call handoff_liberty,crake_tile,ff,scan_en,$(HANDOFF_TILE_LINK))))
+$(eval $(call handoff_run,liberty-ss-crake_oce,$(call handoff_liberty,crake_oce,ss,scan_en out_data[63],)))
+$(eval $(call handoff_run,liberty-ff-crake_oce,$(call handoff_liberty,crake_oce,ff,scan_en out_data[63],)))
+$(eval $(call handoff_run,lef-crake_tile,$(call handoff_lef,crake_tile,$(HANDOFF)/crake_tile/lef/crake_tile.lef,$(HANDOFF_TILE_BLOCKED))))
+$(eval $(call handoff_run,lef-crake_oce,$(call handoff_lef,crake_oce,$(HANDOFF)/crake_oce/lef/crake_oce.lef,$(HANDOFF_OCE_BLOCKED))))
+$(eval $(call handoff_run,gds-crake_tile,$(call handoff_gds,crake_tile,$(HANDOFF)/crake_tile/gds/crake_tile.gds)))
+$(eval $(call handoff_run,gds-crake_oce,$(call handoff_gds,crake_oce,$(HANDOFF)/crake_oce/gds/crake_oce.gds)))
+$(eval $(call handoff_run,chains-crake_tile,$(call handoff_chains,crake_tile,$(HANDOFF)/crake_tile/scan/crake_tile.chains,$(HANDOFF_TILE_NETLISTS))))
+$(eval $(call handoff_run,chains-crake_oce,$(call handoff_chains,crake_oce,$(HANDOFF)/crake_oce/scan/crake_oce.chains,$(HANDOFF_OCE_NETLISTS))))
+
+# Every read-back and its verdict, also kept in $(HANDOFF)/READBACK
+.PHONY: handoff-readback
+handoff-readback: $(addprefix handoff-run-,$(HANDOFF_RUNS))
+	@failed=0; { for run in $(HANDOFF_RUNS); do \
+	    status=$$(cat $(HANDOFF)/status/$$run 2>/dev/null || echo 1); \
+	    if [ "$$status" -eq 0 ]; then echo "handoff: $$run PASS"; else echo "handoff: $$run FAIL"; fi; done; } \
+	    | tee $(HANDOFF)/READBACK; \
+	    if grep -q FAIL $(HANDOFF)/READBACK; then echo "HANDOFF FAIL" | tee -a $(HANDOFF)/READBACK; exit 1; fi; \
+	    echo "HANDOFF PASS" | tee -a $(HANDOFF)/READBACK
