@@ -91,3 +91,50 @@ handoff-readback: $(addprefix handoff-run-,$(HANDOFF_RUNS))
 	    | tee $(HANDOFF)/READBACK; \
 	    if grep -q FAIL $(HANDOFF)/READBACK; then echo "HANDOFF FAIL" | tee -a $(HANDOFF)/READBACK; exit 1; fi; \
 	    echo "HANDOFF PASS" | tee -a $(HANDOFF)/READBACK
+
+# Deliberate faults
+#
+# Each handoff-fault-NAME target runs one read-back on a broken copy of a
+# view, made in $(HANDOFF)/faults/ by a script in tests/faults/, and passes
+# only when the read-back fails with the expected line.
+HANDOFF_FAULTS = $(HANDOFF)/faults
+
+# $(call handoff_expect_fail,NAME,EXPECTED,COMMAND)
+define handoff_expect_fail
+{ $(3); } 2>&1 | tee $(HANDOFF_FAULTS)/$(1).log; status=$${PIPESTATUS[0]}; \
+    if [ $$status -eq 1 ] && grep -q -F -- '$(2)' $(HANDOFF_FAULTS)/$(1).log; then echo "fault: $(1) caught"; \
+    else echo "fault: $(1) missed, status $$status"; exit 1; fi
+endef
+
+.PHONY: handoff-faults handoff-fault-lef handoff-fault-liberty handoff-fault-gds handoff-fault-chains
+handoff-faults: handoff-fault-lef handoff-fault-liberty handoff-fault-gds handoff-fault-chains
+
+# The tile's abstract without the pin box_valid
+handoff-fault-lef:
+	@mkdir -p $(HANDOFF_FAULTS)
+	@$(PYTHON) tests/faults/handoff_drop_lef_pin.py $(HANDOFF)/crake_tile/lef/crake_tile.lef $(HANDOFF_FAULTS)/crake_tile.lef box_valid
+	@$(call handoff_expect_fail,lef,FAIL no pin box_valid,\
+	    $(call handoff_lef,crake_tile,$(HANDOFF_FAULTS)/crake_tile.lef,$(HANDOFF_TILE_BLOCKED)))
+
+# The tile's slow timing view without the pin box_valid, linked into the top
+handoff-fault-liberty:
+	@mkdir -p $(HANDOFF_FAULTS)/lib
+	@$(PYTHON) tests/faults/handoff_drop_liberty_pin.py $(HANDOFF)/crake_tile/lib/crake_tile_ss.lib \
+	    $(HANDOFF_FAULTS)/lib/crake_tile_ss.lib box_valid
+	@$(call handoff_expect_fail,liberty,port box_valid not found,\
+	    $(subst $(HANDOFF)/crake_tile/lib/,$(HANDOFF_FAULTS)/lib/,$(call handoff_liberty,crake_tile,ss,scan_en,$(HANDOFF_TILE_LINK))))
+
+# The tile's GDS without the pin shapes of box_valid
+handoff-fault-gds:
+	@mkdir -p $(HANDOFF_FAULTS)
+	@$(PYTHON) tests/faults/handoff_drop_gds_pin.py $(HANDOFF)/crake_tile/gds/crake_tile.gds \
+	    $(HANDOFF)/crake_tile/lef/crake_tile.lef $(HANDOFF_FAULTS)/crake_tile.gds box_valid
+	@$(call handoff_expect_fail,gds,have no pin shape in the GDS,\
+	    $(call handoff_gds,crake_tile,$(HANDOFF_FAULTS)/crake_tile.gds))
+
+# Two neighbouring flops of one of the top's own chains swapped
+handoff-fault-chains:
+	@mkdir -p $(HANDOFF_FAULTS)
+	@$(PYTHON) tests/faults/handoff_swap_flops.py $(HANDOFF)/crake_oce/scan/crake_oce.chains $(HANDOFF_FAULTS)/crake_oce.chains 140 100
+	@$(call handoff_expect_fail,chains,first apart at position 100,\
+	    $(call handoff_chains,crake_oce,$(HANDOFF_FAULTS)/crake_oce.chains,$(HANDOFF_OCE_NETLISTS)))
