@@ -92,6 +92,19 @@ handoff-readback: $(addprefix handoff-run-,$(HANDOFF_RUNS))
 	    if grep -q FAIL $(HANDOFF)/READBACK; then echo "HANDOFF FAIL" | tee -a $(HANDOFF)/READBACK; exit 1; fi; \
 	    echo "HANDOFF PASS" | tee -a $(HANDOFF)/READBACK
 
+# Copy the top's abstract, timing views and chains into the repository, from
+# the hand-off set that make handoff assembles
+HANDOFF_COMMITTED_FILES = lef/crake_oce.lef lib/crake_oce_ss.lib lib/crake_oce_ff.lib scan/crake_oce.chains
+.PHONY: handoff-commit
+handoff-commit: handoff-assemble
+	@mkdir -p $(HANDOFF_VIEWS)
+	@for file in $(HANDOFF_COMMITTED_FILES); do \
+	    cp $(HANDOFF)/crake_oce/$$file $(HANDOFF_VIEWS)/ && echo "handoff: $(HANDOFF_VIEWS)/$$(basename $$file)"; done
+
+# The top's sign-off compares the committed views with the hand-off copies
+# ([[rebuilt]]), so make signoff assembles the set before it
+signoff-crake_oce: handoff-assemble
+
 # Deliberate faults
 #
 # Each handoff-fault-NAME target runs one read-back on a broken copy of a
