@@ -1,0 +1,164 @@
+Hand-off set
+============
+
+crake-oce goes to chip integration as one hard macro, ``crake_oce``, of
+421.2 x 280.8 um. It contains sixteen instances of the hardened tile
+``crake_tile`` and ten SRAMs. The top level's files are all that you need to
+place, route and time the macro in the SoC. The tile's files come with them,
+so that you can time across the hierarchy and look at the tile alone.
+
+Building the set
+----------------
+
+Run ``make handoff`` from the project's root. It builds both levels from the
+sources to GDS where they are not built yet, copies every file into
+``build/handoff/``, writes a manifest and reads each view back in the tool
+that you would use on it. The last line is ``HANDOFF PASS`` or
+``HANDOFF FAIL``.
+
+The set has one folder for each level:
+
+======================== ======================================================
+Path                     Contents
+======================== ======================================================
+``MANIFEST``             every file with its size, SHA-256 sum, make target
+                         and script, and the commit it was built from
+``READBACK``             the verdict of each read-back
+``LEVEL/db/``            layout database (``.odb``) and DEF of the final layout
+``LEVEL/gds/``           GDS, with the layouts of the cells and tiles merged in
+``LEVEL/lef/``           abstract
+``LEVEL/lib/``           timing views at SS and FF
+``LEVEL/netlist/``       netlist, without taps and fillers
+``LEVEL/spef/``          parasitics at SS, TT and FF
+``LEVEL/sdc/``           constraints of the functional and the shift mode
+``LEVEL/scan/``          scan-chain definitions
+``logs/``, ``readback/`` output of each read-back and the logs of its tools
+======================== ======================================================
+
+The manifest also names the reference model and the testbench, which you get
+as files of the repository: ``model/``, ``tests/cases/`` and ``tb/``, each
+with its SHA-256 sum. The manifest says whether the checkout had changes
+against its commit when the set was built. ``make model-test`` runs the
+model's self-test, and ``make sim RUN=+test=workload`` runs one testbench run
+in the simulator.
+
+Corners and modes
+-----------------
+
+=========================== ======================================================
+File                        Corner or mode
+=========================== ======================================================
+``LEVEL_ss.lib``            SS, 0.63 V, 100 C, functional mode
+``LEVEL_ff.lib``            FF, 0.77 V, 0 C, functional mode
+``LEVEL_ss.spef`` and       extracted from the final routes with the kit's one
+``_tt``, ``_ff``            set of rules, so the three files are equal
+``LEVEL_func.sdc``          functional mode, 937 ps, ``scan_en`` held at 0
+``LEVEL_shift.sdc``         scan shift at 10 ns, ``scan_en`` held at 1
+=========================== ======================================================
+
+The timing views are written from the functional constraints without their
+input drivers, because a timing model would count the driver's delay into
+every arc. ``scan_en`` has no arc in them, because functional mode holds it at
+0, and ``out_data[63]`` has none, because it is tied low. No timing view of
+the shift mode is written. Time the scan ports in shift mode from the netlist,
+the SPEF and the shift constraints.
+
+Scan chains
+-----------
+
+Each chain starts with a header line, followed by one line for each flop in
+shift order, the flop nearest ``scan_in`` first::
+
+    chain 140 scan_in[140] scan_out[140] 285 out_inverted 1
+      0 u_ingress.pin_data\[36\]$_DFF_P_ 0
+      1 u_ingress.pin_data\[35\]$_DFF_P_ 1
+
+The header gives the chain's index, its scan input and output, the number of
+flops and whether ``scan_out`` gives the data inverted. A flop line gives the
+position, the instance name and whether the value at that flop's scan input
+is inverted against ``scan_in``. The kit's scan flop has only an inverting
+output, so the inversion alternates along a chain.
+
+The top has 152 chains. Chains 0 to 127 each run through one tile, eight for
+each tile, and their flop names begin with the tile's instance name. Chains
+128 to 151 hold the top's own flops. No chain holds more than 300 flops.
+
+Read-back
+---------
+
+Any error, and any warning that is not about the kit's own files, fails a
+read-back.
+
+========== ================ ===================================================
+View       Read by          Checked
+========== ================ ===================================================
+Liberty    OpenSTA          library name, and the corner's voltage and
+                            temperature against the kit's cells; one pin for
+                            each port of the netlist, with its direction; a
+                            setup and a hold arc from ``clk`` on every input
+                            and a clock-to-output arc on every output; the
+                            tile's views linked into the top's netlist at all
+                            16 instances, the top's into a socket module; both
+                            timed at 937 ps
+LEF        layout tool      class ``BLOCK`` and an outline equal to the DEF's
+                            die; one pin with shapes and direction for each
+                            port, and the supply pins ``VDD`` and ``VSS``;
+                            obstructions on every routing layer of the level;
+                            every shape inside the outline
+GDS        KLayout          one top cell, named after the level; its extent
+                            equal to the abstract's ``SIZE``; every pin
+                            rectangle of the abstract covered by a pin shape
+                            (datatype 251) on its layer, and labelled
+chains     Python, on the   one chain for each scan input, of at most 300
+           netlists         flops; every flop present, a scan flop, and on
+                            exactly one chain; the order and the inversions as
+                            the netlist connects them from ``scan_in`` to
+                            ``scan_out``, through buffers, inverters and tiles
+========== ================ ===================================================
+
+The databases, DEF, netlists, SPEF and constraints are copied as the flow
+writes them and are not read back on their own. The netlists are read by the
+Liberty and chain read-backs.
+
+``make handoff`` from a clean checkout of commit ``c5c830d`` built both levels
+and gave these results in 3 minutes 46 seconds:
+
+============== ============== ============== ============== ==============
+Level          Liberty SS     Liberty FF     LEF            GDS, chains
+============== ============== ============== ============== ==============
+``crake_tile`` pass           pass           pass           pass, pass
+``crake_oce``  pass           pass           fail           fail, pass
+============== ============== ============== ============== ==============
+
+Both failures come from one cause, described under `Known limits`_. Every file
+of that build but the two GDS files was equal, byte for byte, to the files of
+an earlier build of the same sources. KLayout writes the time into each GDS, so
+their sums change with every build.
+
+``make handoff-faults`` breaks one view for each kind of read-back and passes
+only when that read-back fails on it: the tile's abstract, slow timing view and
+GDS without the pin ``box_valid``, and the top's chain 140 with two flops
+swapped.
+
+Known limits
+------------
+
+The top's GDS and abstract reach past the die at the south and north edges.
+In the central channel between the tile columns (x from 200.2 to 221.0 um), the
+M5 straps of the power grid and their vias end up to 23 nm outside, and the
+cells and M1 and M2 rails of the first and last rows up to 22 nm. The M9
+straps, which are the supply pins, end 9 nm outside along the whole width. The
+abstract carries the same extent in its obstructions and supply pins, while
+its ``SIZE`` is the die, 421.2 x 280.8 um. Keep other layout at least 23 nm
+clear of those two edges until the grid and rows end inside the die.
+
+The SRAMs are empty cells in the GDS, because the kit has no layout of them,
+and their timing views are typical only. Timing through them is an estimate.
+
+Committed views
+---------------
+
+``views/crake_oce/`` holds the top's abstract, its timing views at SS and FF
+and its scan chains, as ``make handoff-commit`` copies them from the set. The
+top's sign-off compares them with the copies just built, so a new layout fails
+sign-off until you run ``make handoff-commit`` and commit the folder.
