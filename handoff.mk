@@ -38,6 +38,18 @@ handoff_liberty = $(PYTHON) scripts/handoff_readback.py liberty --level $(1) --c
     --kit-reference $(call handoff_kit_reference,$(HANDOFF_CORNER_$(2))) \
     --period $(HANDOFF_PERIOD) --timer '$(TIMER_RUN)' --script scripts/readback_timer.tcl --build $(HANDOFF)/readback/$(1)
 
+# $(call handoff_timing,LEVEL,CORNER,MODE,BLOCK_LIBERTY)
+handoff_timing = $(PYTHON) scripts/handoff_readback.py timing --level $(1) --corner $(2) --mode $(3) \
+    --netlist $(HANDOFF)/$(1)/netlist/$(1).v --spef $(HANDOFF)/$(1)/spef/$(1)_$(2).spef \
+    --sdc $(HANDOFF)/$(1)/sdc/$(1)_$(3).sdc --block-liberty $(4) \
+    --kit-liberty $(call handoff_kit_liberty,$(HANDOFF_CORNER_$(2))) $(crake_oce_SRAM_LIBERTY) \
+    --timer '$(TIMER_RUN)' --script scripts/readback_timing.tcl --build $(HANDOFF)/readback/$(1)
+
+# $(call handoff_db,LEVEL,DEF,MACRO_LEFS)
+handoff_db = $(PYTHON) scripts/handoff_readback.py db --level $(1) --odb $(HANDOFF)/$(1)/db/$(1).odb --def $(2) \
+    --netlist $(HANDOFF)/$(1)/netlist/$(1).v --kit-lef $(HANDOFF_KIT_LEF) --macro-lef $(3) \
+    --layout '$(PNR_RUN)' --script scripts/readback_db.tcl --build $(HANDOFF)/readback/$(1)
+
 # $(call handoff_lef,LEVEL,LEF,BLOCKED_LAYERS)
 handoff_lef = $(PYTHON) scripts/handoff_readback.py lef --level $(1) --lef $(2) \
     --netlist $(HANDOFF)/$(1)/netlist/$(1).v --def $(HANDOFF)/$(1)/db/$(1).def --blocked-layers $(3) \
@@ -56,6 +68,7 @@ handoff_chains = $(PYTHON) scripts/handoff_readback.py chains --level $(1) --cha
 HANDOFF_TILE_LINK = --link-netlist $(HANDOFF)/crake_oce/netlist/crake_oce.v --link-top crake_oce --instances 16
 HANDOFF_TILE_BLOCKED = M1 M2 M3 M4 M5
 HANDOFF_OCE_BLOCKED = M1 M2 M3 M4 M5 M6 M7
+HANDOFF_OCE_MACRO_LEF = $(HANDOFF)/crake_tile/lef/crake_tile.lef $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram_256x64.lef
 HANDOFF_TILE_NETLISTS = $(HANDOFF)/crake_tile/netlist/crake_tile.v
 HANDOFF_OCE_NETLISTS = $(HANDOFF)/crake_oce/netlist/crake_oce.v $(HANDOFF_TILE_NETLISTS)
 
@@ -69,12 +82,19 @@ handoff-run-$(1):
 endef
 
 HANDOFF_RUNS = liberty-ss-crake_tile liberty-ff-crake_tile liberty-ss-crake_oce liberty-ff-crake_oce \
-    lef-crake_tile lef-crake_oce gds-crake_tile gds-crake_oce chains-crake_tile chains-crake_oce
+    $(foreach corner,ss ff,$(foreach mode,func shift,$(foreach level,crake_tile crake_oce,timing-$(corner)-$(mode)-$(level)))) \
+    db-crake_tile db-crake_oce lef-crake_tile lef-crake_oce gds-crake_tile gds-crake_oce chains-crake_tile chains-crake_oce
 
 $(eval $(call handoff_run,liberty-ss-crake_tile,$(call handoff_liberty,crake_tile,ss,scan_en,$(HANDOFF_TILE_LINK))))
 $(eval $(call handoff_run,liberty-ff-crake_tile,$(call handoff_liberty,crake_tile,ff,scan_en,$(HANDOFF_TILE_LINK))))
 $(eval $(call handoff_run,liberty-ss-crake_oce,$(call handoff_liberty,crake_oce,ss,scan_en out_data[63],)))
 $(eval $(call handoff_run,liberty-ff-crake_oce,$(call handoff_liberty,crake_oce,ff,scan_en out_data[63],)))
+$(foreach corner,ss ff,$(foreach mode,func shift,\
+    $(eval $(call handoff_run,timing-$(corner)-$(mode)-crake_tile,$(call handoff_timing,crake_tile,$(corner),$(mode),)))\
+    $(eval $(call handoff_run,timing-$(corner)-$(mode)-crake_oce,\
+        $(call handoff_timing,crake_oce,$(corner),$(mode),$(HANDOFF)/crake_tile/lib/crake_tile_$(corner).lib)))))
+$(eval $(call handoff_run,db-crake_tile,$(call handoff_db,crake_tile,$(HANDOFF)/crake_tile/db/crake_tile.def,)))
+$(eval $(call handoff_run,db-crake_oce,$(call handoff_db,crake_oce,$(HANDOFF)/crake_oce/db/crake_oce.def,$(HANDOFF_OCE_MACRO_LEF))))
 $(eval $(call handoff_run,lef-crake_tile,$(call handoff_lef,crake_tile,$(HANDOFF)/crake_tile/lef/crake_tile.lef,$(HANDOFF_TILE_BLOCKED))))
 $(eval $(call handoff_run,lef-crake_oce,$(call handoff_lef,crake_oce,$(HANDOFF)/crake_oce/lef/crake_oce.lef,$(HANDOFF_OCE_BLOCKED))))
 $(eval $(call handoff_run,gds-crake_tile,$(call handoff_gds,crake_tile,$(HANDOFF)/crake_tile/gds/crake_tile.gds)))
@@ -119,8 +139,10 @@ define handoff_expect_fail
     else echo "fault: $(1) missed, status $$status"; exit 1; fi
 endef
 
-.PHONY: handoff-faults handoff-fault-lef handoff-fault-liberty handoff-fault-gds handoff-fault-chains
-handoff-faults: handoff-fault-lef handoff-fault-liberty handoff-fault-gds handoff-fault-chains
+.PHONY: handoff-faults handoff-fault-lef handoff-fault-liberty handoff-fault-gds handoff-fault-chains \
+    handoff-fault-timing handoff-fault-db
+handoff-faults: handoff-fault-lef handoff-fault-liberty handoff-fault-gds handoff-fault-chains \
+    handoff-fault-timing handoff-fault-db
 
 # The tile's abstract without the pin box_valid
 handoff-fault-lef:
@@ -151,3 +173,19 @@ handoff-fault-chains:
 	@$(PYTHON) tests/faults/handoff_swap_flops.py $(HANDOFF)/crake_oce/scan/crake_oce.chains $(HANDOFF_FAULTS)/crake_oce.chains 140 100
 	@$(call handoff_expect_fail,chains,first apart at position 100,\
 	    $(call handoff_chains,crake_oce,$(HANDOFF_FAULTS)/crake_oce.chains,$(HANDOFF_OCE_NETLISTS)))
+
+# The tile's functional constraints with a delay on a port that it lacks
+handoff-fault-timing:
+	@mkdir -p $(HANDOFF_FAULTS)/sdc
+	@$(PYTHON) tests/faults/handoff_sdc_missing_port.py $(HANDOFF)/crake_tile/sdc/crake_tile_func.sdc \
+	    $(HANDOFF_FAULTS)/sdc/crake_tile_func.sdc box_spare
+	@$(call handoff_expect_fail,timing,FAIL constraints section,\
+	    $(subst $(HANDOFF)/crake_tile/sdc/,$(HANDOFF_FAULTS)/sdc/,$(call handoff_timing,crake_tile,ss,func,)))
+
+# The tile's DEF without one of its fill cells
+handoff-fault-db:
+	@mkdir -p $(HANDOFF_FAULTS)
+	@$(PYTHON) tests/faults/handoff_drop_def_component.py $(HANDOFF)/crake_tile/db/crake_tile.def \
+	    $(HANDOFF_FAULTS)/crake_tile.def FILLER
+	@$(call handoff_expect_fail,db,FAIL instances,\
+	    $(call handoff_db,crake_tile,$(HANDOFF_FAULTS)/crake_tile.def,))

@@ -285,6 +285,9 @@ def check_liberty(args):
         "READBACK_VIEW": args.liberty, "READBACK_CELL": args.level,
         "READBACK_KIT_LIBERTY": " ".join(args.kit_liberty), "READBACK_NETLIST": str(link_netlist),
         "READBACK_TOP": link_top, "READBACK_PERIOD": str(args.period)}, build / f"timer_{args.corner}.log")
+    for line in Path(build / f"timer_{args.corner}.log").read_text().splitlines() if lines else []:
+        if line.startswith("worst slack"):
+            checks.note(f"{line} ps, with every port at zero delay, not a sign-off figure")
     linked = [line for line in lines if line.startswith("linked ")]
     if not linked:
         checks.fail("the timer did not link")
@@ -293,6 +296,75 @@ def check_liberty(args):
         count = int(linked[0].split(", ")[1].split()[0])
         if count != args.instances:
             checks.fail(f"{count} instances of {args.level} linked, expected {args.instances}")
+    return checks.finish()
+
+
+# Netlist, parasitics and constraints
+
+def check_timing(args):
+    checks = Checks(f"timing {args.corner} {args.mode}", args.level)
+    build = Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+    log = build / f"timing_{args.corner}_{args.mode}.log"
+    lines = run_tool(checks, args.timer, args.script, {
+        "READBACK_KIT_LIBERTY": " ".join(args.kit_liberty),
+        "READBACK_BLOCK_LIBERTY": " ".join(args.block_liberty), "READBACK_NETLIST": args.netlist,
+        "READBACK_TOP": args.level, "READBACK_SPEF": args.spef, "READBACK_MODES": f"{args.mode} {args.sdc}"}, log)
+    linked = [line for line in lines if line.startswith("linked ")]
+    if linked:
+        checks.note(linked[0])
+    else:
+        checks.fail("the timer did not link the netlist")
+    if f"timed {args.mode}" not in lines:
+        checks.fail(f"the timer did not time {args.mode} mode")
+    for line in log.read_text().splitlines() if log.exists() else []:
+        if line.startswith("worst slack"):
+            checks.note(f"{line} ps, without OCV, not a sign-off figure")
+    return checks.finish()
+
+
+# Layout database and DEF
+
+def check_db(args):
+    checks = Checks("db", args.level)
+    build = Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+    try:
+        _, ports = netlist_ports(args.netlist, args.level)
+    except (OSError, ValueError) as error:
+        checks.fail(str(error))
+        return checks.finish()
+
+    # Read the database, then the DEF with the kit's and the macros' abstracts
+    reports = {}
+    for kind, path in (("odb", args.odb), ("def", args.def_file)):
+        lines = run_tool(checks, args.layout, args.script, {
+            "READBACK_VIEW": path, "READBACK_KIT_LEF": " ".join(args.kit_lef + args.macro_lef)},
+            build / f"layout_{kind}.log")
+        report = {}
+        for line in lines:
+            words = line.split()
+            if words[0] in ("block", "die", "instances", "nets"):
+                report[words[0]] = " ".join(words[1:])
+        if len(report) != 4:
+            checks.fail(f"the layout tool reports {len(report)} of 4 items for {path}")
+            return checks.finish()
+        checks.note(f"{kind}: block {report['block']}, die {report['die']}, instances {report['instances']}, "
+                    f"nets {report['nets']}")
+        reports[kind] = report
+
+    # Both name the level, agree, and have every instance placed and every port
+    for key in ("block", "die", "instances", "nets"):
+        if reports["odb"][key] != reports["def"][key]:
+            checks.fail(f"{key}: {reports['odb'][key]} in the database, {reports['def'][key]} in the DEF")
+    if reports["odb"]["block"] != args.level:
+        checks.fail(f"block {reports['odb']['block']}, expected {args.level}")
+    instances, _, placed = reports["odb"]["instances"].split()
+    if instances != placed:
+        checks.fail(f"{placed} of {instances} instances are placed")
+    port_count = int(reports["odb"]["nets"].split()[2])
+    if port_count != len(ports) + 2:
+        checks.fail(f"{port_count} ports, the netlist has {len(ports)} and two supplies")
     return checks.finish()
 
 
@@ -701,6 +773,30 @@ def main():
     lef.add_argument("--script", required=True)
     lef.add_argument("--build", required=True)
 
+    timing = commands.add_parser("timing", help="netlist, parasitics and one mode's constraints in the timer")
+    timing.add_argument("--level", required=True)
+    timing.add_argument("--corner", required=True)
+    timing.add_argument("--mode", required=True)
+    timing.add_argument("--netlist", required=True)
+    timing.add_argument("--spef", required=True)
+    timing.add_argument("--sdc", required=True)
+    timing.add_argument("--kit-liberty", nargs="+", required=True)
+    timing.add_argument("--block-liberty", nargs="*", default=[], help="timing views of the blocks inside")
+    timing.add_argument("--timer", required=True)
+    timing.add_argument("--script", required=True)
+    timing.add_argument("--build", required=True)
+
+    database = commands.add_parser("db", help="the layout database and DEF in the layout tool")
+    database.add_argument("--level", required=True)
+    database.add_argument("--odb", required=True)
+    database.add_argument("--def", dest="def_file", required=True)
+    database.add_argument("--netlist", required=True)
+    database.add_argument("--kit-lef", nargs="+", required=True)
+    database.add_argument("--macro-lef", nargs="*", default=[])
+    database.add_argument("--layout", required=True)
+    database.add_argument("--script", required=True)
+    database.add_argument("--build", required=True)
+
     gds = commands.add_parser("gds", help="a GDS in KLayout")
     gds.add_argument("--level", required=True)
     gds.add_argument("--gds", required=True)
@@ -713,7 +809,9 @@ def main():
     chains.add_argument("--max-length", type=int, required=True)
 
     args = parser.parse_args()
-    return {"liberty": check_liberty, "lef": check_lef, "gds": check_gds, "chains": check_chains}[args.command](args)
+    checks = {"liberty": check_liberty, "timing": check_timing, "db": check_db, "lef": check_lef, "gds": check_gds,
+              "chains": check_chains}
+    return checks[args.command](args)
 
 
 if __name__ == "__main__":
