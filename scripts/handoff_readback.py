@@ -319,7 +319,7 @@ def check_timing(args):
         checks.fail(f"the timer did not time {args.mode} mode")
     for line in log.read_text().splitlines() if log.exists() else []:
         if line.startswith("worst slack"):
-            checks.note(f"{line} ps, without OCV, not a sign-off figure")
+            checks.note(f"{line} ps, not a sign-off figure")
     return checks.finish()
 
 
