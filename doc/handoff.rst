@@ -92,53 +92,63 @@ read-back.
 ========== ================ ===================================================
 View       Read by          Checked
 ========== ================ ===================================================
-Liberty    OpenSTA          library name, and the corner's voltage and
-                            temperature against the kit's cells; one pin for
-                            each port of the netlist, with its direction; a
-                            setup and a hold arc from ``clk`` on every input
-                            and a clock-to-output arc on every output; the
-                            tile's views linked into the top's netlist at all
-                            16 instances, the top's into a socket module; both
-                            timed at 937 ps
-LEF        layout tool      class ``BLOCK`` and an outline equal to the DEF's
-                            die; one pin with shapes and direction for each
-                            port, and the supply pins ``VDD`` and ``VSS``;
-                            obstructions on every routing layer of the level;
-                            every shape inside the outline
-GDS        KLayout          one top cell, named after the level; its extent
-                            equal to the abstract's ``SIZE``; every pin
+Liberty    OpenSTA          Library name, voltage and temperature as in the
+                            kit's cells of the corner. One pin for each port of
+                            the netlist, in its direction. A setup and a hold
+                            arc from ``clk`` on every input, and a
+                            clock-to-output arc on every output. The tile's
+                            views are linked into the top's netlist at all 16
+                            instances, the top's into a socket module, and
+                            both are timed at 937 ps.
+LEF        layout tool      Class ``BLOCK`` and an outline equal to the DEF's
+                            die. One pin with shapes and direction for each
+                            port, and the supply pins ``VDD`` and ``VSS``.
+                            Obstructions on every routing layer of the level.
+                            Every shape inside the outline.
+GDS        KLayout          One top cell, named after the level, whose extent
+                            equals the abstract's ``SIZE``. Every pin
                             rectangle of the abstract covered by a pin shape
-                            (datatype 251) on its layer, and labelled
-chains     Python, on the   one chain for each scan input, of at most 300
-           netlists         flops; every flop present, a scan flop, and on
-                            exactly one chain; the order and the inversions as
+                            (datatype 251) on its layer, and labelled.
+chains     Python, on the   One chain for each scan input, of at most 300
+           netlists         flops. Every flop present, a scan flop, and on
+                            exactly one chain. The order and the inversions as
                             the netlist connects them from ``scan_in`` to
-                            ``scan_out``, through buffers, inverters and tiles
+                            ``scan_out``, through buffers, inverters and tiles.
+netlist,   OpenSTA          The netlist linked with the kit's cells and, at the
+SPEF, SDC                   top, the tile's timing view. The SPEF and one
+                            mode's constraints read on it, and timed at SS and
+                            at FF, in one session for each corner and mode.
+database,  layout tool      Both read, the DEF with the kit's and the macros'
+DEF                         abstracts. Block name, die, instances, nets and
+                            ports equal in the two. Every instance placed, and
+                            one port for each port of the netlist and supply.
 ========== ================ ===================================================
 
-The databases, DEF, netlists, SPEF and constraints are copied as the flow
-writes them and are not read back on their own. The netlists are read by the
-Liberty and chain read-backs.
+``make handoff`` from a clean checkout of commit ``32a7800`` built both levels
+and read the set back in 5 minutes 32 seconds, with this result:
 
-``make handoff`` from a clean checkout of commit ``c5c830d`` built both levels
-and gave these results in 3 minutes 46 seconds:
+=============================== ============== ==============
+Read-back                       ``crake_tile`` ``crake_oce``
+=============================== ============== ==============
+Liberty, SS and FF              pass           pass
+netlist, SPEF and SDC at SS     pass           pass
+netlist, SPEF and SDC at FF     fail           fail
+database and DEF                pass           pass
+LEF                             pass           fail
+GDS                             pass           fail
+scan chains                     pass           pass
+=============================== ============== ==============
 
-============== ============== ============== ============== ==============
-Level          Liberty SS     Liberty FF     LEF            GDS, chains
-============== ============== ============== ============== ==============
-``crake_tile`` pass           pass           pass           pass, pass
-``crake_oce``  pass           pass           fail           fail, pass
-============== ============== ============== ============== ==============
-
-Both failures come from one cause, described under `Known limits`_. Every file
-of that build but the two GDS files was equal, byte for byte, to the files of
-an earlier build of the same sources. KLayout writes the time into each GDS, so
-their sums change with every build.
+`Known limits`_ gives the cause of each failure. Every file of that build but
+the two GDS files was equal, byte for byte, to the files of an earlier build
+of the same sources. KLayout writes the time into each GDS, so their sums
+change with every build.
 
 ``make handoff-faults`` breaks one view for each kind of read-back and passes
 only when that read-back fails on it: the tile's abstract, slow timing view and
-GDS without the pin ``box_valid``, and the top's chain 140 with two flops
-swapped.
+GDS without the pin ``box_valid``, its functional constraints with a delay on a
+port that it lacks, its DEF without one fill cell, and the top's chain 140 with
+two flops swapped.
 
 Known limits
 ------------
@@ -150,7 +160,15 @@ cells and M1 and M2 rails of the first and last rows up to 22 nm. The M9
 straps, which are the supply pins, end 9 nm outside along the whole width. The
 abstract carries the same extent in its obstructions and supply pins, while
 its ``SIZE`` is the die, 421.2 x 280.8 um. Keep other layout at least 23 nm
-clear of those two edges until the grid and rows end inside the die.
+clear of those two edges until the grid and rows end inside the die. The
+read-backs of the top's LEF and GDS fail on this.
+
+The constraints of both modes name the slow library in every
+``set_driving_cell`` line (``-library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``),
+because the layout tool names the first library that holds the driving cell,
+which is the slow one. A timer that has only the fast cells loaded stops at
+the first such line, so the read-backs at FF fail. To time at FF, load the
+slow library as well, or remove the ``-library`` option from those lines.
 
 The SRAMs are empty cells in the GDS, because the kit has no layout of them,
 and their timing views are typical only. Timing through them is an estimate.
