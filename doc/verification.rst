@@ -239,15 +239,16 @@ corners:
 Pass      Couplings        Judged
 ========= ================ ================================================
 extracted as extracted     nothing, the figures are kept for comparison
-setup     each one twice   setup of every path with an end in the top
-hold      none             hold of every path with an end in the top
+setup     each one twice   setup of every path, the tiles' own included
+hold      none             hold of every path, the tiles' own included
 ========= ================ ================================================
 
-A path with both ends in one tile is listed with its slack but does not fail
-the check, because only the tile's layout can close it. The check fails on a
+The paths of the top and those with both ends in one tile are reported apart,
+so that a miss names the level whose layout must close it. The check fails on a
 missing input, a report that does not parse, parasitics without couplings, a
 loaded net without parasitics or a top without a clock tree, and it ends with
 ``CROSSTALK PASS`` or ``CROSSTALK FAIL``. ``make fault-crosstalk`` runs it on
 parasitics in which the row broadcasts' couplings are five times too large,
 and the check fails. The figures, and what the bound leaves out, are in the
-run record top-crosstalk-1.
+run records top-crosstalk-1 (the first layouts) and top-crosstalk-2 (the
+spacing and placement fixes that followed).

@@ -139,9 +139,8 @@ proc worst_slacks {label delay check} {
     return $found
 }
 
-# Fail on every end of the top below zero and list the worst ends. Paths
-# inside one tile are the tile's to close, so they are counted and listed
-# but do not fail this check.
+# Fail on every end below zero, of the top or inside a tile, and list the
+# worst ends
 proc judge {label delay check} {
     foreach corner $::corners {
         set ends [ends_below $delay $corner 0]
@@ -150,15 +149,8 @@ proc judge {label delay check} {
         }
         foreach scope {top tile} {
             set count [llength [lsearch -all -index 3 $ends $scope]]
-            if {!$count} {
-                continue
-            }
-            set text [format "%s %s %s, %d ends of the %s below zero" $label $corner $check $count $scope]
-            if {$scope eq "top"} {
-                fail $text
-            } else {
-                puts "crosstalk: $text, not judged here"
-                dict set ::tile_misses "$label $corner $check" $count
+            if {$count} {
+                fail [format "%s %s %s, %d ends of the %s below zero" $label $corner $check $count $scope]
             }
         }
         foreach end [lrange $ends 0 19] {
@@ -182,7 +174,6 @@ proc coupled_capacitance {label} {
 }
 
 set summary {}
-set tile_misses {}
 foreach {mode sdc} $env(CHECK_MODES) {
     link_design crake_oce
     set tiles [get_cells -hierarchical -filter "ref_name == crake_tile"]
@@ -280,9 +271,6 @@ dict for {mode figures} $summary {
             }
         }
     }
-}
-dict for {label count} $tile_misses {
-    puts "crosstalk: $label, $count ends inside the tiles below zero, for the tile to close"
 }
 puts "crosstalk: $failures failures"
 if {$failures} {
