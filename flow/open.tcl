@@ -33,8 +33,11 @@ if {[file extension $env(FLOW_INPUT)] eq ".odb"} {
     link_design $design
 }
 
-# Bar the kit's congested cells and flops without a scan twin, as in synthesis
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+# Bar the kit's congested cells and flops without a scan twin, as in synthesis.
+# The clock inverters stay out of data paths too: with a setup margin, repair
+# took them as repeaters, and the chain files trace only buffers and inverters
+# between the flops of a chain.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* CKINVDC*}
 
 # Size within each cell's threshold voltage, so the SLVT share stays as synthesis set it
 set_opt_config -keep_sizing_vt 1
