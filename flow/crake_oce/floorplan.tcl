@@ -44,9 +44,13 @@ set spare [expr {$die_width - $tiles_width}]
 set tile_channel [expr {min($widest_tile_channel, $tile_channel + $spare / 2.0)}]
 puts "floorplan: die $die_width x $die_height um, tile $tile_width x $tile_height um, band needs [format %.1f $band_width] um"
 
+# Stop the rows and the grid one row inside the south and north edges. With the
+# core on the die, the rails, the central channel's cells and the ends of the
+# vertical straps stood up to 23 nm outside the outline.
+set edge_row 0.27
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list 0 $edge_row $die_width [expr {$die_height - $edge_row}]]
 
 # Tiles, SRAMs and unit regions
 source flow/crake_oce/macros.tcl
