@@ -37,7 +37,8 @@ endef
 #
 # A level NAME sets NAME_SOURCES, NAME_SYNTH_SDC, NAME_FLOW_SDC (read by every
 # layout session), NAME_SDC_FILES (files that these source), NAME_SDC_MODE for
-# each reported mode and NAME_DENSITY. A level with macros also sets
+# each reported mode, NAME_DENSITY and NAME_SETUP_MARGIN (in ps, kept by the
+# setup repairs from global route on). A level with macros also sets
 # NAME_VIEWS_SS, NAME_VIEWS_FF, NAME_LEFS and NAME_BLACKBOXES. The common stage
 # scripts in flow/ source the level's own settings from flow/NAME/.
 
@@ -45,7 +46,7 @@ endef
 # $(call layout_env,LEVEL)
 layout_env = FLOW_DESIGN=$(1) FLOW_CORNERS="ss ff" FLOW_SDC=$($(1)_FLOW_SDC) \
     FLOW_VIEWS_SS="$($(1)_VIEWS_SS)" FLOW_VIEWS_TT="$($(1)_VIEWS_TT)" FLOW_VIEWS_FF="$($(1)_VIEWS_FF)" FLOW_LEFS="$($(1)_LEFS)" \
-    FLOW_DENSITY=$($(1)_DENSITY)
+    FLOW_DENSITY=$($(1)_DENSITY) FLOW_SETUP_MARGIN=$($(1)_SETUP_MARGIN)
 
 # Files that every layout session of a level reads
 layout_inputs = flow/open.tcl $($(1)_FLOW_SDC) $($(1)_SDC_FILES) $($(1)_VIEWS_SS) $($(1)_VIEWS_FF) \
@@ -115,6 +116,7 @@ crake_tile_SDC_shift = constraints/crake_tile_shift.sdc
 # Placement density at the placed utilization, so that the logic spreads into
 # the east of the core instead of crowding the register columns
 crake_tile_DENSITY = 0.60
+crake_tile_SETUP_MARGIN = 0
 
 $(eval $(call synthesis,crake_tile))
 $(eval $(call layout_stage,crake_tile,2_floorplan,flow/floorplan.tcl,$(TILE)/synth/crake_tile.v,flow/crake_tile/floorplan.tcl))

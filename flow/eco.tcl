@@ -6,7 +6,7 @@ source flow/stage_figures.tcl
 source flow/extract.tcl
 
 set block [ord::get_db_block]
-set setup_margin 0
+set setup_margin $env(FLOW_SETUP_MARGIN)
 set hold_margin 6
 
 # Time the routed wires as extracted

@@ -15,7 +15,7 @@ report_worst_slack -min
 set hold_margin 6
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $env(FLOW_SETUP_MARGIN)
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $env(FLOW_OUTPUT).congestion.rpt

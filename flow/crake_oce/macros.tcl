@@ -152,3 +152,10 @@ for {set row 0} {$row < 4} {incr row} {
         [expr {$channel_left + $macro_halo}] [lindex $row_y $row] \
         [expr {$channel_right - $macro_halo}] [expr {[lindex $row_y $row] + $tile_height}]
 }
+
+# The ingress's copy of each trajectory ID stays beside the ingress, so that
+# the long wire to the egress's own copy runs from register to register. Left
+# to the placer, these registers moved next to the egress and took the wire
+# into the parser's logic paths, which coupling slowed by over 100 ps.
+guide_registers id_values [unit_registers "u_ingress.id_value*"] \
+    $port_strip $band_bottom [expr {$port_strip + $ingress_width}] $band_top

@@ -22,6 +22,11 @@ crake_oce_SDC_func = constraints/crake_oce_func.sdc
 crake_oce_SDC_shift = constraints/crake_oce_shift.sdc
 crake_oce_DENSITY = 0.6
 
+# Keep 20 ps of setup in the repairs after global route. Counting each
+# coupling twice took up to 190 ps from a row broadcast and left the worst
+# paths within a few ps of zero even with the long wires spaced.
+crake_oce_SETUP_MARGIN = 20
+
 $(eval $(call synthesis,crake_oce))
 $(eval $(call layout_stage,crake_oce,2_floorplan,flow/floorplan.tcl,$(OCE)/synth/crake_oce.v,flow/crake_oce/floorplan.tcl flow/crake_oce/macros.tcl))
 $(eval $(call layout_stage,crake_oce,3_pins,flow/pins.tcl,$(OCE)/2_floorplan.odb,flow/crake_oce/pins.tcl))
