@@ -8,3 +8,12 @@ source flow/open.tcl
 read_spef $env(FLOW_SPEF)
 read_sdc $env(FLOW_SDC)
 write_sdc $env(FLOW_OUTPUT)
+
+# Drop the slow library's name from the input drivers, so that the file reads
+# at the fast corner too, where only the fast libraries are loaded
+set handle [open $env(FLOW_OUTPUT)]
+set text [read $handle]
+close $handle
+set handle [open $env(FLOW_OUTPUT) w]
+puts -nonewline $handle [regsub -all {set_driving_cell -library \S+ } $text {set_driving_cell }]
+close $handle
