@@ -120,6 +120,7 @@ module crake_oce_tb;
     integer batch_last_step [integer];
     integer batch_frame [integer];
     integer batch_parity [integer];
+    integer batch_segment [integer];
     integer word_hold [$];
     integer word_hold_value [$];
 
@@ -321,6 +322,7 @@ module crake_oce_tb;
                 batch_last_end[batch] = 1'b0;
             end
             batch_size[batch]++;
+            batch_segment[batch] = segment;
             if (!batch_last_step.exists(batch) || int'(step) > batch_last_step[batch])
                 batch_last_step[batch] = int'(step);
             if (trajectory_last_word[key] > batch_last_word[batch]) begin
@@ -436,6 +438,50 @@ module crake_oce_tb;
                 return 1'b1;
         return 1'b0;
     endfunction
+
+    // Check that a held word was not taken early. Two words pass the skid buffer, so the word
+    // two after the held one shows the hold at the pins. A batch reads its frame and uses its
+    // configuration for at least 64 cycles for each step up to its last end step.
+    task automatic check_hold_kept(input integer local_word);
+        integer held;
+        integer hold;
+        integer hold_value;
+        integer segment;
+        integer others;
+        integer closed;
+        integer earliest;
+        string resource;
+        held = local_word - SKID_WORDS;
+        if (held < segment_first_word || usage_uncertain)
+            return;
+        hold = word_hold[held];
+        hold_value = word_hold_value[held];
+        segment = input_segment % segments_per_pass;
+
+        if (hold == HOLD_SLOTS) begin
+            others = batch_in_use.size() - (batch_in_use.exists(hold_value) ? 1 : 0);
+            if (others >= BATCH_SLOTS)
+                fail_check($sformatf("word %0d taken while batch %0d waits for a slot, with %0d other batches open",
+                                     word_position, hold_value, others));
+        end
+
+        if (hold != HOLD_FRAME && hold != HOLD_CONFIG)
+            return;
+        resource = hold == HOLD_FRAME ? "frame" : "configuration set";
+        foreach (batch_queue_word[b]) begin
+            if (batch_segment[b] != segment || batch_queue_word[b] >= held)
+                continue;
+            if (hold == HOLD_FRAME && !(batch_frame.exists(b) && batch_frame[b] == hold_value))
+                continue;
+            if (hold == HOLD_CONFIG && !(batch_parity.exists(b) && batch_parity[b] == hold_value))
+                continue;
+            closed = word_cycle[pass_word_base[pass_index] + batch_queue_word[b]];
+            earliest = closed + 64 * (batch_last_step[b] + 1) - 1;
+            if (cycle < earliest)
+                fail_check($sformatf("word %0d taken %0d cycles after batch %0d closed, which still uses the %s that the packet writes until step %0d",
+                                     word_position, cycle - closed, b, resource, batch_last_step[b]));
+        end
+    endtask
 
     // Follow rst_n as the design samples it
     task automatic track_reset();
@@ -637,6 +683,7 @@ module crake_oce_tb;
             return;
         end
 
+        check_hold_kept(local_word);
         if (word_hold[local_word] == HOLD_SLOTS)
             batch_in_use[word_hold_value[local_word]] = 1;
         if (word_hold[local_word] == HOLD_UNKNOWN)
