@@ -124,6 +124,8 @@ valid/ready        ``out_valid`` and ``out_data`` hold while ``out_valid`` is hi
                    ``out_ready`` is low
 holds              a word is held for at most 64 cycles unless a hold of the specification
                    covers it or one of the two words before it (the input skid buffer)
+holds kept         the second word after a held word is not taken while the hold still
+                   applies (see below)
 turnover           with ``+bp=none``, a tile's result after a batch that ran to step 15 comes
                    exactly 1,024 + 64 (s\ :sub:`new` - s\ :sub:`old`) cycles after its result of
                    that batch, where s is the end step, less two cycles for each result that
@@ -147,6 +149,23 @@ Any other word, and these words when no hold applies, must be taken within 64
 cycles, which covers the pose-buffer write that waits for sequencer reads. A
 leaked batch slot therefore shows as a header held with seven batches open.
 
+The holds are also checked from the other side. Because the skid buffer
+takes two words past a held one, a hold shows at the pins as the second word
+after the held word. That word must not be taken in these cases:
+
+* The held word is a header that opens a batch, and eight other batches are
+  open.
+* The held word is the first box word of a frame, or a configuration payload
+  word, and a batch that uses the frame or the configuration set that the
+  packet writes closed less than 64 (S + 1) - 1 cycles earlier, where S is
+  the batch's last end step. A batch reads every object of every step up to
+  S, one a cycle and only after it has closed, so it still uses the frame
+  and the set for at least that long.
+
+The second rule sees a hold that ends early only while the batch must still
+be reading. The bench cannot see when a batch starts, so a hold that ends
+after that bound but before the batch's last box has been read is not seen.
+
 The turnover and throughput checks count an interval only when its batch had
 been queued at least 128 cycles before the tile's previous result. A batch is
 queued when its fourth trajectory or its end-of-batch trajectory has been
@@ -165,6 +184,201 @@ the queued intervals only, with the first result of each tile skipped. The
 specification's goal is at most 1,034 cycles. Other runs print the same mean
 on a ``throughput`` line for information.
 
+Mutants
+-------
+
+The sign-off command mutates the RTL and counts a mutant as caught when a
+run fails or hangs. At each level it draws 30 mutants over all modules and 20
+more in control logic, and the bench must catch 26 and 14 of them. The tile
+is mutated where it stands, in all 16 placements for the tile's draw and in
+one placement for the top's, so the same bench at the top's ports answers
+both levels. The release uses the default draw. The draws of seeds 1, 2 and 3
+were also run at both levels, and the table gives their scores with the bench
+of this document (run ``mutants-draws``).
+
+========== ======= ========== ========== =========================
+Level      Draw    All        Control    Bars met
+========== ======= ========== ========== =========================
+crake_tile default 28 of 30   16 of 20   yes
+crake_tile 1       27 of 30   19 of 20   yes
+crake_tile 2       26 of 30   17 of 20   yes
+crake_tile 3       26 of 30   19 of 20   yes
+crake_oce  default 28 of 30   17 of 20   yes
+crake_oce  1       26 of 30   14 of 20   yes
+crake_oce  2       24 of 30   16 of 20   no, all modules
+crake_oce  3       25 of 30   15 of 20   no, all modules
+========== ======= ========== ========== =========================
+
+The top misses the bar over all modules at seeds 2 and 3. All five survivors
+of seed 3 and five of the six of seed 2 change nothing that the
+specification lets a bench see at the ports, so no bench reaches 26 of 30 on
+those two draws. The sign-off command keeps them as survivors because its
+proof that a mutant changes no output ends without a verdict on the top's
+draws. On the tile's draws the proof compares the tile's own outputs, and a
+gate held open does change the tile's result fields between result pulses,
+which the top reads only with a pulse.
+
+Survivors that the ports do not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants are named by level, draw and number as the sign-off command lists
+them (tile 2/105 is number 105 of the tile's seed-2 draw).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Change
+     - Mutants
+     - Why no test at the ports catches it
+   * - Tile clock gate held open: its enable, a term of the valid OR or a
+       valid bit stuck at 1 or inverted, the reset term stuck at 1 or
+       inverted
+     - tile default/3, 16, 97, 100; tile 1/4; tile 2/95, 104; tile 3/3, 107;
+       top default/19; top 1/12; top 2/12; top 3/7, 10, 93, 100
+     - T1 to T11 only take extra edges while they hold no test. The tile's
+       result fields can then change between result pulses, but the egress
+       reads them only with a pulse, so at the ports only power changes.
+   * - Tile clock gate closed in reset: the reset term stuck at 0
+     - tile 2/3; top default/7, 100; top 2/105
+     - The gate still opens while any stage holds a test, and a stage that
+       holds none has nothing for the reset to clear.
+   * - Tile valid bit set in reset (T4)
+     - tile 2/105
+     - The bit moves through T11 after reset with a box that the bus
+       carried during reset, which is never the last of a step, so no
+       result follows, and the next trajectory's first box restarts the
+       record.
+   * - Lost reset of a pipeline valid bit (tile T1, T4 and T9, row repeater)
+     - tile default/99, 105; tile 1/94; top default/108; top 1/99; top 2/8
+     - The stage in front is reset, so the bit clears one edge after the
+       reset begins, and a reset lasts at least 4 edges.
+   * - Tile gated clock inverted at the gate's clock pin
+     - tile 2/4
+     - T1 to T11 take the falling edge and the tile's pipeline is one cycle
+       shorter. Every result is the same and leaves one cycle earlier,
+       inside the latency bounds, and no port marks the start of the path.
+   * - T10 valid bit stuck at 1 in the start of a trajectory
+     - top 2/94
+     - T11 then takes an empty T10 entry with a start flag as a start. That
+       happens only after a batch that ran to step 15, when the result
+       register has already taken the result, because the boxes of a
+       trajectory follow each other with no gap.
+   * - Pose-buffer read arbiter: turn, last row, next row
+     - top default/93; top 1/1, 105; top 2/5; top 3/2, 99
+     - The specification leaves the order of two rows' pose reads on one
+       buffer free. In a copy of the RTL with probes, reads of two rows met
+       on one buffer in the ``workload``, ``collisions``, ``reconfig`` and
+       ``pressure`` runs, and with both arbiters turned into a fixed
+       priority no row's walk waited for a pose in any of the 12 runs, and
+       every run passed.
+   * - Egress arbiter mask updated in the wrong cycles
+     - top 1/94
+     - The order between tiles is free, and with two result slots a tile
+       never loses a result.
+   * - Crossbar guard that stops a bank write during a read
+     - top 2/4
+     - The frame hold keeps reads and writes of one frame apart, so a bank
+       is never read and written in one cycle.
+   * - Crossbar read address bit 2 of one bank inverted
+     - top 3/3
+     - Reads swap objects ``o`` and ``o`` + 16 of a step, so every object
+       is still tested once a step, and the cost sum does not depend on the
+       order of the tests.
+   * - Write enable of pose buffer 1 stuck at 1
+     - top 2/9
+     - A read also writes the pending word over the word it has just read.
+       Each pose word is read once a batch and written again by the ingress
+       before the next batch of its slot.
+   * - Result slot count decremented from 3
+     - top 3/103
+     - A tile's count never exceeds its two result slots.
+   * - Bit 0 of a constant of the configuration age inverted (15 after
+       reset becomes 14, or a restart at 0 becomes 1)
+     - top 3/28
+     - After a reset the age is still past the limit of 10. A preload
+       writes the set that the batch before the running one used, at least
+       a 64-cycle step earlier, so its age is never near the limit.
+   * - Configuration age without reset, one extra load cycle
+     - top 1/102, 97
+     - The first configuration load after a reset, or every preload, takes
+       up to 10 cycles or one cycle longer. The specification gives no
+       figure for the loads, and the reservation at step 15 leaves them a
+       whole step.
+   * - Preload after reset on row 2
+     - top 1/26
+     - Row 2 runs a preload of stale values after every reset, which
+       matters only when it reserves a batch before that preload ends. In a
+       copy of the RTL with this change in all four rows, fed a
+       configuration and one-trajectory batches with no gap after a reset,
+       the stale preloads ended about 10 cycles after the reset, the first
+       reservation came about 25 cycles after it, and every result was
+       right.
+   * - Shortfall bit 19 in the saturation test
+     - tile 3/6
+     - The margin is at least -10,235 (a half-length of 2,047 and a radius
+       of at most 8,188), so the shortfall stays below 2\ :sup:`14`.
+
+Survivors that a test could catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These survivors change results or port timing, but the cases have no stimulus
+that shows them, or the specification gives no figure to check. They are
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Change
+     - Mutants
+     - What a test needs
+   * - Equality of gap 1 with zero misses bit 10
+     - tile 1/6
+     - a pair whose gap 1 is exactly 1,024 while the other three gaps are
+       at or below zero
+   * - Comparison of the box-axis gaps misses bit 12 of gap 2
+     - tile 1/9
+     - gap 2 of 4,096 or more with bit 12 set, gap 3 between it less 4,096
+       and it, and the ego-axis margin below the inflation radius (an ego
+       heading of zero length gives this)
+   * - Radius 3 loses bit 10
+     - tile 2/7
+     - an ego half-extent of 1,024 or more and gap 3 as the margin inside
+       the inflation radius
+   * - Low product bits of the projections and relative sine
+     - tile 2/24; tile 3/9
+     - poses whose low product bits move the floor of a projection or of
+       the relative sine by one, on the axis that sets the margin inside
+       the inflation radius
+   * - Projection 3 loses bit 19
+     - tile 3/22
+     - an ego heading of zero length and a box whose projection 3 lies
+       between 524,288 and 524,288 plus the box's half-width plus its
+       inflation radius
+   * - Collision ignores the ego x axis (one tile)
+     - top 1/2
+     - on tile 1 of row 0, a box that only the ego x axis separates
+   * - Frame 0 hold ignores slot 7
+     - top 2/28
+     - a frame 0 packet while the batch in slot 7 is the last one reading
+       frame 0, which the holds-kept check would see
+   * - Running batch takes the reserved batch's lane count (row 3)
+     - top 2/97
+     - on row 3, a four-lane batch whose lane 0 ended early while the
+       others run to step 15, followed by a one-lane batch
+   * - A write to bank 7 is dropped while row 0 reads frame 0
+     - top 2/110
+     - a frame 1 load while row 0 reads frame 0, with new boxes that
+       change a cost
+   * - A row walks an early-ended batch to step 15
+     - top 1/104; top 3/107
+     - a figure for the time from the end of a batch's last lane to the
+       next batch's first box; the specification says only "as soon as"
+
+The cases are written by the model's generator, and none was added for these
+draws.
+
 What the testbench does not check
 ---------------------------------
 
@@ -181,6 +395,12 @@ checks them only through their effect on the results:
 * The latency bounds from the bank address to the accumulator and from the
   accumulator to ``out_valid`` are measured by their own script, not here.
 * ``scan_en`` is held low. Scan shift is simulated by its own script.
+* The tile clock gate is inside the tile. A checker bound to the gate cell
+  was tried, and the sign-off command's design check refused it as reaching
+  inside the design, so the gate is seen only through its effect on the
+  results.
+* The order of two rows' pose reads on one buffer is not given by the
+  specification and is not checked.
 * A result lost to a reset is counted and printed but not required, because
   the case cannot say which results leave before the reset acts.
 
