@@ -1,0 +1,90 @@
+mutants-draws: mutant draws at seeds 1, 2 and 3
+================================================
+
+The mutant check passed on the default draw at both levels, but other draws
+had fallen below the bar of 26 of 30 over all modules. The check was run on
+the default draw and on seeds 1, 2 and 3 at both levels, first with the bench
+of commit ``2b14c20`` and then with the bench of commit ``07185e8``, which
+adds the holds-kept check of the verification plan. Every run was
+
+.. code-block:: sh
+
+   signoff run signoff/LEVEL.toml --only mutants -j 4 [--seed N] --out DIR
+
+with ``DIR`` as ``build/mut/before/LEVEL-sN`` before the bench change and
+``build/mut/LEVEL-sN`` after it (``-default`` for the default draw).
+
+============ ======= ============ ============ ============ ============
+Level        Draw    All, before  All, after   Control,     Control,
+                                               before       after
+============ ======= ============ ============ ============ ============
+crake_tile   default 28 of 30     28 of 30     16 of 20     16 of 20
+crake_tile   1       27 of 30     27 of 30     19 of 20     19 of 20
+crake_tile   2       26 of 30     26 of 30     17 of 20     17 of 20
+crake_tile   3       26 of 30     26 of 30     19 of 20     19 of 20
+crake_oce    default 28 of 30     28 of 30     17 of 20     17 of 20
+crake_oce    1       26 of 30     26 of 30     14 of 20     14 of 20
+crake_oce    2       24 of 30     24 of 30     16 of 20     16 of 20
+crake_oce    3       25 of 30     25 of 30     15 of 20     15 of 20
+============ ======= ============ ============ ============ ============
+
+The scores did not change, and every draw kept the same survivors: the
+holds-kept check caught no mutant of these draws that the bench had missed.
+From the reports of the top's seed-2 and seed-3 draws::
+
+    fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    note: survivor 4 (all): rtl/crake_crossbar.v:70: u_crossbar.g_bank[3].reading stuck at 0 in '!reading', in the logic of u_crossbar.bank_write
+    note: survivor 3 (all): rtl/crake_crossbar.v:61: u_crossbar.g_bank[2].address[2] inverted (Yosys's $mux, pin Y, bit 2 of 8)
+
+Of the 35 survivors of the top's four draws, 13 are in the tile's clock gate
+or in valid bits that only keep the gate open or lose a reset that a reset of
+the minimum length makes up for, and 6 are in the pose-buffer read arbiter,
+whose order the specification leaves free. Ten more change an order or a
+time that the specification leaves free, or a value that no input reaches.
+Four need new cases, and two need a figure that the specification does not
+give. Of the tile's 22 survivors, 15 are in the gate, its valid bits and its
+clock, and seven are arithmetic, of which six need new cases and one is never
+reached. The verification plan (Mutants) lists each survivor with its
+reason.
+
+The gate was to be answered with a checker of the gated clock, bound into
+the gate cell from the bench file, which is the one part of the gate that
+keeps its name when the sign-off command flattens the design for mutants. It
+caught four gate faults made by hand in copies of the RTL (the enable held
+open or closed in reset, the clock pin inverted, a valid bit set in reset),
+and it passed every run of the unchanged RTL, but the sign-off command's
+design check refused it (``--only design,bench,coverage``, folder
+``build/mut/check/crake_tile-dbc``)::
+
+    FAIL  design       13 of 14 items passed, 4 s
+            fail bench/inside: 1 places where the bench reaches inside the design: tb/crake_oce_tb.sv:62 bind ICGx1_ASAP7_75t_L
+
+The checker was therefore not committed. The bench instead gained the
+holds-kept check, which compares the times of held words at the pins with the
+time that a batch must still read its frame. It was seen to fail on copies of
+the RTL with the configuration hold, the frame 0 hold or the slot hold
+removed. With the frame 0 hold of slot 7 alone removed (the top's seed-2
+survivor 28) every run still passed, because no case holds frame 0 in slot 7
+when frame 0 is loaded again. With the new check both levels passed
+``--only design,bench,coverage`` (folders ``build/mut/check/crake_tile-dbc2``
+and ``build/mut/check/crake_oce-dbc2``) and ``--only gatesim`` on the
+netlists of release-1, linked into the build folder (folders
+``build/mut/check/crake_tile-gatesim`` and
+``build/mut/check/crake_oce-gatesim``, 24 of 24 items each).
+
+What failed or went unchecked:
+
+* The top misses 26 of 30 at seeds 2 and 3. Ten of the eleven survivors of
+  those draws change nothing at the ports under the specification, so the
+  bar cannot be met there by any bench at the ports. The default draw, which
+  the release uses, passes at both levels.
+* The arithmetic survivors and four of the top's need new cases from the
+  model's generator, which this run did not change.
+* A row that walks an early-ended batch to step 15 (the top's seeds 1 and 3)
+  is not caught, because the specification gives no figure for the time from
+  the last lane's end to the next batch.
+* The reasons for the survivors rest on the specification, on the RTL and on
+  simulations of probed or changed copies of the RTL, one of them with a
+  case written for the purpose (a configuration and batches with no gap
+  after a reset). Neither the copies nor that case were committed.
