@@ -73,6 +73,22 @@ netlists of release-1, linked into the build folder (folders
 ``build/mut/check/crake_tile-gatesim`` and
 ``build/mut/check/crake_oce-gatesim``, 24 of 24 items each).
 
+The arithmetic survivors of the tile need only new data. Four of them were
+tried with cases written with the model for this review: a configuration
+with radius 400 for every class, a frame 0 whose only present box is object 0
+of step 0 (class 0, half-extents 50 x 50), and one batch of four trajectories
+whose 16 poses are all the same. Each case made its mutant's run fail (the
+``.log.cmd`` of the run with ``+cases=``) and passed with no mutant on.
+
+========= ========== =================== ===================== ==========================
+Mutant    Ego L x W  Pose x, y, cos, sin Box x, y, cos, sin    Gaps g0 to g3
+========= ========== =================== ===================== ==========================
+tile 1/6  300 x 100  0, 0, 2047, 0       0, 1125, 0, 0         -300, 1,024, -50, -50
+tile 1/9  300 x 100  0, 0, 0, 0          4153, 151, 2047, 0    -300, -100, 4,100, 100
+tile 2/7  300 x 1100 0, 0, 2047, 0       0, 648, 2047, 0       -349, -502, -349, -501
+tile 3/22 300 x 100  0, -262322, 0, 0    0, 262322, 2047, 0    -300, -100, -50, 524,337
+========= ========== =================== ===================== ==========================
+
 What failed or went unchecked:
 
 * The top misses 26 of 30 at seeds 2 and 3. Ten of the eleven survivors of
@@ -80,7 +96,8 @@ What failed or went unchecked:
   bar cannot be met there by any bench at the ports. The default draw, which
   the release uses, passes at both levels.
 * The arithmetic survivors and four of the top's need new cases from the
-  model's generator, which this run did not change.
+  model's generator, which this run did not change. The four tried cases
+  above are not among the committed cases.
 * A row that walks an early-ended batch to step 15 (the top's seeds 1 and 3)
   is not caught, because the specification gives no figure for the time from
   the last lane's end to the next batch.
