@@ -377,9 +377,10 @@ open.
        next batch's first box; the specification says only "as soon as"
 
 The cases are written by the model's generator, and none was added for these
-draws. For tile 1/6, 1/9, 2/7 and 3/22, a case of one present box, written
-with the model for the review and not committed, made the mutant's run fail
-while the unchanged design passed (run ``mutants-draws`` gives the boxes).
+draws. For tile 1/6, 1/9, 2/7 and 3/22 and top 1/2 and 2/28, a short case
+written with the model for the review and not committed made the mutant's
+run fail while the unchanged design passed (run ``mutants-draws`` gives the
+cases). The one for top 2/28 failed first in the holds-kept check.
 
 What the testbench does not check
 ---------------------------------

@@ -89,6 +89,19 @@ tile 2/7  300 x 1100 0, 0, 2047, 0       0, 648, 2047, 0       -349, -502, -349,
 tile 3/22 300 x 100  0, -262322, 0, 0    0, 262322, 2047, 0    -300, -100, -50, 524,337
 ========= ========== =================== ===================== ==========================
 
+Two of the top's survivors were tried the same way. For top 1/2, the box of
+object 0 stands at (500, 0) with a heading of zero length, so only the ego x
+axis separates it (gaps 199, -100, -50, -50), and lane 1 of the first batch
+on row 0 reported a collision at step 0. For top 2/28, seven one-trajectory
+batches on frame 1 fill slots 0 to 6, an eighth on frame 0 takes slot 7, and
+frame 0 is then loaded again. The holds-kept check failed 8 cycles after the
+eighth batch closed::
+
+    ERROR cycle 2213: word 2129 taken 8 cycles after batch 7 closed, which still uses the frame that the packet writes until step 15
+
+Catching top 2/28 would raise the top's seed-2 score to 25 of 30, still
+below the bar.
+
 What failed or went unchecked:
 
 * The top misses 26 of 30 at seeds 2 and 3. Ten of the eleven survivors of
@@ -96,7 +109,7 @@ What failed or went unchecked:
   bar cannot be met there by any bench at the ports. The default draw, which
   the release uses, passes at both levels.
 * The arithmetic survivors and four of the top's need new cases from the
-  model's generator, which this run did not change. The four tried cases
+  model's generator, which this run did not change. The six tried cases
   above are not among the committed cases.
 * A row that walks an early-ended batch to step 15 (the top's seeds 1 and 3)
   is not caught, because the specification gives no figure for the time from
