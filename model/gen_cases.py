@@ -536,7 +536,119 @@ def extremes():
     case.config(configs[2])
     case.batch([origin_poses(EXTREME_VECTORS, 0)])
     case.trajectory(quarter_poses, end_of_batch=True, ident=0)
+
+    single_box_tail(case, configs[0], quarter_poses)
     return case
+
+
+# Single-box tests in zones far apart, so each trajectory meets the boxes of
+# its own zone only. Each zone holds one pose heading east, kept for all 16
+# steps, and a box given as an offset from the pose, placed at (step, object)
+# in the frame. A probe with a heading of zero length uses it in its box's
+# step alone, because such a pose collides with every box of zero heading,
+# however far away.
+PROBE_EGO = (300, 100)
+PROBE_WIDE_EGO = (300, 1100)
+PROBE_RADIUS = 400
+
+
+class Probe:
+
+    def __init__(self, x, y, vector, box_offset, box_vector, places, size=(50, 50)):
+        self.pose = make_pose(x, y, vector)
+        self.box = Box(x + box_offset[0], y + box_offset[1], *box_vector, *size, 0, True)
+        self.places = places
+
+    def poses(self):
+        east = self.pose._replace(cos=2047, sin=0)
+        steps = {step for step, index in self.places}
+        return [self.pose if step in steps else east for step in range(model.STEPS)]
+
+
+# Gap 1 of exactly 1,024 with the other gaps at or below zero
+PROBE_GAP1 = Probe(-400000, 0, (2047, 0), (0, 1125), (0, 0), [(0, 0)])
+
+# Ego heading of zero length, gap 2 of 4,100 (bit 12 set) above gap 3
+PROBE_GAP2 = Probe(-250000, 0, (0, 0), (4153, 151), (2047, 0), [(1, 0)])
+
+# Ego heading of zero length, projection 3 just above 2^19
+PROBE_PROJECTION3 = Probe(-100000, -262322, (0, 0), (0, 524644), (2047, 0), [(1, 1)])
+
+# Only the ego x axis separates, inside the radius, in the first and last step
+PROBE_EGO_X = Probe(50000, 0, (2047, 0), (500, 0), (0, 0), [(0, 1), (15, 60)])
+
+# Collision with gap 3 as the margin, against the wide ego
+PROBE_RADIUS3 = Probe(200000, 0, (2047, 0), (0, 648), (2047, 0), [(0, 2)])
+
+# Collision in step 2
+PROBE_EARLY = Probe(350000, 0, (2047, 0), (0, 0), (2047, 0), [(2, 0)])
+
+# Margin of 399 against a radius of 400 in every object of bank 3 in every
+# step, so each box adds 1 to the cost. A dropped bank write or a batch cut
+# short in its last step then shows in the cost.
+PROBE_BANK3 = Probe(-175000, 0, (2047, 0), (749, 0), (2047, 0),
+                    [(step, index) for step in range(model.STEPS)
+                     for index in range(3, model.OBJECTS, 4)])
+
+# Projection 0 summed to an exact multiple of 2,048, and the relative sine
+# summed to 394 below one, each setting a margin inside the radius, so the
+# low partial products decide the floor
+PROBE_PRODUCT = Probe(125000, 0, (759, 1901), (-31, 1261), (-618, 1951), [(3, 0)], (591, 50))
+PROBE_ROTATION = Probe(-25000, 0, (-1654, -1205), (-1615, -2074), (-918, -1830), [(4, 0)],
+                       (2047, 50))
+
+PROBES = [PROBE_GAP1, PROBE_GAP2, PROBE_PROJECTION3, PROBE_EGO_X, PROBE_RADIUS3, PROBE_EARLY,
+          PROBE_BANK3, PROBE_PRODUCT, PROBE_ROTATION]
+
+
+def probe_frame():
+    empty = Box(0, 0, 0, 0, 0, 0, 0, False)
+    frame = [[empty] * model.OBJECTS for step in range(model.STEPS)]
+    for probe in PROBES:
+        for step, index in probe.places:
+            assert not frame[step][index].present
+            frame[step][index] = probe.box
+    return frame
+
+
+# Append the single-box tests to a case whose configuration selects frame 0.
+# Four batches on frame 0 keep every row reading while frame 1 loads. After
+# a drain, four long batches take the four rows in turn, each with a
+# collision in step 2 in lane 0 and the ego x probe in lane 1, so one of them
+# runs on every row. Three one-lane batches on frame 1 and one on frame 0
+# then fill the other slots, so slot 7 alone reads frame 0 when frame 0 is
+# loaded again.
+def single_box_tail(case, frame_zero_config, frame_zero_poses):
+    frame = probe_frame()
+    narrow = Config(*PROBE_EGO, (PROBE_RADIUS,) * 8, 1)
+    wide = narrow._replace(half_width=PROBE_WIDE_EGO[1])
+    passing = [make_pose(*ZONE_EMPTY, (2047, 0))] * model.STEPS
+
+    # Load frame 1 while every row reads frame 0
+    case.idle(1500)
+    for index in range(4):
+        case.batch([passing])
+    case.frame(1, frame)
+
+    # Wide ego
+    case.config(wide)
+    case.batch([PROBE_RADIUS3.poses(), PROBE_EGO_X.poses(), PROBE_BANK3.poses(),
+                PROBE_RADIUS3.poses()])
+    case.idle(1300)
+
+    # One long batch for each row
+    case.config(narrow)
+    others = [(PROBE_BANK3, PROBE_GAP1), (PROBE_GAP2, PROBE_BANK3),
+              (PROBE_BANK3, PROBE_PROJECTION3), (PROBE_GAP1, PROBE_BANK3)]
+    for third, fourth in others:
+        case.batch([PROBE_EARLY.poses(), PROBE_EGO_X.poses(), third.poses(), fourth.poses()])
+
+    # Slots 4 to 7, the last on frame 0
+    for probe in (PROBE_PRODUCT, PROBE_ROTATION, PROBE_EGO_X):
+        case.batch([probe.poses()])
+    case.config(frame_zero_config)
+    case.batch([frame_zero_poses])
+    case.frame(0, frame)
 
 
 # Engine resets in mid-packet and with results in flight
@@ -846,6 +958,7 @@ GOALS = {
          lambda results, counts: any(r.cost == model.COST_MAX and not r.collided
                                      for r in results)),
         ("cost 0", lambda results, counts: any(r.cost == 0 for r in results)),
+        ("a frame hold", lambda results, counts: counts["frame holds"] > 0),
     ],
     "reset": [
         ("results before the first two resets and after the last",
