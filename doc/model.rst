@@ -149,7 +149,7 @@ Case           Words  Cycles   Contents
                                partial batch is closed by a frame header and
                                one by a configuration header. The 18 batches
                                fill all eight slots and reuse each.
-``extremes``   1,144  3,200    Headings of 0, 90, 180 and 270 degrees, ego and
+``extremes``   3,452  9,300    Headings of 0, 90, 180 and 270 degrees, ego and
                                box both at (-2048, 0), vectors with -2048 and
                                2047 components and the zero vector, centres at
                                -2^19 and 2^19 - 1, half-extents of 0 and 2,047,
@@ -157,7 +157,9 @@ Case           Words  Cycles   Contents
                                cost saturated by accumulation without a
                                collision, absent boxes on top of the ego, a
                                step with no box present and unknown header
-                               kinds, two of them inside an open batch.
+                               kinds, two of them inside an open batch. The
+                               case ends with the single-box tests (see
+                               below) and a held reload of frame 0.
 ``reset``      2,535  4,100    A minimum-length reset cuts a trajectory while
                                results are in flight, a second cuts a frame
                                load while a batch runs, and a reset of 9
@@ -192,6 +194,62 @@ generator cannot see the rows, so the cases are built to spread their
 batches. In a simulation of the RTL the row field of the results showed every
 tile with four ``workload`` trajectories and the four saturating
 ``collisions`` batches on rows 0 to 3.
+
+Single-box tests
+~~~~~~~~~~~~~~~~
+
+Some faults of the datapath change a result only for one exact value of one
+gap, projection or floor, which the scenes of the other cases never reach.
+The ``extremes`` case therefore ends with a frame 1 whose few present boxes
+stand in zones at least 75,000 apart, each met by the pose of its own zone. A
+pose heads east in every step except the step of its box, where it takes
+the heading in the table. A pose with a heading of zero length collides with
+every box of zero heading however far away, so the two such poses use it in
+step 1, where no box of zero heading is present. Every box is of class 0
+with a radius of 400, and the ego is 300 x 100 unless the table says
+otherwise.
+
+=============== =============== ====================== ===== ==================== ==============================
+Test            Pose heading    Box offset, heading,   Step  Gaps g0 to g3        What it shows
+                                half-extents
+=============== =============== ====================== ===== ==================== ==============================
+gap 1           (2047, 0)       (0, 1125), (0, 0),     0     -300, 1,024, -50,    a gap of 1,024 is not taken
+                                50 x 50                      -50                  as zero
+gap 2           (0, 0)          (4153, 151),           1     -300, -100, 4,100,   bit 12 of gap 2 in the
+                                (2047, 0), 50 x 50           100                  box-axis comparison
+projection 3    (0, 0)          (0, 524644),           1     -300, -100, -50,     bit 19 of projection 3
+                                (2047, 0), 50 x 50           524,337
+ego x           (2047, 0)       (500, 0), (0, 0),      0, 15 199, -100, -50, -50  a collision needs the ego x
+                                50 x 50                                           axis too
+radius 3        (2047, 0)       (0, 648), (2047, 0),   0     -349, -502, -349,    bit 10 of radius 3 (ego
+                                50 x 50                      -501                 300 x 1,100)
+early           (2047, 0)       (0, 0), (2047, 0),     2     -349, -149, -349,    a collision in step 2
+                                50 x 50                      -149
+bank 3          (2047, 0)       (749, 0), (2047, 0),   all   399, -149, 399,      every object of bank 3 of
+                                50 x 50                      -149                 frame 1 adds 1 to the cost
+product         (759, 1901)     (-31, 1261),           3     372, -16, 325, 34    the projection 0 sum is an
+                                (-618, 1951), 591 x 50                            exact multiple of 2,048
+rotation        (-1654, -1205)  (-1615, -2074),        4     385, -356, 218, 238  the relative sine sum lies
+                                (-918, -1830),                                    394 below a multiple of 2,048
+                                2,047 x 50
+=============== =============== ====================== ===== ==================== ==============================
+
+The trajectories of these tests are sent in this order:
+
+#. Four one-lane batches on frame 0, so that every row reads frame 0 while
+   frame 1 loads.
+#. The frame 1 load, then a configuration with the 300 x 1,100 ego and one
+   batch with the radius 3, ego x and bank 3 tests.
+#. An idle time of 1,300 cycles, then a configuration with the 300 x 100
+   ego and four full batches. Each has the early test in lane 0, the ego x
+   test in lane 1 and the bank 3 test in lane 2 or 3, so that the rows take
+   them in turn and one of them runs on every row. Each row then reserves
+   its next batch in step 15 of a batch whose lane 0 ended in step 2.
+#. Three one-lane batches on frame 1 (product, rotation and ego x tests),
+   which fill slots 4 to 6, and a configuration on frame 0 with a one-lane
+   batch that takes slot 7.
+#. A reload of frame 0, which must be held while slot 7 alone still reads
+   frame 0.
 
 Near ties
 ~~~~~~~~~

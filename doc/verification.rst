@@ -32,7 +32,8 @@ Run Plusargs                                         What it covers             
                                                      time
 7   ``+test=extremes``                               headings of 0, 90 and 180 degrees, (-2048, 0)  R1, R7
                                                      pairs, coordinate corners, radius 4,095 with
-                                                     a margin of -1, saturated costs
+                                                     a margin of -1, saturated costs, the
+                                                     single-box tests and a held frame 0 reload
 8   ``+test=extremes +bp=random +stall=50            the same under random gaps and back-pressure   R1, R7, R8
     +seed=5``
 9   ``+test=reset``                                  three resets in mid-packet, with results in    R3, C1, C4
@@ -194,29 +195,29 @@ is mutated where it stands, in all 16 placements for the tile's draw and in
 one placement for the top's, so the same bench at the top's ports answers
 both levels. The release uses the default draw. The draws of seeds 1, 2 and 3
 were also run at both levels, and the table gives their scores with the bench
-of this document (run ``mutants-draws``).
+and the cases of commit ``a262816`` (run ``mutants-draws``).
 
 ========== ======= ========== ========== =========================
 Level      Draw    All        Control    Bars met
 ========== ======= ========== ========== =========================
 crake_tile default 28 of 30   16 of 20   yes
-crake_tile 1       27 of 30   19 of 20   yes
-crake_tile 2       26 of 30   17 of 20   yes
-crake_tile 3       26 of 30   19 of 20   yes
+crake_tile 1       29 of 30   19 of 20   yes
+crake_tile 2       28 of 30   17 of 20   yes
+crake_tile 3       28 of 30   19 of 20   yes
 crake_oce  default 28 of 30   17 of 20   yes
-crake_oce  1       26 of 30   14 of 20   yes
-crake_oce  2       24 of 30   16 of 20   no, all modules
+crake_oce  1       27 of 30   14 of 20   yes
+crake_oce  2       25 of 30   18 of 20   no, all modules
 crake_oce  3       25 of 30   15 of 20   no, all modules
 ========== ======= ========== ========== =========================
 
-The top misses the bar over all modules at seeds 2 and 3. All five survivors
-of seed 3 and five of the six of seed 2 change nothing that the
-specification lets a bench see at the ports, so no bench reaches 26 of 30 on
-those two draws. The sign-off command keeps them as survivors because its
-proof that a mutant changes no output ends without a verdict on the top's
-draws. On the tile's draws the proof compares the tile's own outputs, and a
-gate held open does change the tile's result fields between result pulses,
-which the top reads only with a pulse.
+The top misses the bar over all modules at seeds 2 and 3, with 25 of 30 at
+each. Every survivor of those two draws over all modules changes nothing that
+the specification lets a bench see at the ports, so no bench reaches 26 of 30
+on them. The sign-off command keeps them as survivors because its proof that
+a mutant changes no output ends without a verdict on the top's draws. On the
+tile's draws the proof compares the tile's own outputs, and a gate held open
+does change the tile's result fields between result pulses, which the top
+reads only with a pulse.
 
 Survivors that the ports do not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,12 +320,68 @@ them (tile 2/105 is number 105 of the tile's seed-2 draw).
      - The margin is at least -10,235 (a half-length of 2,047 and a radius
        of at most 8,188), so the shortfall stays below 2\ :sup:`14`.
 
-Survivors that a test could catch
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Survivors caught by the single-box tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These survivors change results or port timing, but the cases have no stimulus
-that shows them, or the specification gives no figure to check. They are
-open.
+These survivors of the first draws change results or port timing that no
+case reached. The single-box tests at the end of the ``extremes`` case (see
+the reference model document, Single-box tests) now reach them, and every
+one of them is caught in the draws of run ``mutants-draws``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Change
+     - Mutants
+     - Test
+     - What fails
+   * - Equality of gap 1 with zero misses bit 10
+     - tile 1/6
+     - gap 1
+     - a collision is reported
+   * - Comparison of the box-axis gaps misses bit 12 of gap 2
+     - tile 1/9
+     - gap 2
+     - the cost
+   * - Radius 3 loses bit 10
+     - tile 2/7
+     - radius 3
+     - the collision is missed
+   * - Low product bits of projection 0 and of the relative sine
+     - tile 2/24; tile 3/9
+     - product; rotation
+     - the cost
+   * - Projection 3 loses bit 19
+     - tile 3/22
+     - projection 3
+     - the cost
+   * - Collision ignores the ego x axis (one tile)
+     - top 1/2
+     - ego x, in lane 1 of a batch on every row
+     - a collision is reported
+   * - Frame 0 hold ignores slot 7
+     - top 2/28
+     - the frame 0 reload
+     - the holds-kept check
+   * - Running batch takes the reserved batch's lane count (row 3)
+     - top 2/97
+     - the four long batches, lane 0 ended in step 2
+     - the turnover check, or the watchdog when the other lanes' results
+       never leave
+   * - A write to bank 7 is dropped while row 0 reads frame 0
+     - top 2/110
+     - bank 3, with frame 1 loaded while every row reads frame 0
+     - the cost, in the run with random gaps
+       (``+test=extremes +bp=random +stall=50 +seed=5``)
+
+In a hand-mutated copy of the RTL, only the run of ``extremes`` with random
+gaps failed for top 2/110. The write is dropped only in the cycles in which
+row 0's place in the rotation is bank 3, and without gaps the writes to bank
+7 probably keep a phase that misses those cycles.
+
+Survivors that need a figure of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -333,54 +390,10 @@ open.
    * - Change
      - Mutants
      - What a test needs
-   * - Equality of gap 1 with zero misses bit 10
-     - tile 1/6
-     - a pair whose gap 1 is exactly 1,024 while the other three gaps are
-       at or below zero
-   * - Comparison of the box-axis gaps misses bit 12 of gap 2
-     - tile 1/9
-     - gap 2 of 4,096 or more with bit 12 set, gap 3 between it less 4,096
-       and it, and the ego-axis margin below the inflation radius (an ego
-       heading of zero length gives this)
-   * - Radius 3 loses bit 10
-     - tile 2/7
-     - an ego half-extent of 1,024 or more and gap 3 as the margin inside
-       the inflation radius
-   * - Low product bits of the projections and relative sine
-     - tile 2/24; tile 3/9
-     - poses whose low product bits move the floor of a projection or of
-       the relative sine by one, on the axis that sets the margin inside
-       the inflation radius
-   * - Projection 3 loses bit 19
-     - tile 3/22
-     - an ego heading of zero length and a box whose projection 3 lies
-       between 524,288 and 524,288 plus the box's half-width plus its
-       inflation radius
-   * - Collision ignores the ego x axis (one tile)
-     - top 1/2
-     - on tile 1 of row 0, a box that only the ego x axis separates
-   * - Frame 0 hold ignores slot 7
-     - top 2/28
-     - a frame 0 packet while the batch in slot 7 is the last one reading
-       frame 0, which the holds-kept check would see
-   * - Running batch takes the reserved batch's lane count (row 3)
-     - top 2/97
-     - on row 3, a four-lane batch whose lane 0 ended early while the
-       others run to step 15, followed by a one-lane batch
-   * - A write to bank 7 is dropped while row 0 reads frame 0
-     - top 2/110
-     - a frame 1 load while row 0 reads frame 0, with new boxes that
-       change a cost
    * - A row walks an early-ended batch to step 15
      - top 1/104; top 3/107
      - a figure for the time from the end of a batch's last lane to the
        next batch's first box; the specification says only "as soon as"
-
-The cases are written by the model's generator, and none was added for these
-draws. For tile 1/6, 1/9, 2/7 and 3/22 and top 1/2 and 2/28, a short case
-written with the model for the review and not committed made the mutant's
-run fail while the unchanged design passed (run ``mutants-draws`` gives the
-cases). The one for top 2/28 failed first in the holds-kept check.
 
 What the testbench does not check
 ---------------------------------
