@@ -108,9 +108,10 @@ What failed or went unchecked:
   those draws change nothing at the ports under the specification, so the
   bar cannot be met there by any bench at the ports. The default draw, which
   the release uses, passes at both levels.
-* The arithmetic survivors and four of the top's need new cases from the
+* The arithmetic survivors and four of the top's needed new cases from the
   model's generator, which this run did not change. The six tried cases
-  above are not among the committed cases.
+  above were not committed with it. The generator took them up later, with
+  four more (see Single-box tests below).
 * A row that walks an early-ended batch to step 15 (the top's seeds 1 and 3)
   is not caught, because the specification gives no figure for the time from
   the last lane's end to the next batch.
@@ -118,3 +119,87 @@ What failed or went unchecked:
   simulations of probed or changed copies of the RTL, one of them with a
   case written for the purpose (a configuration and batches with no gap
   after a reset). Neither the copies nor that case were committed.
+
+Single-box tests
+----------------
+
+The six cases above, and tests for tile 2/24 and 3/9 and top 2/97 and
+2/110, were then added to the ``extremes`` case by the model's generator
+(commit ``a262816``, the single-box tests of the reference model document).
+The stimulus for tile 2/24 and 3/9 was found with a changed copy of the
+model's separating-axis test, in which the mutant's bit was forced, by a
+random search over poses and boxes with the margin inside the radius. For
+top 2/97 and 2/110 it follows from the RTL: a row reserves its next batch in
+step 15, and a bank 7 write is dropped only while row 0 reads frame 0.
+
+Each of the ten survivors was first made by hand in a copy of the RTL (one
+placement only where the draw named one, by instance name), and the two
+``extremes`` runs were simulated with Verilator against each copy. Every
+copy failed at least one run:
+
+========== ================================= =================================
+Mutant     ``+test=extremes``                with ``+bp=random +stall=50``
+========== ================================= =================================
+tile 1/6   collision reported                collision reported
+tile 1/9   cost                              cost
+tile 2/7   collision missed                  collision missed
+tile 2/24  cost                              cost
+tile 3/9   cost                              cost
+tile 3/22  cost                              cost
+top 1/2    collision reported                collision reported
+top 2/28   holds kept                        holds kept
+top 2/97   turnover, 1,808 for 1,856 cycles  watchdog, three results lost
+top 2/110  passed                            cost
+========== ================================= =================================
+
+The unchanged RTL passed all twelve runs, in 1.7 s together. The model's own
+checks passed (14 of 14), a full regeneration changed only the
+``extremes`` files, and ``signoff run signoff/LEVEL.toml --only
+design,bench,coverage -j 4`` passed on both levels (folders
+``build/mut/final/crake_tile-dbc`` and ``build/mut/final/crake_oce-dbc``,
+bench 15 of 15 items in 20 s at each level). The draws were then run again
+at that commit, two at a time:
+
+.. code-block:: sh
+
+   signoff run signoff/LEVEL.toml --only mutants -j 4 [--seed N] --out build/mut/final/LEVEL-sN
+
+(``LEVEL-default`` for the default draw).
+
+============ ======= ============ ============ ============ ============
+Level        Draw    All, before  All, after   Control,     Control,
+                                               before       after
+============ ======= ============ ============ ============ ============
+crake_tile   default 28 of 30     28 of 30     16 of 20     16 of 20
+crake_tile   1       27 of 30     29 of 30     19 of 20     19 of 20
+crake_tile   2       26 of 30     28 of 30     17 of 20     17 of 20
+crake_tile   3       26 of 30     28 of 30     19 of 20     19 of 20
+crake_oce    default 28 of 30     28 of 30     17 of 20     17 of 20
+crake_oce    1       26 of 30     27 of 30     14 of 20     14 of 20
+crake_oce    2       24 of 30     25 of 30     16 of 20     18 of 20
+crake_oce    3       25 of 30     25 of 30     15 of 20     15 of 20
+============ ======= ============ ============ ============ ============
+
+All ten survivors were caught, and no other verdict changed. The default
+draws kept their scores and their survivors. The top's seed-2 draw gave in
+its log, and for the control draw in its ``report.json``::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+What failed or went unchecked:
+
+* The top still misses 26 of 30 at seeds 2 and 3, with 25 of 30 at each.
+  Every survivor of those draws over all modules is one that the
+  verification plan lists as not visible at the ports.
+* Top 1/104 and 3/107 stay open, because the specification gives no figure
+  for the time from a batch's last lane to the next batch.
+* Top 2/110 is caught only by the run with random gaps.
+* The test for top 1/2 reaches tile 1 of row 0 because four long batches
+  closed back to back run on four rows. The bench does not check which row
+  took which batch.
+* The hand-made mutant copies, their simulations and the search for the
+  tile 2/24 and 3/9 stimulus stayed in the build folder and were not
+  committed. The case files themselves carry no line saying that they are
+  generated, because their format has none. The case folder's README says
+  so.
