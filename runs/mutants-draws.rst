@@ -157,8 +157,10 @@ checks passed (14 of 14), a full regeneration changed only the
 ``extremes`` files, and ``signoff run signoff/LEVEL.toml --only
 design,bench,coverage -j 4`` passed on both levels (folders
 ``build/mut/final/crake_tile-dbc`` and ``build/mut/final/crake_oce-dbc``,
-bench 15 of 15 items in 20 s at each level). The draws were then run again
-at that commit, two at a time:
+bench 15 of 15 items in 20 s at each level). They passed again after the
+documents were updated, in 23 s and 24 s on a loaded machine, and the folders
+hold those second runs. The draws were run again at commit ``a262816``, two
+at a time:
 
 .. code-block:: sh
 
