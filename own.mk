@@ -256,7 +256,7 @@ fault-floorplan:
 # built file, so it stops unless FAULT_COPY=yes is given: never give that in a
 # working tree.
 FAULT_COPY = no
-.PHONY: plant-copy plant-scan plant-flat-timing plant-vt plant-floorplan
+.PHONY: plant-copy plant-scan plant-flat-timing plant-crosstalk plant-vt plant-floorplan
 
 plant-copy:
 	@test "$(FAULT_COPY)" = yes || { echo "fault: planting overwrites built files, and runs only with FAULT_COPY=yes in a copy"; exit 1; }
@@ -270,6 +270,12 @@ plant-scan: plant-copy
 plant-flat-timing: plant-copy
 	@for corner in ss ff; do $(PYTHON) tests/faults/timing_heavy_wires.py \
 	    $(OWN_TILE)/views/crake_tile_$$corner.spef $(OWN_TILE)/views/crake_tile_$$corner.spef || exit 1; done
+
+# The top's parasitics at both corners, with the row broadcasts' couplings
+# five times larger
+plant-crosstalk: plant-copy
+	@for corner in ss ff; do $(PYTHON) tests/faults/crosstalk_broadcast_coupling.py \
+	    $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef || exit 1; done
 
 # The tile's final DEF
 plant-vt: plant-copy

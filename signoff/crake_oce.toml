@@ -114,6 +114,21 @@ needs = ["build/crake_oce/final/crake_oce.def", "build/crake_oce/final/crake_oce
          "build/own/timing/crake_oce_ss.spef", "build/own/timing/crake_oce_ff.spef",
          "build/crake_tile/views/crake_tile_ss.spef", "build/crake_tile/views/crake_tile_ff.spef"]
 
+# The row broadcasts' couplings five times larger in the top's parasitics. The
+# clean and the broken bound take three minutes together, so this one runs
+# only at a release.
+[[fault]]
+name = "crosstalk"
+build = "make plant-crosstalk FAULT_COPY=yes"
+command = "make check-crosstalk"
+says = "CROSSTALK FAIL"
+release = true
+needs = ["build/crake_oce/final/crake_oce.def", "build/crake_oce/final/crake_oce.odb",
+         "build/crake_oce/views/crake_oce.v", "build/own/netlist/crake_oce.v", "build/crake_tile/views/crake_tile.v",
+         "build/crake_oce/views/crake_oce_ss.spef", "build/crake_oce/views/crake_oce_ff.spef",
+         "build/own/timing/crake_oce_ss.spef", "build/own/timing/crake_oce_ff.spef",
+         "build/crake_tile/views/crake_tile_ss.spef", "build/crake_tile/views/crake_tile_ff.spef"]
+
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram_256x64 = 3.0
