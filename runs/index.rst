@@ -22,11 +22,21 @@ tile-place-2d  crake_tile global route    0 (+25.6) 0          +7.8  0        no
 tile-place-2e  crake_tile global route    0 (+22.8) 0          +9.3  0        not run 2,166
 tile-place-2f  crake_tile global route    0 (+14.7) 0          +6.1  0        not run 2,129
 tile-place-2   crake_tile sign-off        0 (+40.6) 0          +11.9 0        0       2,162
+top-route-2    crake_oce  sign-off, part  0 (+57.7) 0          +9.9  0        not run 5,181
+top-xtalk-2a   crake_oce  routed          0 (+63.2) 0          +8.0  0        0       5,147
+top-xtalk-2b   crake_oce  routed          0 (+65.8) 0          +6.6  0        0       5,147
+top-xtalk-2c   crake_oce  routed          0 (+69.7) 0          +7.3  0        0       5,147
+top-xtalk-2d   crake_oce  routed          0 (+71.1) 0          +7.8  0        0       5,216
+closure-1      both       sign-off        0 (+47.6) 0          +10.1 0        0       2,196 / 4,901
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
 tile-place-2a to 2f are the variants of tile-place-2's record, taken to global
 route, in its table's order without the chosen one. The routed figures are
-the sign-off command's. Overflow counts edges short of real tracks; the edges
+the sign-off command's, but for top-xtalk-2a to 2d, which are the flow's own
+flat timing as extracted in the crosstalk check (runs of top-crosstalk-2, in
+its table's order). closure-1 is the run of both levels that renewed
+``signoff.csv``, and its WNS is the tile's (the top's is +158.6 ps). Overflow
+counts edges short of real tracks; the edges
 that only cut into the router's reserve are given in each record (104 in
 tile-route-1, 26 in tile-place-2).

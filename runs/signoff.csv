@@ -1,27 +1,27 @@
 name,figure,value
 crake_oce,bench_cycles_per_trajectory,1024
-crake_oce,cell_area_um2,4853.26
-crake_oce,core_area_um2,118273
+crake_oce,cell_area_um2,4901.37
+crake_oce,core_area_um2,118046
 crake_oce,die_area_um2,118273
 crake_oce,excepted_endpoints,0
 crake_oce,exceptions,2
-crake_oce,hold_slack_ns,0.010068
+crake_oce,hold_slack_ns,0.010109
 crake_oce,period_ns,0.937
-crake_oce,power_mw,227.536
-crake_oce,setup_slack_ns,0.122954
-crake_oce,synth_cells,20529
+crake_oce,power_mw,231.009
+crake_oce,setup_slack_ns,0.158602
+crake_oce,synth_cells,20513
 crake_oce,timed_endpoints,35278
-crake_oce,wire_length_um,803850
+crake_oce,wire_length_um,912244
 crake_tile,bench_cycles_per_trajectory,1024
-crake_tile,cell_area_um2,2135.14
+crake_tile,cell_area_um2,2195.98
 crake_tile,core_area_um2,3499.2
 crake_tile,die_area_um2,3659.87
 crake_tile,excepted_endpoints,0
 crake_tile,exceptions,2
-crake_tile,hold_slack_ns,0.010235
+crake_tile,hold_slack_ns,0.010942
 crake_tile,period_ns,0.937
-crake_tile,power_mw,7.59856
-crake_tile,setup_slack_ns,0.042547
+crake_tile,power_mw,7.7642
+crake_tile,setup_slack_ns,0.04762
 crake_tile,synth_cells,12411
 crake_tile,timed_endpoints,7396
-crake_tile,wire_length_um,87633.1
+crake_tile,wire_length_um,89965
