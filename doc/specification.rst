@@ -355,7 +355,7 @@ Floorplan
 ======================== ===================================================
 Item                     Size
 ======================== ===================================================
-tile                     88.02 x 41.58 um (2.12:1), 59.4% utilization placed
+tile                     88.02 x 41.58 um (2.12:1), 60.5% utilization placed
 block                    421.2 x 280.8 um (1.50:1)
 band                     97.2 um high, between the second and third tile rows
 central channel          24.95 um
@@ -368,7 +368,10 @@ core of 86.4 x 40.5 um (3,500 um2) holds it at 60%. All tile pins are on its
 west edge. The two tiles west of the central channel are mirrored (MY), so
 every tile's pin edge faces the channel. Inside the tile the pipeline
 registers stand in one column group a stage, with bit rows in bit order, and
-data flows away from the pin edge.
+data flows away from the pin edge. The gap before each group follows the area
+of the logic that feeds it, with a floor of 6% of the logic total, and the
+tile is placed at a density of 0.60, its placed utilization, so the logic
+fills the core's width up to the east edge.
 
 The band holds, from west to east, the ingress at the west pins, the two pose
 buffers, the object banks in four facing pairs (frame 0 bank ``b`` mirrored
@@ -377,7 +380,18 @@ the bank's address and read-data logic) and the egress at the east pins. The
 block is as wide as the four tile columns with their channels, and is then
 widened to 3:2. Rows are removed outside the band and the central channel,
 and around every macro within a 2 um halo, so the top's logic stays in the
-band and the channel.
+band and the channel. The top's rows and grid stop one row (0.27 um) inside
+the south and north edges, so nothing stands outside the outline. The 32
+registers of the ingress's trajectory-ID copy are kept in a region beside the
+ingress, so that the wire to the egress's own copy runs between two
+registers.
+
+The row broadcasts and result returns run 100 to 300 um side by side on M6
+and M7 over the tiles. They route with twice the spacing on M6 and M7, as
+does every other top net whose pins span 60 um or more, and the top's repairs
+after global route keep 20 ps of setup in hand. With every coupling counted
+twice, the top's worst path then keeps about 67 ps (the crosstalk estimate of
+the verification plan).
 
 Power
 -----
