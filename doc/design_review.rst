@@ -91,7 +91,9 @@ Findings of the first review
        accepted.
      - placed timing of the top at SS, worst result-path slack (runs
        top-place-2 and top-place-3); sign-off timing of the routed top
-       (top-route-1)
+       (top-route-1, release-1.0). The ingress's ID registers are kept
+       beside the ingress, so the wire to the egress's copy runs between two
+       registers (top-crosstalk-2)
    * - R10
      - "Results leave in completion order" is false under back-pressure with
        a round-robin arbiter.
@@ -106,7 +108,8 @@ Findings of the first review
      - medium
      - T0 to T11 and the result register are placed by script.
      - bit-slice placement check on the placed and the routed tile
-       (``make crake_tile-check``, run tile-route-1)
+       (``make crake_tile-check``, runs tile-route-1, tile-place-2 and
+       release-1.0)
    * - R12
      - A synchronous reset on every flop contradicts reset-free datapath
        registers and costs about 2,000 cells a tile.

@@ -66,19 +66,19 @@ those of the SS view.
 =========================== === ==== ===== ================== ===== =========== =============
 Pins                        Dir Bits Edge  Span (um)          Layer Cap (fF)    Max load (fF)
 =========================== === ==== ===== ================== ===== =========== =============
-``clk``                     in  1    south 210.588            M5    12.9
-``rst_n``                   in  1    west  179.724            M4    1.7
+``clk``                     in  1    south 210.588            M5    9.7
+``rst_n``                   in  1    west  179.724            M4    2.4
 ``in_valid``                in  1    west  180.348            M4    0.6
-``in_data[127:0]``          in  128  west  99.852 to 179.100  M4    0.6 to 2.9
+``in_data[127:0]``          in  128  west  99.852 to 179.100  M4    0.5 to 6.4
 ``in_ready``                out 1    west  180.972            M4                92.2
 ``out_valid``               out 1    east  160.044            M4                92.2
 ``out_data[63:0]``          out 64   east  120.108 to 159.420 M4                92.2
-``out_ready``               in  1    east  160.668            M4    0.7
-``scan_en``                 in  1    south 212.604            M5    8.4
-``scan_in[151:140, 63:0]``  in  76   north 1.020 to 352.092   M5    1.1 to 22.6
-``scan_in[139:64]``         in  76   south 1.020 to 352.092   M5    1.1 to 18.3
+``out_ready``               in  1    east  160.668            M4    1.2
+``scan_en``                 in  1    south 212.604            M5    8.9
+``scan_in[151:140, 63:0]``  in  76   north 1.020 to 352.092   M5    1.0 to 18.0
+``scan_in[139:64]``         in  76   south 1.020 to 352.092   M5    1.0 to 15.8
 ``scan_out[151:140, 63:0]`` out 76   north 1.980 to 353.100   M5                92.2
-``scan_out[139:64]``        out 76   south 1.980 to 353.100   M5                92.2 to 184.3
+``scan_out[139:64]``        out 76   south 1.980 to 353.100   M5                92.2
 =========================== === ==== ===== ================== ===== =========== =============
 
 .. end of generated: pins
@@ -232,8 +232,8 @@ input slews.
 ====== ============= ======================= =======================
 Corner Conditions    Rise at 20 ps slew (ps) Rise at 40 ps slew (ps)
 ====== ============= ======================= =======================
-SS     0.63 V, 100 C 295.8 to 333.8          297.9 to 335.9
-FF     0.77 V, 0 C   195.5 to 221.3          196.7 to 222.4
+SS     0.63 V, 100 C 279.6 to 313.8          282.1 to 316.3
+FF     0.77 V, 0 C   182.1 to 209.0          183.4 to 210.3
 ====== ============= ======================= =======================
 
 .. end of generated: clock

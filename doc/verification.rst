@@ -195,7 +195,7 @@ is mutated where it stands, in all 16 placements for the tile's draw and in
 one placement for the top's, so the same bench at the top's ports answers
 both levels. The release uses the default draw. The draws of seeds 1, 2 and 3
 were also run at both levels, and the table gives their scores with the bench
-and the cases of commit ``a262816`` (run ``mutants-draws``).
+and the cases of commit ``c892362`` (run ``mutants-draws``).
 
 ========== ======= ========== ========== =========================
 Level      Draw    All        Control    Bars met

@@ -4,7 +4,7 @@ mutants-draws: mutant draws at seeds 1, 2 and 3
 The mutant check passed on the default draw at both levels, but other draws
 had fallen below the bar of 26 of 30 over all modules. The check was run on
 the default draw and on seeds 1, 2 and 3 at both levels, first with the bench
-of commit ``2b14c20`` and then with the bench of commit ``07185e8``, which
+of commit ``2b14c20`` and then with the bench of commit ``b2d75d9``, which
 adds the holds-kept check of the verification plan. Every run was
 
 .. code-block:: sh
@@ -125,7 +125,7 @@ Single-box tests
 
 The six cases above, and tests for tile 2/24 and 3/9 and top 2/97 and
 2/110, were then added to the ``extremes`` case by the model's generator
-(commit ``a262816``, the single-box tests of the reference model document).
+(commit ``c892362``, the single-box tests of the reference model document).
 The stimulus for tile 2/24 and 3/9 was found with a changed copy of the
 model's separating-axis test, in which the mutant's bit was forced, by a
 random search over poses and boxes with the margin inside the radius. For
@@ -159,7 +159,7 @@ design,bench,coverage -j 4`` passed on both levels (folders
 ``build/mut/final/crake_tile-dbc`` and ``build/mut/final/crake_oce-dbc``,
 bench 15 of 15 items in 20 s at each level). They passed again after the
 documents were updated, in 23 s and 24 s on a loaded machine, and the folders
-hold those second runs. The draws were run again at commit ``a262816``, two
+hold those second runs. The draws were run again at commit ``c892362``, two
 at a time:
 
 .. code-block:: sh

@@ -5,8 +5,8 @@ The top's repair runs without the layout tool's crosstalk cures, and the
 sign-off command times no crosstalk. This run bounds the effect of coupling on
 the release-1 layouts with the new own check, ``make check-crosstalk``
 (``scripts/coupled_nets.tcl`` and ``scripts/check_crosstalk.tcl``), at commit
-``43ba913``. Every figure below is from that run and its log,
-``build/own/logs/crosstalk.log``. ``make own-checks`` at commit ``0e74bef`` on
+``d3a4e34``. Every figure below is from that run and its log,
+``build/own/logs/crosstalk.log``. ``make own-checks`` at commit ``1367bd7`` on
 the same layouts gave the same figures and ``OWN CHECKS PASS``.
 
 The figures are an estimate, not a crosstalk analysis. Setup is timed flat,
