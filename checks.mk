@@ -58,10 +58,12 @@ sim:
 # Every level from the sources to GDS and hand-off views, the sign-off
 # command on each, then the project's own checks. Run it as make -k signoff,
 # so that one level's failure does not stop the others.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release gives the
+# release bars. Both levels are built before the tile's sign-off, because the
+# tile's planted faults run own checks that read the top's layout too.
 .PHONY: signoff signoff-crake_tile signoff-crake_oce
 signoff: signoff-crake_tile signoff-crake_oce own-checks
-signoff-crake_tile: crake_tile-gds crake_tile-views crake_tile-check crake_tile-image
+signoff-crake_tile: crake_tile-gds crake_tile-views crake_tile-check crake_tile-image crake_oce-gds crake_oce-views
 	$(SIGNOFF) run signoff/crake_tile.toml $(SIGNOFF_FLAGS)
 signoff-crake_oce: crake_oce-gds crake_oce-views crake_oce-image | signoff-crake_tile
 	$(SIGNOFF) run signoff/crake_oce.toml $(SIGNOFF_FLAGS)
