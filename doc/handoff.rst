@@ -124,25 +124,29 @@ DEF                         abstracts. Block name, die, instances, nets and
                             one port for each port of the netlist and supply.
 ========== ================ ===================================================
 
-``make handoff`` from a clean checkout of commit ``32a7800`` built both levels
-and read the set back in 5 minutes 32 seconds, with this result:
+``make handoff`` from a clean checkout of commit ``0f1d392`` (run release-1.0)
+read the whole set back in 4 minutes, after ``make signoff`` had built it,
+with this result:
 
 =============================== ============== ==============
 Read-back                       ``crake_tile`` ``crake_oce``
 =============================== ============== ==============
 Liberty, SS and FF              pass           pass
 netlist, SPEF and SDC at SS     pass           pass
-netlist, SPEF and SDC at FF     fail           fail
+netlist, SPEF and SDC at FF     pass           pass
 database and DEF                pass           pass
-LEF                             pass           fail
-GDS                             pass           fail
+LEF                             pass           pass
+GDS                             pass           pass
 scan chains                     pass           pass
 =============================== ============== ==============
 
-`Known limits`_ gives the cause of each failure. Every file of that build but
-the two GDS files was equal, byte for byte, to the files of an earlier build
-of the same sources. KLayout writes the time into each GDS, so their sums
-change with every build.
+An earlier clean checkout failed the top's LEF and GDS, whose rails, cells
+and strap ends stood up to 23 nm outside the south and north edges, and the
+timing at FF of both levels, because the mode constraints named the slow
+library in each ``set_driving_cell`` line. The top's rows and grid now stop
+one row inside those edges, and the constraints are written without the
+library's name. KLayout writes the time into each GDS, so the GDS sums change
+with every build. Every other file repeats byte for byte.
 
 ``make handoff-faults`` breaks one view for each kind of read-back and passes
 only when that read-back fails on it: the tile's abstract, slow timing view and
@@ -152,23 +156,6 @@ two flops swapped.
 
 Known limits
 ------------
-
-The top's GDS and abstract reach past the die at the south and north edges.
-In the central channel between the tile columns (x from 200.2 to 221.0 um), the
-M5 straps of the power grid and their vias end up to 23 nm outside, and the
-cells and M1 and M2 rails of the first and last rows up to 22 nm. The M9
-straps, which are the supply pins, end 9 nm outside along the whole width. The
-abstract carries the same extent in its obstructions and supply pins, while
-its ``SIZE`` is the die, 421.2 x 280.8 um. Keep other layout at least 23 nm
-clear of those two edges until the grid and rows end inside the die. The
-read-backs of the top's LEF and GDS fail on this.
-
-The constraints of both modes name the slow library in every
-``set_driving_cell`` line (``-library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``),
-because the layout tool names the first library that holds the driving cell,
-which is the slow one. A timer that has only the fast cells loaded stops at
-the first such line, so the read-backs at FF fail. To time at FF, load the
-slow library as well, or remove the ``-library`` option from those lines.
 
 The SRAMs are empty cells in the GDS, because the kit has no layout of them,
 and their timing views are typical only. Timing through them is an estimate.

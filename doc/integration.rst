@@ -10,7 +10,7 @@ tells you what each engine needs from the SoC and what you can expect at its
 boundary. The packet and result formats are in the interface document.
 
 Every figure below names the build file or report that it was read from. Unless
-stated otherwise these are the files of the release-1 run, which rebuilt both
+stated otherwise these are the files of the release-1.0 run, which rebuilt both
 levels from a clean checkout and signed them off, so you can refresh each
 figure from the same file of a later release run.
 
@@ -111,8 +111,8 @@ mirror suits the SoC in any case:
 Place the two engines of the SoC side by side in R0, each with its own bump
 sites as given below.
 
-The abstract obstructs M1 to M9 over the whole outline, and 0.023 um beyond
-the north and south edges, so you cannot route over the macro on any layer.
+The abstract obstructs M1 to M9 over the whole outline, and nothing of the
+macro reaches past it, so you cannot route over the macro on any layer.
 The LEF also lists under ``VDD`` and ``VSS`` the ends of the macro's M1 and
 M2 rails and of its M6 and M8 straps where they meet the west and east edges,
 as slivers 18 to 40 nm deep. They are not connection points. Connect the
@@ -178,38 +178,38 @@ supply pins, the limit is shared out between the macro's two levels, and both
 are measured from ideal supplies at the bump feed points.
 
 =========== ======= ==================== ==================================================
-Level       Share   Release-1 drop       Worst place
+Level       Share   Release-1.0 drop     Worst place
 =========== ======= ==================== ==================================================
-crake_oce   2.2%    VDD 1.62%, VSS 1.63% pose buffers (11.3 mV and 11.4 mV)
-crake_tile  0.8%    VDD 0.30%, VSS 0.27% a clock buffer (2.1 mV and 1.9 mV)
-macro       3.0%    1.93% at most        sum of the two worst drops
+crake_oce   2.2%    VDD 1.62%, VSS 1.61% pose buffer 1 (11.4 mV and 11.2 mV)
+crake_tile  0.8%    VDD 0.21%, VSS 0.22% logic and a clock buffer (1.4 and 1.5 mV)
+macro       3.0%    1.84% at most        sum of the two worst drops
 =========== ======= ==================== ==================================================
 
 The figures are the sign-off run's (``ir`` check of
 ``build/signoff/crake_oce/report.json`` and ``build/signoff/crake_tile/report.json``).
 The drop in your package, bumps and redistribution layer is not part of the
 3% and comes on top of it. If your budget counts from the package to the
-cells, reserve 3% of it for the macro. The macro needs 1.93% with the power
+cells, reserve 3% of it for the macro. The macro needs 1.84% with the power
 assumed here, but that figure is an estimate (see `Estimates`_).
 
 Consumption
 ~~~~~~~~~~~
 
-The sign-off run puts the macro at 227.5 mW at TT on the sustained workload,
-about 325 mA a rail at 0.7 V, or about 16 mA for each bump.
+The sign-off run puts the macro at 231.0 mW at TT on the sustained workload,
+about 330 mA a rail at 0.7 V, or about 16 mA for each bump.
 
 ===================================== ===========
 Part                                  Power (mW)
 ===================================== ===========
-16 tiles, 7.60 mW each                121.6
-8 object banks and 2 pose buffers     84.5
-top-level logic and clock             21.5
-total                                 227.5
+16 tiles, 7.76 mW each                124.2
+8 object banks and 2 pose buffers     84.6
+top-level logic and clock             22.2
+total                                 231.0
 ===================================== ===========
 
 The SRAM figure is the specification's assumption of 6 mW for each
 256x128 bank and 3 mW for each 256x64 buffer (54.0 mW), to which the sign-off
-command adds the 30.5 mW that the SRAMs' typical Liberty views give. Both the
+command adds the 30.6 mW that the SRAMs' typical Liberty views give. Both the
 power and the IR drop above use that sum. Source: ``power`` check of the same
 reports.
 
@@ -217,7 +217,7 @@ Clock
 -----
 
 Drive ``clk`` at 937 ps in functional mode and at 10 ns or slower in shift
-mode. The pin takes 12.9 fF at SS. The macro has one clock tree from ``clk``
+mode. The pin takes 9.7 fF at SS. The macro has one clock tree from ``clk``
 to every register of the top, to the tiles' clock pins and to the SRAMs.
 
 The Liberty views give the delay from ``clk`` to the macro's registers as its
@@ -238,7 +238,7 @@ FF     0.77 V, 0 C   182.1 to 209.0          183.4 to 210.3
 
 .. end of generated: clock
 
-The port budgets count from the mean clock arrival at the 221 registers next
+The port budgets count from the mean clock arrival at the 214 registers next
 to the stream pins. The sign-off run reads it as follows, with each of those
 registers within the skew given of the mean (the limit is 46.9 ps, 5% of the
 period). Source: ``clocks`` check of ``build/signoff/crake_oce/report.json``.
@@ -246,9 +246,9 @@ period). Source: ``clocks`` check of ``build/signoff/crake_oce/report.json``.
 ====== ======================= ===================
 Corner Mean arrival (ps)       Port skew (ps)
 ====== ======================= ===================
-SS     340.3                   9.5
-TT     260.3                   9.0
-FF     217.0                   8.7
+SS     319.1                   10.5
+TT     244.3                   7.2
+FF     203.7                   5.6
 ====== ======================= ===================
 
 Balance your tree so that the registers that drive and take the streams are
@@ -471,9 +471,9 @@ views.
        slow and fast views
    * - clock insertion delay and skew
      - the tree's balance with the SRAMs' real clock pin load
-   * - power (227.5 mW) and bump current
+   * - power (231.0 mW) and bump current
      - the SRAMs' real read and write power at full rate
-   * - static IR drop (1.93% in all)
+   * - static IR drop (1.84% in all)
      - the drop with that power
    * - GDS, DRC and LVS
      - merge the SRAMs' layouts, then run DRC and LVS on the merged GDS,

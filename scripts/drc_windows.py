@@ -60,6 +60,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--windows", type=int, required=True, help="windows of the die, as the run's note gives")
+    parser.add_argument("--map", action="store_true", help="print the die's windows, north row first: # drawn, . not")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, in the order of their draws")
     arguments = parser.parse_args()
 
@@ -85,6 +86,10 @@ def main():
         union |= drawn
         print(f"drc windows: {run}: {len(drawn)} drawn, {len(new)} new, union {len(union)} of {arguments.windows}"
               f" ({100.0 * len(union) / arguments.windows:.1f}%)")
+
+    if arguments.map:
+        for row in reversed(range(rows)):
+            print("drc windows: " + "".join("#" if (column, row) in union else "." for column in range(columns)))
 
     missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - union)
     print(f"drc windows: {len(missing)} windows not drawn")
