@@ -136,3 +136,29 @@ What this leaves out
 * Dynamic power at SS and FF was not computed, and hold slack was not binned.
 * The top is timed through the tile's Liberty views, so its bins leave out
   paths inside the tiles, and no path was binned flat across the hierarchy.
+
+The release-1.0 layouts
+-----------------------
+
+The same script ran again on the release-1.0 build, after the tile was spread
+and the top rebuilt (``python3 scripts/vt_power.py --out build/vt_power`` in
+the clean checkout of ``0f1d392``). Power is at TT, in mW.
+
+============= ====== ======== ========= ======= ======= ================
+Level, class  Cells  Internal Switching Leakage Total   Within 5% of the
+                                                        period
+============= ====== ======== ========= ======= ======= ================
+tile LVT      12,496 3.554    2.286     0.0139  5.854   0
+tile SLVT     2,191  0.532    0.460     0.0202  1.012   0
+tile SLVT clk 96     0.338    0.558     0.0023  0.898   0
+top LVT       32,069 10.768   5.658     0.0443  16.470  0
+top SLVT      52     0.012    0.013     0.0008  0.025   0
+top SLVT clk  626    2.164    3.141     0.0098  5.315   0
+============= ====== ======== ========= ======= ======= ================
+
+The tile's standard cells total 7.7642 mW, equal to the sign-off command's
+``power_mw``. The tile's worst setup slack is now 47.6 ps, just over the 5%
+margin of 46.85 ps, so no cell of either level sits on a path within it;
+1,204 of the tile's 2,287 SLVT cells lie within 10% of the period. SLVT logic
+is 14.9% of the tile's cells without the clock tree and 55% of its leakage at
+TT, and the top's SLVT cells are nearly all its clock tree.
