@@ -10,7 +10,7 @@ and these ran in it, one after the other::
 The first synthesized and laid out the tile and the top to GDS and hand-off
 views, ran the sign-off command with ``--release`` on each level and ran the
 project's own checks. It took 35 minutes, with other runs on the machine. The
-second assembled the hand-off set and read every view back, in HANDOFF_TIME.
+second assembled the hand-off set and read every view back, in 4 minutes.
 Commits after ``0f1d392`` change only documents and run records.
 
 What a release run adds is given in ``release-checks.rst``: every check runs,
