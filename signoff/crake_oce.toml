@@ -85,6 +85,14 @@ what = "constant_output"
 names = ["out_data[63]"]
 reason = "bit 63 of the result word is zero by the interface definition, so the egress ties it low"
 
+# The clock gate monitor: the bench with a monitor bound into each tile clock
+# gate cell (tb/crake_oce_gate_monitor.sv). It reaches inside the design, so it
+# is an extra bench, which the mutant draws count outside a release.
+[[extra_bench]]
+top = "crake_oce_tb"
+files = ["tb/crake_oce_tb.sv", "tb/crake_oce_gate_monitor.sv"]
+plusargs = ["+test=reset", "+test=extremes"]
+
 # Deliberate faults
 #
 # Each is planted in the faults check's copy of the project and build, and
@@ -98,6 +106,14 @@ name = "latency"
 patch = "tests/faults/latency_result_stage.patch"
 command = "make check-latency"
 says = "final update to out_valid takes 6 cycles"
+
+# The tile clock gate held open, which the gate monitor of the extra bench
+# sees in the idle cycles at the end of each run
+[[fault]]
+name = "gate_monitor"
+patch = "tests/faults/gate_held_open.patch"
+command = "make check-gate-monitor"
+says = "gated clock open at an edge with every tile idle"
 
 # Every wire of the tile ten times heavier, at both corners. The clean and
 # the broken flat timing runs take over a minute together, so this one runs
