@@ -80,7 +80,7 @@ $(OWN)/timing/crake_oce.source: FORCE
 # Each check runs as own-run-NAME, which prints its output, keeps it in
 # $(OWN)/logs/NAME.log and leaves its exit status in $(OWN)/status/NAME, so
 # own-checks runs every check even after one has failed.
-OWN_CHECKS = latency reset-x gate-monitor scan flat-timing crosstalk vt floorplan
+OWN_CHECKS = latency reset-x monitors scan flat-timing crosstalk vt floorplan
 
 # $(call own_run,NAME,COMMANDS,PREREQUISITES)
 define own_run
@@ -108,10 +108,10 @@ $(eval $(call own_run,reset-x,\
     [ $$$$? -eq 0 ] && [ $$$$rtl -eq 0 ],\
     $(OWN)/cells/vt_wrappers.v $(OWN)/netlist/crake_oce.v))
 
-# Tile clock gates open in reset and closed while idle, on the RTL, with the
-# gate monitor of the mutant draws' extra bench
-$(eval $(call own_run,gate-monitor,\
-    $(PYTHON) scripts/check_gate_monitor.py --simulator '$(OWN_SIM)' --build $(OWN)/gate_monitor --sources $(OWN_RTL)))
+# The monitors of the mutant draws' extra bench on the RTL: tile clock gates
+# open in reset and closed while idle, and both pose buffers written together
+$(eval $(call own_run,monitors,\
+    $(PYTHON) scripts/check_monitors.py --simulator '$(OWN_SIM)' --build $(OWN)/monitors --sources $(OWN_RTL)))
 
 # Shift through every chain of the tile's final netlist, then of the top's
 # latest netlist with the tile netlist in each tile instance
@@ -187,7 +187,7 @@ OWN_FAULT_CHAIN = 5
 OWN_FAULT_POSITION = 100
 OWN_FAULT_FLOP = awk '$$1 == "chain" { chain = $$2 } chain == $(OWN_FAULT_CHAIN) && $$1 == $(OWN_FAULT_POSITION) { print $$2 }' $(OWN_TILE_CHAINS)
 
-.PHONY: fault-latency fault-reset-x fault-gate-monitor fault-scan fault-flat-timing fault-crosstalk fault-vt fault-floorplan
+.PHONY: fault-latency fault-reset-x fault-gate-monitor fault-pose-monitor fault-scan fault-flat-timing fault-crosstalk fault-vt fault-floorplan
 
 # A second stage in the result repeater: 6 cycles from the final update to out_valid
 fault-latency:
@@ -202,8 +202,16 @@ fault-gate-monitor:
 	@mkdir -p $(OWN_FAULTS)/gate_monitor
 	@patch -s -p1 -o - < tests/faults/gate_held_open.patch > $(OWN_FAULTS)/gate_monitor/crake_tile.v
 	@echo "fault: $(OWN_FAULTS)/gate_monitor/crake_tile.v holds a tile whose clock gate is held open"
-	@$(PYTHON) scripts/check_gate_monitor.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/gate_monitor \
+	@$(PYTHON) scripts/check_monitors.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/gate_monitor \
 	    --sources $(filter-out rtl/crake_tile.v,$(OWN_RTL)) $(OWN_FAULTS)/gate_monitor/crake_tile.v
+
+# Pose buffer 1 written at each of its reads
+fault-pose-monitor:
+	@mkdir -p $(OWN_FAULTS)/pose_monitor
+	@patch -s -p1 -o - < tests/faults/pose_write_held.patch > $(OWN_FAULTS)/pose_monitor/crake_pose_store.v
+	@echo "fault: $(OWN_FAULTS)/pose_monitor/crake_pose_store.v holds a pose store whose buffer 1 write enable is held high"
+	@$(PYTHON) scripts/check_monitors.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/pose_monitor \
+	    --sources $(filter-out rtl/crake_pose_store.v,$(OWN_RTL)) $(OWN_FAULTS)/pose_monitor/crake_pose_store.v
 
 # No reset on the tiles' result_valid registers: unknown for one cycle of the reset
 fault-reset-x:

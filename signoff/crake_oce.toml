@@ -85,12 +85,14 @@ what = "constant_output"
 names = ["out_data[63]"]
 reason = "bit 63 of the result word is zero by the interface definition, so the egress ties it low"
 
-# The clock gate monitor: the bench with a monitor bound into each tile clock
-# gate cell (tb/crake_oce_gate_monitor.sv). It reaches inside the design, so it
-# is an extra bench, which the mutant draws count outside a release.
+# The bench with two monitors bound into macros and cells, which keep their
+# names when the design is flattened: one in each tile clock gate cell
+# (tb/crake_oce_gate_monitor.sv) and one in each pose buffer
+# (tb/crake_oce_pose_monitor.sv). They reach inside the design, so they run
+# in an extra bench, which the mutant draws count outside a release.
 [[extra_bench]]
 top = "crake_oce_tb"
-files = ["tb/crake_oce_tb.sv", "tb/crake_oce_gate_monitor.sv"]
+files = ["tb/crake_oce_tb.sv", "tb/crake_oce_gate_monitor.sv", "tb/crake_oce_pose_monitor.sv"]
 plusargs = ["+test=reset", "+test=extremes"]
 
 # Deliberate faults
@@ -112,8 +114,16 @@ says = "final update to out_valid takes 6 cycles"
 [[fault]]
 name = "gate_monitor"
 patch = "tests/faults/gate_held_open.patch"
-command = "make check-gate-monitor"
+command = "make check-monitors"
 says = "gated clock open at an edge with every tile idle"
+
+# Pose buffer 1 written at each of its reads, which the pose buffer monitor
+# of the extra bench sees as a write to one buffer alone
+[[fault]]
+name = "pose_monitor"
+patch = "tests/faults/pose_write_held.patch"
+command = "make check-monitors"
+says = "written alone"
 
 # Every wire of the tile ten times heavier, at both corners. The clean and
 # the broken flat timing runs take over a minute together, so this one runs

@@ -38,12 +38,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement; the RTL declares the ports and ties scan_out low"
 
-# The clock gate monitor: the bench with a monitor bound into each tile clock
-# gate cell (tb/crake_oce_gate_monitor.sv). It reaches inside the design, so it
-# is an extra bench, which the mutant draws count outside a release.
+# The bench with two monitors bound into macros and cells, which keep their
+# names when the design is flattened: one in each tile clock gate cell
+# (tb/crake_oce_gate_monitor.sv) and one in each pose buffer
+# (tb/crake_oce_pose_monitor.sv). They reach inside the design, so they run
+# in an extra bench, which the mutant draws count outside a release.
 [[extra_bench]]
 top = "crake_oce_tb"
-files = ["rtl/crake_oce.v", "rtl/crake_ingress.v", "rtl/crake_object_store.v", "rtl/crake_pose_store.v", "rtl/crake_sram_256x128.v", "rtl/crake_sram_256x64.v", "rtl/crake_crossbar.v", "rtl/crake_row_sequencer.v", "rtl/crake_row_repeater.v", "rtl/crake_egress.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/crake_oce_tb.sv", "tb/crake_oce_gate_monitor.sv"]
+files = ["rtl/crake_oce.v", "rtl/crake_ingress.v", "rtl/crake_object_store.v", "rtl/crake_pose_store.v", "rtl/crake_sram_256x128.v", "rtl/crake_sram_256x64.v", "rtl/crake_crossbar.v", "rtl/crake_row_sequencer.v", "rtl/crake_row_repeater.v", "rtl/crake_egress.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/crake_oce_tb.sv", "tb/crake_oce_gate_monitor.sv", "tb/crake_oce_pose_monitor.sv"]
 plusargs = ["+test=reset", "+test=extremes"]
 
 # Deliberate faults

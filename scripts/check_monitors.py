@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-# Tile clock gates in simulation: the top-level bench with the gate monitor
-# of tb/crake_oce_gate_monitor.sv bound into every clock gate cell
+# The monitors of the mutant draws' extra bench, in simulation: the top-level
+# bench with the clock gate monitor of tb/crake_oce_gate_monitor.sv bound into
+# every tile clock gate cell, and the write monitor of tb/crake_oce_pose_monitor.sv
+# bound into both pose buffers
 import argparse
 import re
 import sys
@@ -12,13 +14,31 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import simulate  # noqa: E402
 
 TILES = 16
-PREFIX = "gate:"
-BENCH = ["tb/crake_oce_tb.sv", "tb/crake_oce_gate_monitor.sv"]
+BUFFERS = 2
+PREFIX = "monitors:"
+BENCH = ["tb/crake_oce_tb.sv", "tb/crake_oce_gate_monitor.sv", "tb/crake_oce_pose_monitor.sv"]
 # The runs of the extra bench in the sign-off configurations
 RUNS = [["+test=reset"], ["+test=extremes"]]
 PERIOD = "+period_ns=0.937"
-REPORT = re.compile(r"^gate monitor: (\d+) gates, (\d+) edges in reset seen open, "
-                    r"(\d+) idle edges seen closed, (\d+) misses$")
+GATE_REPORT = re.compile(r"^gate monitor: (\d+) gates, (\d+) edges in reset seen open, "
+                         r"(\d+) idle edges seen closed, (\d+) misses$")
+POSE_REPORT = re.compile(r"^pose monitor: (\d+) buffers, (\d+) edges with a write, (\d+) misses$")
+
+
+def report_lines(lines):
+    """The monitors' summary lines, and their other lines (errors)."""
+    reports = {"gate": [], "pose": []}
+    others = []
+    for line in lines:
+        for kind, pattern in (("gate", GATE_REPORT), ("pose", POSE_REPORT)):
+            match = pattern.match(line)
+            if match:
+                reports[kind].append(match)
+                break
+        else:
+            if "gate monitor:" in line or "pose monitor:" in line:
+                others.append(line.strip())
+    return reports, others
 
 
 def judge(lines, status):
@@ -26,22 +46,31 @@ def judge(lines, status):
     failures = []
     if status != 0:
         failures.append(f"the simulation ended with status {status}")
-    for line in lines:
-        if "gate monitor:" in line and not REPORT.match(line):
-            failures.append(line.strip())
-    reports = [REPORT.match(line) for line in lines if REPORT.match(line)]
-    if not reports:
+    reports, others = report_lines(lines)
+    failures += others
+    if not reports["gate"]:
         failures.append("the log has no gate monitor line")
-    for report in reports:
+    if not reports["pose"]:
+        failures.append("the log has no pose monitor line")
+    for report in reports["gate"]:
         gates, opened, closed, misses = (int(value) for value in report.groups())
-        print(f"{PREFIX} {gates} gates, {opened} edges in reset seen open, {closed} idle edges seen closed, "
-              f"{misses} misses")
+        print(f"{PREFIX} clock gates: {gates} gates, {opened} edges in reset seen open, "
+              f"{closed} idle edges seen closed, {misses} misses")
         if gates != TILES:
             failures.append(f"{gates} gates monitored, not {TILES}")
         if opened == 0 or closed == 0:
             failures.append("no edge in reset or no idle edge judged")
         if misses:
-            failures.append(f"{misses} misses")
+            failures.append(f"{misses} clock gate misses")
+    for report in reports["pose"]:
+        buffers, writes, misses = (int(value) for value in report.groups())
+        print(f"{PREFIX} pose buffers: {buffers} buffers, {writes} edges with a write, {misses} misses")
+        if buffers != BUFFERS:
+            failures.append(f"{buffers} pose buffers monitored, not {BUFFERS}")
+        if writes == 0:
+            failures.append("no pose buffer write seen")
+        if misses:
+            failures.append(f"{misses} pose buffer misses")
     last = next((line for line in reversed(lines) if line.strip()), "")
     if last.strip() != "BENCH PASS":
         failures.append(f"the last line is not BENCH PASS: {last.strip()}")
@@ -62,7 +91,7 @@ def main():
         simulate.write_file_list(file_list, args.sources + [str(ROOT / name) for name in BENCH])
     except FileNotFoundError as error:
         print(f"{PREFIX} {error}")
-        print("GATE MONITOR FAIL")
+        print("MONITORS FAIL")
         return 1
 
     failures = []
@@ -70,16 +99,12 @@ def main():
         name = ",".join(arg.lstrip("+") for arg in plusargs)
         status, lines = simulate.run(args.simulator, "crake_oce_tb", file_list, plusargs + [PERIOD],
                                      build / f"{name}.log", PREFIX)
-        # The monitor's own messages start with its name, not with the prefix
-        for line in lines:
-            if "gate monitor:" in line and not REPORT.match(line):
-                print(f"{PREFIX} {line.strip()}")
         for failure in judge(lines, status):
             failures.append(f"{name}: {failure}")
 
     for failure in failures:
         print(f"{PREFIX} FAIL {failure}")
-    print("GATE MONITOR FAIL" if failures else "GATE MONITOR PASS")
+    print("MONITORS FAIL" if failures else "MONITORS PASS")
     return 1 if failures else 0
 
 
