@@ -7,7 +7,9 @@ result word on its east stream against the results of the bit-exact model. It
 reads the two files of a case, sends the stream events of one and compares
 what leaves the east port with the other. It uses no hierarchical reference
 into the design, no DPI and no parameter override, and it writes no file, so
-the same bench runs on the RTL and on every netlist.
+the same bench runs on the RTL and on every netlist. The mutant draws also
+run it with two monitors bound inside the design, as an extra bench (see
+Monitors inside the design).
 
 The bench runs once for each line of the table below, from the project's
 root, with ``+period_ns=0.937`` added last. Each run ends with ``BENCH PASS``
@@ -185,6 +187,53 @@ the queued intervals only, with the first result of each tile skipped. The
 specification's goal is at most 1,034 cycles. Other runs print the same mean
 on a ``throughput`` line for information.
 
+Monitors inside the design
+--------------------------
+
+Two rules of the specification show at the pins of cells and macros that
+keep their names when the design is flattened, but not at the ports. Two
+monitors judge them there, bound by module name from their own files, and
+take only the clock, ``rst_n``, the cycle count and the drain count from the
+bench:
+
+================================ ==============================================================
+Monitor                          Rule
+================================ ==============================================================
+clock gate                       bound into each of the 16 ``ICGx1_ASAP7_75t_L`` cells: the
+(``tb/crake_oce_gate_monitor``   gated clock reaches every edge at which the logic is in reset
+``.sv``)                         (five edges after ``rst_n`` is sampled low), no edge in the
+                                 last 100 cycles of each drain, when every result has left the
+                                 east port at least 100 cycles earlier, and never rises while
+                                 ``clk`` is low; the run fails unless 16 gates were monitored
+                                 and both kinds of edge were judged
+pose buffer writes               bound into both ``fakeram_256x64`` pose buffers: at every edge
+(``tb/crake_oce_pose_monitor``   after the first reset both buffers are written or neither is
+``.sv``)                         (a trajectory word writes both in one cycle); the run fails
+                                 unless two buffers were monitored and a write was seen
+================================ ==============================================================
+
+Because they reach inside the design, the monitors do not belong to the
+bench that the sign-off command checks and repeats on netlists. Both levels'
+configurations name the bench with both monitors as an extra bench, with the
+runs ``+test=reset`` and ``+test=extremes``. The sign-off command counts an
+extra bench in the mutant draws, but not at a release, so the release's
+draw is scored by the bench alone.
+
+The own check ``make check-monitors`` (``scripts/check_monitors.py``) runs
+the same two runs on the RTL in the four-state simulator, and requires each
+monitor's summary line, zero misses and ``BENCH PASS`` as the last line. Its
+faults hold the tile clock gate open (``make fault-gate-monitor``,
+``tests/faults/gate_held_open.patch``) and hold pose buffer 1's write enable
+high (``make fault-pose-monitor``, ``tests/faults/pose_write_held.patch``);
+both are declared as faults of the top's sign-off. Copies of the RTL with
+the gate closed in reset, or with its clock pin inverted, failed the clock
+gate monitor too (run ``mutants-draws``, Monitors in an extra bench).
+
+The monitors check less than the rules say. The closed gate is judged only
+in the drain at the end of each pass, not in idle gaps inside a case, and
+the pose buffers only for writes in the same cycle, not for the data or the
+address written.
+
 Mutants
 -------
 
@@ -193,37 +242,46 @@ run fails or hangs. At each level it draws 30 mutants over all modules and 20
 more in control logic, and the bench must catch 26 and 14 of them. The tile
 is mutated where it stands, in all 16 placements for the tile's draw and in
 one placement for the top's, so the same bench at the top's ports answers
-both levels. The release uses the default draw. The draws of seeds 1, 2 and 3
-were also run at both levels, and the table gives their scores with the bench
-and the cases of commit ``c892362`` (run ``mutants-draws``).
+both levels. The release uses the default draw and the bench alone. The
+draws of seeds 1, 2 and 3 were also run at both levels (run
+``mutants-draws``). The table gives their scores with the bench and the cases
+of commit ``c892362``, and with the extra bench of the monitors added, at
+commit ``fe6cc76``.
 
-========== ======= ========== ========== =========================
-Level      Draw    All        Control    Bars met
-========== ======= ========== ========== =========================
-crake_tile default 28 of 30   16 of 20   yes
-crake_tile 1       29 of 30   19 of 20   yes
-crake_tile 2       28 of 30   17 of 20   yes
-crake_tile 3       28 of 30   19 of 20   yes
-crake_oce  default 28 of 30   17 of 20   yes
-crake_oce  1       27 of 30   14 of 20   yes
-crake_oce  2       25 of 30   18 of 20   no, all modules
-crake_oce  3       25 of 30   15 of 20   no, all modules
-========== ======= ========== ========== =========================
+========== ======= ========== ========== ============= ============= ==========
+Level      Draw    All, bench Control,   All, with     Control, with Bars met
+                   alone      bench      monitors      monitors      with
+                              alone                                  monitors
+========== ======= ========== ========== ============= ============= ==========
+crake_tile default 28 of 30   16 of 20   30 of 30      19 of 20      yes
+crake_tile 1       29 of 30   19 of 20   30 of 30      19 of 20      yes
+crake_tile 2       28 of 30   17 of 20   30 of 30      20 of 20      yes
+crake_tile 3       28 of 30   19 of 20   29 of 30      20 of 20      yes
+crake_oce  default 28 of 30   17 of 20   30 of 30      18 of 20      yes
+crake_oce  1       27 of 30   14 of 20   28 of 30      15 of 20      yes
+crake_oce  2       25 of 30   18 of 20   27 of 30      19 of 20      yes
+crake_oce  3       25 of 30   15 of 20   27 of 30      17 of 20      yes
+========== ======= ========== ========== ============= ============= ==========
 
-The top misses the bar over all modules at seeds 2 and 3, with 25 of 30 at
-each. Every survivor of those two draws over all modules changes nothing that
-the specification lets a bench see at the ports, so no bench reaches 26 of 30
-on them. The sign-off command keeps them as survivors because its proof that
-a mutant changes no output ends without a verdict on the top's draws. On the
-tile's draws the proof compares the tile's own outputs, and a gate held open
-does change the tile's result fields between result pulses, which the top
-reads only with a pulse.
+With the bench alone the top misses the bar over all modules at seeds 2 and
+3, with 25 of 30 at each, because every survivor of those two draws over all
+modules changes nothing that the specification lets a bench see at the
+ports. The sign-off command keeps them as survivors because its proof that a
+mutant changes no output ends without a verdict on the top's draws. With the
+monitors, the clock gate monitor catches the gate's survivors (top 2/12,
+3/7, 3/10) and the pose buffer monitor catches top 2/9, and every draw meets
+both bars. Some scores of the tile and of the top's default and seed-1 draws
+also moved where a proof decided a mutant in one run and not in the other,
+which replaced it with the next one drawn.
 
 Survivors that the ports do not show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Mutants are named by level, draw and number as the sign-off command lists
-them (tile 2/105 is number 105 of the tile's seed-2 draw).
+them (tile 2/105 is number 105 of the tile's seed-2 draw). The table gives
+the survivors of the bench alone, which a release scores. The last column
+names the monitor that now catches a survivor in the draws that count the
+extra bench.
 
 .. list-table::
    :header-rows: 1
@@ -240,25 +298,31 @@ them (tile 2/105 is number 105 of the tile's seed-2 draw).
      - T1 to T11 only take extra edges while they hold no test. The tile's
        result fields can then change between result pulses, but the egress
        reads them only with a pulse, so at the ports only power changes.
+       The clock gate monitor catches it.
    * - Tile clock gate closed in reset: the reset term stuck at 0
      - tile 2/3; top default/7, 100; top 2/105
      - The gate still opens while any stage holds a test, and a stage that
-       holds none has nothing for the reset to clear.
+       holds none has nothing for the reset to clear. The clock gate monitor
+       catches it.
    * - Tile valid bit set in reset (T4)
      - tile 2/105
      - The bit moves through T11 after reset with a box that the bus
        carried during reset, which is never the last of a step, so no
        result follows, and the next trajectory's first box restarts the
-       record.
+       record. The clock gate monitor catches it: in the draw with the
+       monitors the gate was open in the drain.
    * - Lost reset of a pipeline valid bit (tile T1, T4 and T9, row repeater)
      - tile default/99, 105; tile 1/94; top default/108; top 1/99; top 2/8
      - The stage in front is reset, so the bit clears one edge after the
-       reset begins, and a reset lasts at least 4 edges.
+       reset begins, and a reset lasts at least 4 edges. In the draws with
+       the monitors, the clock gate monitor saw the gate open in the drain
+       for tile default/99 and top 1/99; the others still survive.
    * - Tile gated clock inverted at the gate's clock pin
      - tile 2/4
      - T1 to T11 take the falling edge and the tile's pipeline is one cycle
        shorter. Every result is the same and leaves one cycle earlier,
        inside the latency bounds, and no port marks the start of the path.
+       The clock gate monitor catches it.
    * - T10 valid bit stuck at 1 in the start of a trajectory
      - top 2/94
      - T11 then takes an empty T10 entry with a start flag as a start. That
@@ -290,7 +354,8 @@ them (tile 2/105 is number 105 of the tile's seed-2 draw).
      - top 2/9
      - A read also writes the pending word over the word it has just read.
        Each pose word is read once a batch and written again by the ingress
-       before the next batch of its slot.
+       before the next batch of its slot. The pose buffer monitor catches
+       it, since buffer 1 is then written alone.
    * - Result slot count decremented from 3
      - top 3/103
      - A tile's count never exceeds its two result slots.
@@ -411,10 +476,12 @@ checks them only through their effect on the results:
 * The latency bounds from the bank address to the accumulator and from the
   accumulator to ``out_valid`` are measured by their own script, not here.
 * ``scan_en`` is held low. Scan shift is simulated by its own script.
-* The tile clock gate is inside the tile. A checker bound to the gate cell
-  was tried, and the sign-off command's design check refused it as reaching
-  inside the design, so the gate is seen only through its effect on the
-  results.
+* The tile clock gate is inside the tile, and the bench sees it only
+  through its effect on the results. A checker bound to the gate cell in the
+  bench was refused by the sign-off command's design check as reaching
+  inside the design. The clock gate monitor of the extra bench checks the
+  gate in the mutant draws and in ``make check-monitors``, but not in the
+  bench's runs on netlists.
 * The order of two rows' pose reads on one buffer is not given by the
   specification and is not checked.
 * A result lost to a reset is counted and printed but not required, because

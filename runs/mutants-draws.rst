@@ -205,3 +205,120 @@ What failed or went unchecked:
   committed. The case files themselves carry no line saying that they are
   generated, because their format has none. The case folder's README says
   so.
+
+Monitors in an extra bench
+--------------------------
+
+The survivors that the ports do not show include the tile clock gate's, which
+the specification defines (Clocks, reset and modes), and a pose buffer whose
+write enable is held high, which breaks the rule that a trajectory word
+writes both pose buffers in one cycle (Memories). Both show at the pins of a
+kit cell or a macro, which keep their names when the sign-off command
+flattens the design for mutants. Two monitors were therefore written, bound
+by module name into ``ICGx1_ASAP7_75t_L`` and ``fakeram_256x64``
+(``tb/crake_oce_gate_monitor.sv``, ``tb/crake_oce_pose_monitor.sv``; their
+rules are in the verification plan, Monitors inside the design). The bench
+itself is unchanged, because the sign-off command's design check refuses a
+bench that reaches inside the design. Both levels' configurations name the
+bench with the two monitors as an extra bench, with the runs ``+test=reset``
+and ``+test=extremes``. The sign-off command counts an extra bench in the
+mutant draws, but not at a release. Its design check passed with the extra
+bench in, at both levels (``signoff run signoff/LEVEL.toml --only
+design,bench`` at commit ``fe6cc76``, folders ``/var/cache/crake/md/dbc-oce``
+and ``dbc-tile``, 14 of 14 design items and 15 of 15 bench items each).
+
+Before the draws, the monitors were run in Verilator and in the four-state
+simulator on the RTL and on copies of it made by hand:
+
+================================== ===================================================================
+RTL                                ``+test=reset`` and ``+test=extremes``
+================================== ===================================================================
+unchanged                          both pass; 16 gates, 336 and 64 edges in reset seen open, 1,584
+                                   idle edges seen closed; 155 and 320 edges with a pose buffer write
+gate enable tied to 1              ``gated clock open at an edge with every tile idle``
+gate enable without the reset term ``gated clock closed at an edge with the logic in reset``
+gate clock pin inverted            ``gated clock rose while clk was low``
+pose buffer 1 write enable tied    ``pose monitor: buffer 1 written alone``
+to 1
+================================== ===================================================================
+
+The first and the last of these are the faults ``gate_monitor`` and
+``pose_monitor`` of the top's configuration, and the own check ``make
+check-monitors`` runs the unchanged case. The draws were then run again at
+commit ``fe6cc76``, three at a time, each as
+
+.. code-block:: sh
+
+   signoff run signoff/LEVEL.toml --only mutants -j 4 [--seed N] --out /var/cache/crake/md/LEVEL-sN
+
+from a clean clone (``LEVEL-default`` for the default draw). The top's draws
+took 462 to 518 s each, the tile's 61 to 79 s.
+
+============ ======= ============ ============ ============ ============
+Level        Draw    All, bench   All, with    Control,     Control,
+                     alone        monitors     bench alone  with
+                                                            monitors
+============ ======= ============ ============ ============ ============
+crake_tile   default 28 of 30     30 of 30     16 of 20     19 of 20
+crake_tile   1       29 of 30     30 of 30     19 of 20     19 of 20
+crake_tile   2       28 of 30     30 of 30     17 of 20     20 of 20
+crake_tile   3       28 of 30     29 of 30     19 of 20     20 of 20
+crake_oce    default 28 of 30     30 of 30     17 of 20     18 of 20
+crake_oce    1       27 of 30     28 of 30     14 of 20     15 of 20
+crake_oce    2       25 of 30     27 of 30     18 of 20     19 of 20
+crake_oce    3       25 of 30     27 of 30     15 of 20     17 of 20
+============ ======= ============ ============ ============ ============
+
+Every draw meets both bars (26 of 30 and 14 of 20). From the top's seed-2 and
+seed-3 reports::
+
+    all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+    control pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The extra bench's runs, named ``crake_oce_tb.test=reset`` in
+``mutants.csv``, caught these mutants, which the bench alone had let
+survive:
+
+* top, over all modules: default/7 (the gate closed in reset), default/19,
+  1/12, 2/12, 3/7 and 3/10 (the gate held open), and 2/9 (pose buffer 1
+  written alone);
+* top, control: default/100 and 2/105 (the gate closed in reset), 1/99 (a
+  valid bit that keeps the gate open), 3/93 and 3/100 (the gate held open);
+* tile, over all modules: default/3, default/16, 1/4, 2/3, 2/4 (the gate's
+  clock pin inverted) and 3/3;
+* tile, control: default/97, default/99, default/100, 2/95, 2/104, 2/105 and
+  3/107. A few scores also moved where the
+proof of the sign-off command decided a mutant in one run and not in the
+other, which then replaced it with the next one drawn (tile default/24 and
+1/22 were proved equivalent in these draws).
+
+The survivors of the draws with the monitors:
+
+* top default: 93 (arbiter), 108 (lost reset of T4's valid bit);
+* top 1: 1 (arbiter), 26 (preload after reset), 94 (egress mask), 97 and
+  102 (configuration loads), 104 (early-ended batch walked on), 105 (arbiter);
+* top 2: 4 (crossbar guard), 5 (arbiter), 8 (row repeater reset), 94 (T10
+  valid in a start);
+* top 3: 2 and 99 (arbiter), 3 (crossbar address bit), 28 (configuration
+  age), 103 (result slot count), 107 (early-ended batch walked on);
+* tile: default/105 and 1/94 (lost reset of T9's valid bit), 3/6
+  (shortfall bit 19).
+
+Each is listed with its reason in the verification plan (Mutants).
+
+What failed or went unchecked:
+
+* The release scores the default draw with the bench alone, which stays at
+  28 of 30 and 17 of 20 at the top and 28 of 30 and 16 of 20 at the tile,
+  as in release 1.0.
+* The monitors are not run on netlists, and the sign-off command's gate-level
+  runs repeat only the bench.
+* The clock gate monitor judges a closed gate only in the drain at the end of
+  each pass. A gate held open only between batches inside a case is not
+  seen.
+* The pose buffer monitor sees only whether both buffers are written in the
+  same cycles, not the data or the addresses.
+* The arbiter's order is still not checked. The monitors see no request, so
+  they cannot tell which row should have been served.
