@@ -126,7 +126,10 @@ DEF                         abstracts. Block name, die, instances, nets and
 
 ``make handoff`` from a clean checkout of commit ``0f1d392`` (run release-1.0)
 read the whole set back in 4 minutes, after ``make signoff`` had built it,
-with this result:
+with this result. The run release-1.1, from commit ``0c48b8e``, gave the same
+result in 3 minutes; its manifest differs from release-1.0's only in the
+commit, the two monitor files among the testbench files, and the GDS files'
+sums, which KLayout's time stamps change (the GDS sizes are equal).
 
 =============================== ============== ==============
 Read-back                       ``crake_tile`` ``crake_oce``

@@ -12,7 +12,8 @@ boundary. The packet and result formats are in the interface document.
 Every figure below names the build file or report that it was read from. Unless
 stated otherwise these are the files of the release-1.0 run, which rebuilt both
 levels from a clean checkout and signed them off, so you can refresh each
-figure from the same file of a later release run.
+figure from the same file of a later release run. The release-1.1 run, which
+added only verification checks, gave the same figures and byte-equal DEFs.
 
 The macro is delivered as these views, all under ``build/crake_oce/``.
 
