@@ -104,6 +104,51 @@ $(1)-check-$(2): $(3)
 	    if [ $$$$status -ne 0 ]; then tail -40 $(BUILD)/$(1)/checks/$(2).log; echo "check: $(1) $(2) failed"; exit 1; fi
 endef
 
+# Shift-mode timing views of a level at SS and FF, from its final database
+# FINAL and the parasitics in its views folder VIEWS. SDC is the level's shift
+# constraints, which source the clocks file beside them, and MACROS_SS and
+# MACROS_FF are its macros' timing views, which must be their shift views too.
+# $(call shift_timing_views,LEVEL,FINAL,VIEWS,SDC,MACROS_SS,MACROS_FF)
+#
+# The shift constraints hold scan_en at 1, and a timing model then gives it no
+# arc. The views read a copy without that case analysis, so that scan_en gets
+# its setup and hold arcs at the shift clock. The copy takes in the clocks file
+# without the input drivers, as the functional views do.
+define shift_timing_views
+$(3)/model/$(1)_shift.sdc: $(4) $(subst _shift.sdc,_clocks.sdc,$(4))
+	@mkdir -p $$(@D)
+	@{ echo '# $(1) scan shift mode for the timing views, with scan_en free' && echo && \
+	    grep -v -e '^#' -e '^$$$$' -e 'set_case_analysis' -e '^source ' $(4) && echo && \
+	    sed '/set_driving_cell/d' $(subst _shift.sdc,_clocks.sdc,$(4)); } > $$@
+$(call shift_timing_corner,$(1),ss,SS,$(2),$(3),$(5))
+$(call shift_timing_corner,$(1),ff,FF,$(2),$(3),$(6))
+endef
+
+# Each corner in a session of its own, since with both corners loaded the
+# fast view takes the slow delays
+define shift_timing_corner
+$(eval $(call content_sum,$(5)/shift_$(2).sum,flow/write_views.tcl $(5)/$(1)_$(2).spef $(5)/model/$(1)_shift.sdc $(4) $(6) $(call layout_inputs,$(1)),$(PNR_RUN)))
+$(5)/$(1)_shift_$(2).lib: $(5)/shift_$(2).sum
+	@echo "views: $(1) shift $(2) timing"
+	@$(call layout_env,$(1)) FLOW_CORNERS=$(2) FLOW_VIEWS_$(3)="$(6)" FLOW_SDC=$(5)/model/$(1)_shift.sdc \
+	    FLOW_INPUT=$(4) FLOW_SPEF=$(5)/$(1)_$(2).spef FLOW_OUTPUT=$$@ \
+	    $(PNR_RUN) flow/write_views.tcl > $(5)/shift_$(2).log 2>&1 || { tail -20 $(5)/shift_$(2).log; exit 1; }
+endef
+
+# Abstract as handed off, with obstructions on routing and cut layers only.
+# The layout tool obstructs every occupied layer, the threshold implants too,
+# which integrators' tools warn on. The level's own abstract is kept as the
+# tool wrote it, because the top's layout stages read the tile's.
+# $(call routing_abstract,LEVEL,VIEWS)
+TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+define routing_abstract
+$(2)/abstract/$(1).lef: $(2)/$(1).lef flow/keep_routing_obstructions.py $(TECH_LEF)
+	@echo "views: $(1) abstract with routing obstructions"
+	@mkdir -p $$(@D)
+	@$$(PYTHON) flow/keep_routing_obstructions.py --tech-lef $(TECH_LEF) $$< $$@ > $(2)/abstract/$(1).log 2>&1 \
+	    || { cat $(2)/abstract/$(1).log; exit 1; }
+endef
+
 # Tile
 
 TILE = $(BUILD)/crake_tile
@@ -212,6 +257,7 @@ endef
 $(eval $(call tile_timing_view,ss))
 $(eval $(call tile_timing_view,ff))
 $(eval $(call tile_timing_view,tt))
+$(eval $(call shift_timing_views,crake_tile,$(TILE_FINAL)/crake_tile.odb,$(TILE_VIEWS),$(crake_tile_SDC_shift),,))
 
 $(eval $(call content_sum,$(TILE_VIEWS)/abstract.sum,flow/write_abstract.tcl $(TILE_VIEW_INPUTS),$(PNR_RUN)))
 $(TILE_VIEWS)/crake_tile.lef: $(TILE_VIEWS)/abstract.sum
@@ -219,6 +265,7 @@ $(TILE_VIEWS)/crake_tile.lef: $(TILE_VIEWS)/abstract.sum
 	@$(call layout_env,crake_tile) FLOW_BLOCKED_LAYERS="M1 M2 M3 M4 M5" \
 	    FLOW_INPUT=$(TILE_FINAL)/crake_tile.odb FLOW_OUTPUT=$@ \
 	    $(PNR_RUN) flow/write_abstract.tcl > $(TILE_VIEWS)/abstract.log 2>&1 || { tail -20 $(TILE_VIEWS)/abstract.log; exit 1; }
+$(eval $(call routing_abstract,crake_tile,$(TILE_VIEWS)))
 
 # Write each mode's constraints as the routed tile reads them
 define tile_mode_view
@@ -241,6 +288,7 @@ $(TILE_VIEWS)/crake_tile.chains: $(TILE_VIEWS)/chains.sum
 
 .PHONY: crake_tile-views
 crake_tile-views: $(TILE_VIEWS)/crake_tile_ss.lib $(TILE_VIEWS)/crake_tile_ff.lib $(TILE_VIEWS)/crake_tile_tt.lib $(TILE_VIEWS)/crake_tile.lef \
+    $(TILE_VIEWS)/crake_tile_shift_ss.lib $(TILE_VIEWS)/crake_tile_shift_ff.lib $(TILE_VIEWS)/abstract/crake_tile.lef \
     $(TILE_VIEWS)/crake_tile.v $(foreach corner,ss tt ff,$(TILE_VIEWS)/crake_tile_$(corner).spef) \
     $(TILE_VIEWS)/crake_tile_func.sdc $(TILE_VIEWS)/crake_tile_shift.sdc $(TILE_VIEWS)/crake_tile.chains \
     $(TILE_FINAL)/crake_tile.gds
@@ -292,6 +340,7 @@ clean:
 	rm -rf $(BUILD)/crake_tile
 
 -include flow/crake_oce/rules.mk
+-include flow/crake_oce_eco/rules.mk
 
 # Hold at FF on the routed level, by path class, in one mode
 # $(call hold_report,LEVEL,MODE,SDC,FINAL,VIEWS)

@@ -27,13 +27,22 @@ Path                     Contents
 ``LEVEL/db/``            layout database (``.odb``) and DEF of the final layout
 ``LEVEL/gds/``           GDS, with the layouts of the cells and tiles merged in
 ``LEVEL/lef/``           abstract
-``LEVEL/lib/``           timing views at SS and FF
+``LEVEL/lib/``           timing views at SS and FF, of the functional and the
+                         shift mode
 ``LEVEL/netlist/``       netlist, without taps and fillers
 ``LEVEL/spef/``          parasitics at SS, TT and FF
 ``LEVEL/sdc/``           constraints of the functional and the shift mode
 ``LEVEL/scan/``          scan-chain definitions
 ``logs/``, ``readback/`` output of each read-back and the logs of its tools
 ======================== ======================================================
+
+Each abstract obstructs the routing layers of its level over the whole
+outline and has no obstruction on any other layer. The layout tool's own
+abstract (``build/LEVEL/views/LEVEL.lef``) also obstructs the threshold
+implants (``LVTN``, ``LVTP``, ``SLVTN`` and ``SLVTP``), which integrators'
+tools warn on. The set takes ``build/LEVEL/views/abstract/LEVEL.lef``, written
+from it without those. The tool's own abstract stays as written, because the
+top's layout stages read the tile's.
 
 The manifest also names the reference model and the testbench, which you get
 as files of the repository: ``model/``, ``tests/cases/`` and ``tb/``, each
@@ -50,18 +59,29 @@ File                        Corner or mode
 =========================== ======================================================
 ``LEVEL_ss.lib``            SS, 0.63 V, 100 C, functional mode
 ``LEVEL_ff.lib``            FF, 0.77 V, 0 C, functional mode
+``LEVEL_shift_ss.lib``      SS, 0.63 V, 100 C, scan shift at 10 ns
+``LEVEL_shift_ff.lib``      FF, 0.77 V, 0 C, scan shift at 10 ns
 ``LEVEL_ss.spef`` and       extracted from the final routes with the kit's one
 ``_tt``, ``_ff``            set of rules, so the three files are equal
 ``LEVEL_func.sdc``          functional mode, 937 ps, ``scan_en`` held at 0
 ``LEVEL_shift.sdc``         scan shift at 10 ns, ``scan_en`` held at 1
 =========================== ======================================================
 
-The timing views are written from the functional constraints without their
+The timing views are written from each mode's constraints without their
 input drivers, because a timing model would count the driver's delay into
-every arc. ``scan_en`` has no arc in them, because functional mode holds it at
-0, and ``out_data[63]`` has none, because it is tied low. No timing view of
-the shift mode is written. Time the scan ports in shift mode from the netlist,
-the SPEF and the shift constraints.
+every arc. Each corner is written in a session of its own. The functional
+views are the ones for mission mode. ``scan_en`` has no arc in them, because
+functional mode holds it at 0, and ``out_data[63]`` has no arc in any view,
+because it is tied low.
+
+The shift views are written at the shift clock of 10 ns with ``scan_en``
+left free, since the shift constraints hold it at 1 and would take its arcs
+away. ``scan_en`` then has a setup and a hold arc to ``clk``, which count its
+path to every scan flop and clock gate, and ``scan_in`` and ``scan_out`` have
+the same arcs as in the functional views. The top's shift views are written
+on the tile's shift views. Use them to time the scan hook-up at 10 ns
+(Integration notes, section Scan). Their other arcs and their minimum
+period are those of the functional paths.
 
 Scan chains
 -----------
@@ -96,14 +116,22 @@ Liberty    OpenSTA          Library name, voltage and temperature as in the
                             kit's cells of the corner. One pin for each port of
                             the netlist, in its direction. A setup and a hold
                             arc from ``clk`` on every input, and a
-                            clock-to-output arc on every output. The tile's
+                            clock-to-output arc on every output. A minimum
+                            period no longer than the mode's clock. The tile's
                             views are linked into the top's netlist at all 16
                             instances, the top's into a socket module, and
-                            both are timed at 937 ps.
+                            both are timed at 937 ps, or at 10 ns for the
+                            shift views.
+Shift view OpenSTA          As for Liberty, with arcs on ``scan_en`` too. A
+                            setup and a hold path through ``scan_en``,
+                            ``scan_in`` and ``scan_out`` of every instance,
+                            and setup met on them with every port at zero
+                            delay.
 LEF        layout tool      Class ``BLOCK`` and an outline equal to the DEF's
                             die. One pin with shapes and direction for each
                             port, and the supply pins ``VDD`` and ``VSS``.
-                            Obstructions on every routing layer of the level.
+                            Obstructions on every routing layer of the level,
+                            and on no layer other than routing and cut layers.
                             Every shape inside the outline.
 GDS        KLayout          One top cell, named after the level, whose extent
                             equals the abstract's ``SIZE``. Every pin
@@ -115,9 +143,10 @@ chains     Python, on the   One chain for each scan input, of at most 300
                             the netlist connects them from ``scan_in`` to
                             ``scan_out``, through buffers, inverters and tiles.
 netlist,   OpenSTA          The netlist linked with the kit's cells and, at the
-SPEF, SDC                   top, the tile's timing view. The SPEF and one
-                            mode's constraints read on it, and timed at SS and
-                            at FF, in one session for each corner and mode.
+SPEF, SDC                   top, the tile's timing view of the mode. The SPEF
+                            and one mode's constraints read on it, and timed
+                            at SS and at FF, in one session for each corner
+                            and mode.
 database,  layout tool      Both read, the DEF with the kit's and the macros'
 DEF                         abstracts. Block name, die, instances, nets and
                             ports equal in the two. Every instance placed, and
@@ -135,6 +164,7 @@ sums, which KLayout's time stamps change (the GDS sizes are equal).
 Read-back                       ``crake_tile`` ``crake_oce``
 =============================== ============== ==============
 Liberty, SS and FF              pass           pass
+shift views, SS and FF          not run        not run
 netlist, SPEF and SDC at SS     pass           pass
 netlist, SPEF and SDC at FF     pass           pass
 database and DEF                pass           pass
@@ -151,11 +181,20 @@ one row inside those edges, and the constraints are written without the
 library's name. KLayout writes the time into each GDS, so the GDS sums change
 with every build. Every other file repeats byte for byte.
 
+The shift views and the abstracts without implant obstructions came after
+release 1.1, so no release run has read them back. Written from the
+release-1.1 layouts in a build folder of their own, they gave a set whose 24
+read-backs all passed (``HANDOFF PASS``, in 3 minutes). The functional views
+written there were byte-equal to release 1.1's, and the top's abstract
+differed only in the four implant obstructions.
+
 ``make handoff-faults`` breaks one view for each kind of read-back and passes
 only when that read-back fails on it: the tile's abstract, slow timing view and
 GDS without the pin ``box_valid``, its functional constraints with a delay on a
-port that it lacks, its DEF without one fill cell, and the top's chain 140 with
-two flops swapped.
+port that it lacks, its DEF without one fill cell, the top's chain 140 with
+two flops swapped, the tile's abstract as the layout tool writes it, with its
+implant obstructions, and the tile's functional slow view read as its shift
+view, without arcs on ``scan_en``.
 
 Known limits
 ------------
@@ -166,7 +205,8 @@ and their timing views are typical only. Timing through them is an estimate.
 Committed views
 ---------------
 
-``views/crake_oce/`` holds the top's abstract, its timing views at SS and FF
-and its scan chains, as ``make handoff-commit`` copies them from the set. The
+``views/crake_oce/`` holds the top's abstract, its functional timing views at
+SS and FF and its scan chains, as ``make handoff-commit`` copies them from the
+set. The shift views are not committed. The
 top's sign-off compares them with the copies just built, so a new layout fails
 sign-off until you run ``make handoff-commit`` and commit the folder.

@@ -191,7 +191,8 @@ def liberty_pins(checks, cell, library):
 
 
 def check_liberty(args):
-    checks = Checks(f"liberty {args.corner}", args.level)
+    shift = args.mode != "func"
+    checks = Checks(f"liberty {args.mode} {args.corner}" if shift else f"liberty {args.corner}", args.level)
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
 
@@ -205,9 +206,10 @@ def check_liberty(args):
     checks.note(f"read {args.liberty}, library {library.name}")
     checks.note(f"{len(ports)} port bits in {args.netlist}")
 
-    # Library, corner and cell
-    if library.name != f"{args.level}_{args.corner}":
-        checks.fail(f"library {library.name}, expected {args.level}_{args.corner}")
+    # Library, mode, corner and cell
+    expected = f"{args.level}_{args.mode}_{args.corner}" if shift else f"{args.level}_{args.corner}"
+    if library.name != expected:
+        checks.fail(f"library {library.name}, expected {expected}")
     kit = kit_conditions(args.kit_reference)
     for key, value in kit.items():
         own = library.attributes.get(key)
@@ -237,8 +239,12 @@ def check_liberty(args):
     # Arcs: a setup and a hold check on every input, clock to output on every
     # output. Ports held constant in the view's mode may have none.
     arcs = 0
+    port_arcs = {port: 0 for port in args.arc_ports}
     for bit, pin in sorted(pins.items()):
-        if bit in args.constant_ports:
+        port = bit.split("[")[0]
+        if port in port_arcs:
+            port_arcs[port] += len(pin.children("timing"))
+        if bit in args.constant_ports and port not in port_arcs:
             checks.note(f"{bit} is held constant, {len(pin.children('timing'))} timing groups")
             continue
         kinds = {(timing.attributes.get("related_pin"), timing.attributes.get("timing_type", "combinational"))
@@ -248,6 +254,13 @@ def check_liberty(args):
         if bit == "clk":
             if pin.attributes.get("clock") != "true":
                 checks.fail("clk is not a clock pin")
+            for timing in pin.children("timing"):
+                if timing.attributes.get("timing_type") == "minimum_period":
+                    period = max(float(number) for table in timing.groups for name, values in table.complex
+                                 if name == "values" for number in re.split(r"[\s,\"]+", values) if number)
+                    checks.note(f"minimum period {period:.1f} ps against a clock of {args.period:g} ps")
+                    if period > args.period:
+                        checks.fail(f"minimum period {period:.1f} ps, longer than the clock of {args.period:g} ps")
         elif direction == "input":
             for needed in ("setup_rising", "hold_rising"):
                 if ("clk", needed) not in kinds:
@@ -264,6 +277,8 @@ def check_liberty(args):
                         if number and not math.isfinite(float(number)):
                             checks.fail(f"pin {bit} has a table value {number}")
     checks.note(f"{arcs} timing groups")
+    for port, count in port_arcs.items():
+        checks.note(f"{port}: {count} timing groups")
 
     # Read it in the timer and link it into the level above, or a socket
     link_netlist = args.link_netlist
@@ -284,10 +299,24 @@ def check_liberty(args):
     lines = run_tool(checks, args.timer, args.script, {
         "READBACK_VIEW": args.liberty, "READBACK_CELL": args.level,
         "READBACK_KIT_LIBERTY": " ".join(args.kit_liberty), "READBACK_NETLIST": str(link_netlist),
-        "READBACK_TOP": link_top, "READBACK_PERIOD": str(args.period)}, build / f"timer_{args.corner}.log")
-    for line in Path(build / f"timer_{args.corner}.log").read_text().splitlines() if lines else []:
+        "READBACK_TOP": link_top, "READBACK_PERIOD": str(args.period),
+        "READBACK_ARC_PORTS": " ".join(args.arc_ports)}, build / f"timer_{args.mode}_{args.corner}.log")
+    for line in Path(build / f"timer_{args.mode}_{args.corner}.log").read_text().splitlines() if lines else []:
         if line.startswith("worst slack"):
             checks.note(f"{line} ps, with every port at zero delay, not a sign-off figure")
+
+    # Paths through the ports that the mode must time, at the view's clock.
+    # Setup must be met with every port at zero delay; hold is only reported.
+    timed = {line.split()[1]: line.split() for line in lines if line.startswith("arcs ")}
+    for port in args.arc_ports:
+        words = timed.get(port)
+        if not words or len(words) != 9 or words[6] == "none" or words[8] == "none":
+            checks.fail(f"the timer finds no setup and hold path through {port} of {args.level}")
+            continue
+        checks.note(f"{port}: {words[3]} pins, setup slack {words[6]} ps and hold slack {words[8]} ps "
+                    f"at {args.period:g} ps, zero port delays")
+        if float(words[6]) < 0:
+            checks.fail(f"setup through {port} fails at {args.period:g} ps by {-float(words[6]):.1f} ps")
     linked = [line for line in lines if line.startswith("linked ")]
     if not linked:
         checks.fail("the timer did not link")
@@ -389,6 +418,7 @@ def check_lef(args):
     pins = {}
     shapes = {}
     obstructions = []
+    layer_kinds = {}
     for line in lines:
         words = line.split()
         if words[0] == "macro":
@@ -398,7 +428,8 @@ def check_lef(args):
         elif words[0] == "shape":
             shapes.setdefault(words[1], []).append((words[2], *map(int, words[3:7])))
         elif words[0] == "obstruction":
-            obstructions.append((words[1], *map(int, words[2:6])))
+            obstructions.append((words[1], *map(int, words[3:7])))
+            layer_kinds[words[1]] = words[2]
     if macro is None:
         checks.fail("the layout tool reports no macro")
         return checks.finish()
@@ -433,6 +464,11 @@ def check_lef(args):
         if layer not in blocked:
             checks.fail(f"no obstruction on {layer}")
     checks.note(f"{len(obstructions)} obstructions on {' '.join(sorted(blocked))}")
+
+    # Obstructions on routing and cut layers only, none on implants or wells
+    for layer, kind in sorted(layer_kinds.items()):
+        if kind not in ("ROUTING", "CUT"):
+            checks.fail(f"obstruction on {layer}, a layer of type {kind}")
 
     # Every shape inside the outline
     outside = [(owner, box) for owner, boxes in list(shapes.items()) + [("obstruction", obstructions)]
@@ -749,12 +785,15 @@ def main():
     liberty = commands.add_parser("liberty", help="a timing view in the timer")
     liberty.add_argument("--level", required=True)
     liberty.add_argument("--corner", required=True)
+    liberty.add_argument("--mode", default="func", help="func, or a mode whose name the library carries")
     liberty.add_argument("--liberty", required=True)
     liberty.add_argument("--netlist", required=True, help="the level's own netlist, for its ports")
     liberty.add_argument("--link-netlist", help="netlist of the level above; a socket stands in without it")
     liberty.add_argument("--link-top")
     liberty.add_argument("--instances", type=int, default=1, help="instances of the level in the level above")
     liberty.add_argument("--constant-ports", nargs="*", default=[], help="ports held constant in the view's mode")
+    liberty.add_argument("--arc-ports", nargs="*", default=[],
+                         help="ports that must have arcs in the view's mode, timed through every instance")
     liberty.add_argument("--kit-liberty", nargs="+", required=True)
     liberty.add_argument("--kit-reference", required=True, help="a kit library of the same corner")
     liberty.add_argument("--period", type=float, required=True)

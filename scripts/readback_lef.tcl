@@ -29,6 +29,7 @@ foreach mterm [$master getMTerms] {
     }
 }
 foreach box [$master getObstructions] {
-    puts "readback: obstruction [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    set layer [$box getTechLayer]
+    puts "readback: obstruction [$layer getName] [$layer getType] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 puts "readback: done"

@@ -27,4 +27,27 @@ set_input_delay 0 -clock clk [get_ports $inputs]
 set_output_delay 0 -clock clk [all_outputs]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Time the ports that the view's mode must give arcs, at every instance
+foreach port [split [string trim $env(READBACK_ARC_PORTS)]] {
+    set pins {}
+    foreach instance $instances {
+        lappend pins {*}[get_pins [get_full_name $instance]/$port*]
+    }
+    if {![llength $pins]} {
+        puts "readback: arcs $port none"
+        continue
+    }
+    set direction [get_property [lindex $pins 0] direction]
+    set slacks {}
+    foreach delay {max min} {
+        if {$direction eq "input"} {
+            set ends [find_timing_paths -path_delay $delay -to $pins -group_path_count 1]
+        } else {
+            set ends [find_timing_paths -path_delay $delay -through $pins -group_path_count 1]
+        }
+        lappend slacks [expr {[llength $ends] ? [sta::format_time [[lindex $ends 0] slack] 1] : "none"}]
+    }
+    puts "readback: arcs $port $direction [llength $pins] pins setup [lindex $slacks 0] hold [lindex $slacks 1]"
+}
 puts "readback: done"

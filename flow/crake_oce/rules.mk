@@ -118,6 +118,10 @@ endef
 $(eval $(call oce_timing_view,ss))
 $(eval $(call oce_timing_view,ff))
 
+# Shift-mode views on the tile's own shift views
+$(eval $(call shift_timing_views,crake_oce,$(OCE_FINAL)/crake_oce.odb,$(OCE_VIEWS),$(crake_oce_SDC_shift),\
+    $(OCE_TILE_VIEWS)/crake_tile_shift_ss.lib $(crake_oce_SRAM_LIBERTY),$(OCE_TILE_VIEWS)/crake_tile_shift_ff.lib $(crake_oce_SRAM_LIBERTY)))
+
 # Abstract with every routing layer of the top blocked over the core, and the
 # M9 supply pins
 $(eval $(call content_sum,$(OCE_VIEWS)/abstract.sum,flow/write_abstract.tcl $(OCE_VIEW_INPUTS),$(PNR_RUN)))
@@ -126,6 +130,7 @@ $(OCE_VIEWS)/crake_oce.lef: $(OCE_VIEWS)/abstract.sum
 	@$(call layout_env,crake_oce) FLOW_BLOCKED_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
 	    FLOW_INPUT=$(OCE_FINAL)/crake_oce.odb FLOW_OUTPUT=$@ \
 	    $(PNR_RUN) flow/write_abstract.tcl > $(OCE_VIEWS)/abstract.log 2>&1 || { tail -20 $(OCE_VIEWS)/abstract.log; exit 1; }
+$(eval $(call routing_abstract,crake_oce,$(OCE_VIEWS)))
 
 # Write each mode's constraints as the routed top reads them
 define oce_mode_view
@@ -149,6 +154,7 @@ $(OCE_VIEWS)/crake_oce.chains: $(OCE_VIEWS)/chains.sum
 
 .PHONY: crake_oce-views
 crake_oce-views: $(OCE_VIEWS)/crake_oce_ss.lib $(OCE_VIEWS)/crake_oce_ff.lib $(OCE_VIEWS)/crake_oce.lef \
+    $(OCE_VIEWS)/crake_oce_shift_ss.lib $(OCE_VIEWS)/crake_oce_shift_ff.lib $(OCE_VIEWS)/abstract/crake_oce.lef \
     $(OCE_VIEWS)/crake_oce.v $(foreach corner,ss tt ff,$(OCE_VIEWS)/crake_oce_$(corner).spef) \
     $(OCE_VIEWS)/crake_oce_func.sdc $(OCE_VIEWS)/crake_oce_shift.sdc $(OCE_VIEWS)/crake_oce.chains \
     $(OCE_FINAL)/crake_oce.gds
