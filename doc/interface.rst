@@ -137,6 +137,28 @@ next configuration packet, batches in flight are lost with their results, and
 an object frame whose packet the reset cut short must be sent again. Frames
 that were written completely keep their contents.
 
+Scan shift
+----------
+
+While ``scan_en`` is high every flop shifts, and ``in_ready``, ``out_valid``
+and ``scan_out`` follow the shifted bits. In the ECO top of release 1.2 the
+ten SRAMs (the object banks and the pose buffers) see these enables at each
+rising edge of ``clk``:
+
+=================================== ============================ ======================================
+``scan_en`` at the edge             ``ce_in`` and ``we_in``      SRAM words
+=================================== ============================ ======================================
+high (shift)                        both low at every SRAM       kept, read data meaningless
+low (capture between two shifts)    as the loaded flops give     may be read and written
+low (functional)                    as the logic gives           written only by the packets
+=================================== ============================ ======================================
+
+A scan load and unload with no capture cycle between them therefore keeps
+every SRAM word, and a capture may change any of them. The flops' state is
+lost in a scan test, so the engine must be reset after it, as described under
+`Reset`_. In release 1.1 the enables are not held off, and a shift can write
+the SRAMs at random.
+
 Holds and ordering
 ------------------
 

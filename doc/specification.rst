@@ -322,6 +322,19 @@ Every flop is a scan flop. Each scan chain holds at most 300 flops. Each tile
 has ``TILE_CHAINS`` chains, and each tile chain runs between its own pair of
 top-level ports. The top has ``TOP_CHAINS`` chains of its own.
 
+In the ECO top of release 1.2 the SRAMs are held off while ``scan_en`` is
+high. Each SRAM wrapper (``crake_sram_256x128``, ``crake_sram_256x64``) takes
+``scan_en`` from the top and passes ``ce & ~scan_en`` and ``we & ~scan_en``
+to its macro. At every rising edge of ``clk`` with ``scan_en`` high, all ten
+macros therefore see ``ce_in`` and ``we_in`` low, and keep their words. The
+read data holds the last word read and is meaningless while shifting. With
+``scan_en`` low the macros see the functional enables, one AND gate later.
+A capture cycle is an edge with ``scan_en`` low between two shifts, and it is
+functional: the enables that the loaded flops produce may read or write any
+SRAM. The SRAM contents are kept across a shift but not across a capture.
+Release 1.1 has no such guard, and a shift there can read and write every
+SRAM.
+
 
 Sizes and tile count
 --------------------

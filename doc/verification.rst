@@ -555,3 +555,93 @@ parasitics in which the row broadcasts' couplings are five times too large,
 and the check fails. The figures, and what the bound leaves out, are in the
 run records top-crosstalk-1 (the first layouts) and top-crosstalk-2 (the
 spacing and placement fixes that followed).
+
+SRAMs in scan shift
+-------------------
+
+The SRAM enables (``ce_in`` and ``we_in``) are driven by logic that scan flops
+feed. While ``scan_en`` is high those flops hold shifted data, so the enables
+must be held low, or a shift reads and writes the SRAMs and their contents are
+lost across a scan load. ``make check-sram-shift``
+(``scripts/check_sram_shift.py``) simulates a shift of the top's netlist, with
+the tile netlist in each tile instance, and judges the ten SRAMs at their pins.
+
+The check reads the netlists and both levels' chain definitions, traces the
+chains as the scan check does, and finds the SRAMs by their cell names
+(``fakeram_*``). It then writes a testbench, which runs with the shift clock of
+10 ns:
+
+1. Each word of each SRAM model is filled with seeded random data at time 0.
+2. ``rst_n`` is held low for 9 cycles, which covers the five edges of the
+   reset pipeline and the minimum reset of 4 cycles. ``scan_en`` is low and
+   the streams are idle (``in_valid`` low, ``out_ready`` high). The design
+   then idles for 16 cycles after ``rst_n`` rises.
+3. The words of each SRAM are copied just before ``scan_en`` rises.
+4. Random data is shifted into all 152 chains for the longest chain's length
+   plus 48 cycles, which is 333 edges on the release 1.1 top.
+5. At the end of the shift, with ``scan_en`` still high, each word is compared
+   with its copy.
+
+The enables are sampled 1 ns ahead of each rising edge at the SRAM models'
+own pins, so a guard placed anywhere between the flops and the macros is seen.
+
+=========== ==================================================================
+Rule        The check fails when
+=========== ==================================================================
+enables     ``ce_in`` or ``we_in`` of an SRAM is not 0 at an edge with
+            ``scan_en`` high (1, X and Z count as asserted); each pin is
+            reported with its first edge and its count of edges
+words       a word differs from its copy at the end of the shift; the count
+            of changed words is reported for each SRAM
+SRAMs       the netlist does not contain exactly ten SRAMs
+copy        a copied word has an unknown bit, so a change to X could pass
+chains      fewer than 152 chains are traced, or a chain matches no
+            definition
+run         a file is missing, a netlist or chain line does not parse, the
+            simulator reports an error, or fewer shift edges were simulated
+            than planned
+=========== ==================================================================
+
+The last line is ``SRAM SHIFT PASS`` or ``SRAM SHIFT FAIL``. The whole check
+took 3 s, of which the simulation took 2 s, in ``make check-sram-shift`` on the
+release 1.1 top.
+
+The release 1.1 top fails the check, because nothing holds its SRAM enables
+off while ``scan_en`` is high. In that run all 20 enable pins were asserted
+from the second shift edge on, and every SRAM lost words (39 to 51 of 256 in
+each object bank, 16 in each pose buffer):
+
+.. code-block:: text
+
+   sram: crake_oce: FAIL u_object_store.g_bank[0].u_bank.u_macro ce_in asserted at 277 of 333 shift edges (118 at 1, 159 unknown), first at edge 2
+   sram: crake_oce: 20 of 20 enable pins asserted during the shift
+   sram: crake_oce: FAIL u_pose_store.g_buffer[0].u_buffer.u_macro has 16 of 256 words changed by the shift, first at address 30
+   sram: crake_oce: 10 of 10 SRAMs changed by the shift
+   SRAM SHIFT FAIL
+
+``make fault-sram-shift`` runs the check on that top's views in
+``build/crake_oce/views/`` and must end in ``SRAM SHIFT FAIL``. Until the top
+that the checks read holds its enables off, ``make own-checks`` fails on this
+check.
+
+By default the check reads the top's latest netlist and chains. To run it on
+another top, you set these variables on the make command line:
+
+========================== ==================================================
+Variable                   Default
+========================== ==================================================
+``OWN_SRAM_SHIFT_NETLIST`` the top netlist that the other own checks read
+                           (``build/own/netlist/crake_oce.v``)
+``OWN_SRAM_SHIFT_CHAINS``  the chains of the top's latest checkpoint
+``OWN_SRAM_SHIFT_BUILD``   ``sram_shift/`` in the own checks' build folder
+========================== ==================================================
+
+The check sees less than a real shift would:
+
+* The SRAM models take an unknown enable as no access, so an unknown enable
+  changes no word and is caught by the enable rule alone.
+* It runs one shift from one state after reset, with idle streams and one
+  seed. A capture cycle is functional and may read and write the SRAMs, and
+  is not simulated.
+* The simulation has no delays, so a glitch on an enable near the clock edge
+  is not seen, and the read data (``rd_out``) is not judged.

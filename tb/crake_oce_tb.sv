@@ -31,6 +31,19 @@ module crake_oce_tb;
     localparam integer BP_RANDOM = 2;
     localparam integer BP_LONG = 3;
 
+    // Scan shift run, three passes of one case with the scan_en windows in the second. A first
+    // pass fills every SRAM word that the case uses, because in a four-state run a write that a
+    // window drops leaves an unknown word, whose costs reach the control state and stall the stream.
+    localparam string SHIFT_CASE = "reconfig";
+    localparam integer SHIFT_PASSES = 3;
+    localparam integer SHIFT_PASS = 1;
+    localparam integer SHIFT_WINDOWS = 4;
+    localparam integer SHIFT_LONGEST = 300;
+    localparam integer SHIFT_LEAD = 16;
+    localparam integer WINDOW_BANK = 0;
+    localparam integer WINDOW_POSE = 1;
+    localparam integer WINDOW_ANY = 2;
+
     // Clock
     logic clk = 1'b0;
     real period_ns = 0.937;
@@ -77,9 +90,11 @@ module crake_oce_tb;
     logic next_in_valid = 1'b0;
     logic [127:0] next_in_data = 128'd0;
     logic next_out_ready = 1'b0;
+    logic next_scan_en = 1'b0;
 
     // Run options
     string test_name = "";
+    string case_name = "";
     string case_dir = "tests/cases";
     string bp_name = "none";
     integer bp_mode = BP_NONE;
@@ -167,6 +182,15 @@ module crake_oce_tb;
     integer result_wait = 0;
     integer long_left = 0;
     integer long_high = LONG_HIGH;
+
+    // Scan windows, each opened after a word of the scan pass
+    bit shift_run = 1'b0;
+    integer shift_word [SHIFT_WINDOWS];
+    integer shift_length [SHIFT_WINDOWS];
+    integer shift_kind [SHIFT_WINDOWS];
+    integer shift_next = 0;
+    integer shift_left = 0;
+    integer results_skipped = 0;
 
     // Throughput
     longint interval_sum = 0;
@@ -616,6 +640,17 @@ module crake_oce_tb;
             report_status();
     endtask
 
+    // Results and words of the scan pass are not checked, because the logic runs on through a
+    // window with the SRAMs held off, so a result in flight across one is meaningless. A
+    // reset ends that pass, and the pass after it is checked as any other.
+    function automatic bit scan_results();
+        return shift_run && result_segment / segments_per_pass == SHIFT_PASS;
+    endfunction
+
+    function automatic bit scan_words();
+        return shift_run && pass_index == SHIFT_PASS;
+    endfunction
+
     // Check the east stream and both ready/valid outputs
     task automatic check_east();
         if (!reset_acted)
@@ -634,7 +669,7 @@ module crake_oce_tb;
             fail_check("in_ready unknown after reset");
         if ($isunknown(out_valid))
             fail_check("out_valid unknown after reset");
-        if (out_valid === 1'b1 && $isunknown(out_data))
+        if (out_valid === 1'b1 && $isunknown(out_data) && !scan_results())
             fail_check($sformatf("out_data unknown while out_valid: %016h", out_data));
 
         if (hold_pending && (out_valid !== 1'b1 || out_data !== hold_data))
@@ -647,7 +682,12 @@ module crake_oce_tb;
                 void'(recent_transfers.pop_front());
             result_wait = 2 * recent_transfers.size();
             recent_transfers.push_back(cycle);
-            check_result();
+            if (scan_results()) begin
+                results_skipped++;
+                last_progress = cycle;
+            end else begin
+                check_result();
+            end
         end
 
         hold_pending = out_valid === 1'b1 && out_ready !== 1'b1;
@@ -660,7 +700,7 @@ module crake_oce_tb;
         local_word = word_position - pass_word_base[pass_index];
 
         // Time a word that no hold of the specification covers
-        if (in_valid === 1'b1 && in_ready !== 1'b1 && reset_acted && !quiet && !settling) begin
+        if (in_valid === 1'b1 && in_ready !== 1'b1 && reset_acted && !quiet && !settling && !scan_words()) begin
             if (hold_allowed(local_word))
                 hold_cycles = 0;
             else
@@ -683,7 +723,8 @@ module crake_oce_tb;
             return;
         end
 
-        check_hold_kept(local_word);
+        if (!scan_words())
+            check_hold_kept(local_word);
         if (word_hold[local_word] == HOLD_SLOTS)
             batch_in_use[word_hold_value[local_word]] = 1;
         if (word_hold[local_word] == HOLD_UNKNOWN)
@@ -791,6 +832,118 @@ module crake_oce_tb;
         endcase
     endtask
 
+    // Draw the scan windows of the scan pass, each at least SHIFT_LONGEST + 2 words from the
+    // others so that none opens while another is open. The bank window opens after a box word at
+    // least SHIFT_LEAD words into its frame, which the engine takes back to back, so its first
+    // edge with scan_en high falls on a bank write. The pose window opens after a trajectory
+    // header and lasts at least SHIFT_LEAD cycles, which covers the pose writes of its words.
+    task automatic plan_windows();
+        integer frame_first [$];
+        integer trajectory_first [$];
+        integer word;
+        integer length;
+        integer kind;
+        integer tries;
+        bit apart;
+        logic [31:0] draw;
+
+        foreach (word_hold[w])
+            if (word_hold[w] == HOLD_FRAME && w + 1023 < word_total)
+                frame_first.push_back(w);
+        foreach (trajectory_last_word[key])
+            trajectory_first.push_back(trajectory_last_word[key] - 8);
+        if (frame_first.size() == 0 || trajectory_first.size() == 0)
+            finish_fail($sformatf("case %s lacks an object frame or a trajectory for the scan windows", case_name));
+
+        // Place the bank window, the pose window, then the others anywhere
+        for (int k = 0; k < SHIFT_WINDOWS; k++) begin
+            kind = k < WINDOW_ANY ? k : WINDOW_ANY;
+            tries = 0;
+            do begin
+                roll(draw);
+                case (kind)
+                    WINDOW_BANK: begin
+                        word = frame_first[draw % frame_first.size()];
+                        roll(draw);
+                        word += SHIFT_LEAD + int'(draw % (1024 - SHIFT_LEAD));
+                    end
+                    WINDOW_POSE: word = trajectory_first[draw % trajectory_first.size()];
+                    default: word = int'(draw % word_total);
+                endcase
+                apart = 1'b1;
+                for (int j = 0; j < k; j++)
+                    if (word > shift_word[j] - SHIFT_LONGEST - 2 && word < shift_word[j] + SHIFT_LONGEST + 2)
+                        apart = 1'b0;
+                tries++;
+            end while (!apart && tries < 1000);
+            if (!apart)
+                finish_fail($sformatf("no place for scan window %0d in %0d words", k + 1, word_total));
+            roll(draw);
+            shift_word[k] = word;
+            shift_kind[k] = kind;
+            if (kind == WINDOW_POSE)
+                shift_length[k] = SHIFT_LEAD + int'(draw % (SHIFT_LONGEST - SHIFT_LEAD + 1));
+            else
+                shift_length[k] = 1 + int'(draw % SHIFT_LONGEST);
+        end
+
+        // Sort the windows by word
+        for (int i = 1; i < SHIFT_WINDOWS; i++)
+            for (int j = i; j > 0 && shift_word[j] < shift_word[j - 1]; j--) begin
+                word = shift_word[j];
+                length = shift_length[j];
+                kind = shift_kind[j];
+                shift_word[j] = shift_word[j - 1];
+                shift_length[j] = shift_length[j - 1];
+                shift_kind[j] = shift_kind[j - 1];
+                shift_word[j - 1] = word;
+                shift_length[j - 1] = length;
+                shift_kind[j - 1] = kind;
+            end
+        for (int k = 0; k < SHIFT_WINDOWS; k++)
+            case (shift_kind[k])
+                WINDOW_BANK: $display("shift: window %0d of pass %0d after word %0d, %0d cycles, from a bank write",
+                                      k + 1, SHIFT_PASS + 1, shift_word[k], shift_length[k]);
+                WINDOW_POSE: $display("shift: window %0d of pass %0d after word %0d, %0d cycles, over pose writes",
+                                      k + 1, SHIFT_PASS + 1, shift_word[k], shift_length[k]);
+                default: $display("shift: window %0d of pass %0d after word %0d, %0d cycles",
+                                  k + 1, SHIFT_PASS + 1, shift_word[k], shift_length[k]);
+            endcase
+    endtask
+
+    // Drive scan_en for the next cycle
+    task automatic drive_scan();
+        integer local_words;
+        if (shift_left > 0) begin
+            shift_left--;
+            if (shift_left == 0) begin
+                next_scan_en = 1'b0;
+                $display("shift: cycle %0d, scan_en low after window %0d", cycle, shift_next);
+            end
+            return;
+        end
+        if (!scan_words() || shift_next >= SHIFT_WINDOWS)
+            return;
+        local_words = word_position - pass_word_base[pass_index];
+        if (local_words <= shift_word[shift_next])
+            return;
+        next_scan_en = 1'b1;
+        shift_left = shift_length[shift_next];
+        shift_next++;
+        $display("shift: cycle %0d, scan_en high for %0d cycles, window %0d after word %0d",
+                 cycle, shift_left, shift_next, shift_word[shift_next - 1]);
+        report_status();
+    endtask
+
+    // Send the case again after a reset
+    task automatic start_pass();
+        drain_left = -1;
+        pass_index++;
+        event_position = 0;
+        pass_word_base.push_back(word_position);
+        start_reset(RESET_MIN);
+    endtask
+
     // Main sequence
     initial begin
         integer lost;
@@ -820,6 +973,12 @@ module crake_oce_tb;
             pass_total = 1;
         if (!$value$plusargs("watchdog=%d", watchdog_limit))
             watchdog_limit = 20000;
+        case_name = test_name;
+        if (test_name == "shift") begin
+            shift_run = 1'b1;
+            case_name = SHIFT_CASE;
+            pass_total = SHIFT_PASSES;
+        end
         case (bp_name)
             "none": bp_mode = BP_NONE;
             "toggle": bp_mode = BP_TOGGLE;
@@ -833,12 +992,14 @@ module crake_oce_tb;
         if (random_state == 32'd0)
             random_state = 32'd1;
 
-        load_stream({case_dir, "/", test_name, ".in"});
-        load_expected({case_dir, "/", test_name, ".exp"});
+        load_stream({case_dir, "/", case_name, ".in"});
+        load_expected({case_dir, "/", case_name, ".exp"});
         classify_words();
         $display("case %s: %0d words, %0d resets, %0d results, %0d passes; bp %s, ready %0d%%, stall %0d%%, seed %0d, period %0.3f ns",
-                 test_name, word_total, reset_total, expected_count, pass_total, bp_name, ready_percent,
+                 case_name, word_total, reset_total, expected_count, pass_total, bp_name, ready_percent,
                  stall_percent, seed, period_ns);
+        if (shift_run)
+            plan_windows();
 
         // Hold reset from the start and offer the first word through it
         pass_word_base.push_back(0);
@@ -857,6 +1018,15 @@ module crake_oce_tb;
             check_west();
             drive_west();
             drive_east();
+            drive_scan();
+
+            // End the scan pass with a reset once its stream is sent and its last window has closed
+            if (scan_words() && shift_next == SHIFT_WINDOWS && shift_left == 0 && event_position >= event_count
+                && !offering && reset_left == 0 && idle_left == 0) begin
+                $display("shift: cycle %0d, pass %0d sent with %0d windows, %0d results not checked",
+                         cycle, pass_index + 1, SHIFT_WINDOWS, results_skipped);
+                start_pass();
+            end
 
             // Finish a pass once its stream is sent and its last segment is complete
             if (drain_left < 0 && event_position >= event_count && !offering && reset_left == 0 && idle_left == 0
@@ -872,13 +1042,8 @@ module crake_oce_tb;
             end
 
             // Send the case again after a reset
-            if (drain_left == 0 && pass_index + 1 < pass_total) begin
-                drain_left = -1;
-                pass_index++;
-                event_position = 0;
-                pass_word_base.push_back(word_position);
-                start_reset(RESET_MIN);
-            end
+            if (drain_left == 0 && pass_index + 1 < pass_total)
+                start_pass();
             if (drain_left == 0)
                 break;
 
@@ -891,11 +1056,17 @@ module crake_oce_tb;
             in_valid = next_in_valid;
             in_data = next_in_data;
             out_ready = next_out_ready;
+            scan_en = next_scan_en;
         end
 
         // Summary
         lost = expected_count * pass_total - results_checked;
         report_status();
+        if (shift_run) begin
+            lost -= expected_count;
+            $display("%0d results of the scan pass not checked, %0d lost to the reset after it",
+                     results_skipped, expected_count - results_skipped);
+        end
         $display("%0d results of earlier segments lost to reset", lost);
         if (error_count > 0)
             finish_fail($sformatf("%0d errors", error_count));
