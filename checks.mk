@@ -24,6 +24,8 @@ $(1)-signoff-function:
 endef
 $(eval $(call function_signoff,crake_tile))
 $(eval $(call function_signoff,crake_oce))
+$(eval $(call function_signoff,crake_oce_eco))
+crake_oce_eco-signoff-function: crake_oce_eco-rtl
 
 # Early sign-off of constraints and taps on a level's placed DEF
 # $(call early_signoff,LEVEL,DEF)
@@ -45,6 +47,7 @@ model-test:
 ci: tools-present model-test
 	$(MAKE) crake_tile-signoff-function
 	$(MAKE) crake_oce-signoff-function
+	$(MAKE) crake_oce_eco-signoff-function
 	$(MAKE) crake_tile-ci crake_tile-floorplan crake_tile-signoff-early
 	$(MAKE) crake_tile-views
 	$(MAKE) crake_oce-place crake_oce-floorplan crake_oce-signoff-early
@@ -56,14 +59,19 @@ sim:
 	$(call bench_sim,$(RUN))
 
 # Every level from the sources to GDS and hand-off views, the sign-off
-# command on each, then the project's own checks. Run it as make -k signoff,
-# so that one level's failure does not stop the others.
+# command on each, then the project's own checks on the frozen top and on the
+# ECO top. Run it as make -k signoff, so that one level's failure does not stop
+# the others.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release gives the
 # release bars. Both levels are built before the tile's sign-off, because the
 # tile's planted faults run own checks that read the top's layout too.
-.PHONY: signoff signoff-crake_tile signoff-crake_oce
-signoff: signoff-crake_tile signoff-crake_oce own-checks
+.PHONY: signoff signoff-crake_tile signoff-crake_oce signoff-crake_oce_eco own-checks-eco
+signoff: signoff-crake_tile signoff-crake_oce signoff-crake_oce_eco own-checks own-checks-eco
 signoff-crake_tile: crake_tile-gds crake_tile-views crake_tile-check crake_tile-image crake_oce-gds crake_oce-views
 	$(SIGNOFF) run signoff/crake_tile.toml $(SIGNOFF_FLAGS)
 signoff-crake_oce: crake_oce-gds crake_oce-views crake_oce-image | signoff-crake_tile
 	$(SIGNOFF) run signoff/crake_oce.toml $(SIGNOFF_FLAGS)
+signoff-crake_oce_eco: crake_oce_eco-gds crake_oce_eco-views crake_oce_eco-image crake_oce_eco-synth | signoff-crake_oce
+	$(SIGNOFF) run signoff/crake_oce_eco.toml $(SIGNOFF_FLAGS)
+own-checks-eco: crake_oce_eco-views | own-checks
+	@$(MAKE) --no-print-directory own-checks OWN_LEVEL=crake_oce_eco

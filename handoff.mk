@@ -5,9 +5,10 @@ HANDOFF_LEVELS = crake_tile crake_oce
 HANDOFF_VIEWS = views/crake_oce
 PYTHON ?= python3
 
-# Timer of the read-back, and the core clock's period in ps
+# Timer of the read-back, and the periods of the core and the shift clock in ps
 TIMER_RUN = sta -no_splash -exit
 HANDOFF_PERIOD = 937
+HANDOFF_SHIFT_PERIOD = 10000
 
 # Kit files that the read-back loads beside each view
 HANDOFF_KIT_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -18,11 +19,12 @@ HANDOFF_CORNER_ss = SS
 HANDOFF_CORNER_ff = FF
 handoff_kit_reference = $(firstword $(wildcard $(LIBRARY)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_2*.lib*))
 
-# Copy every level's files into $(HANDOFF) and write the manifest
+# Copy every level's files into $(HANDOFF) and write the manifest. The top
+# handed off is the ECO top, with the frozen top's names.
 .PHONY: handoff handoff-assemble
-handoff-assemble: crake_tile-views crake_oce-views
+handoff-assemble: crake_tile-views crake_oce_eco-views
 	@$(PYTHON) scripts/handoff_assemble.py --build $(BUILD) --output $(HANDOFF) \
-	    --levels $(HANDOFF_LEVELS) --committed crake_oce
+	    --levels $(HANDOFF_LEVELS) --committed crake_oce --folder crake_oce=$(ECO)
 
 # Assemble, then read every view back. Each read-back runs even after another
 # has failed, and the last line gives the verdict.
@@ -37,6 +39,16 @@ handoff_liberty = $(PYTHON) scripts/handoff_readback.py liberty --level $(1) --c
     --kit-liberty $(call handoff_kit_liberty,$(HANDOFF_CORNER_$(2))) $(crake_oce_SRAM_LIBERTY) \
     --kit-reference $(call handoff_kit_reference,$(HANDOFF_CORNER_$(2))) \
     --period $(HANDOFF_PERIOD) --timer '$(TIMER_RUN)' --script scripts/readback_timer.tcl --build $(HANDOFF)/readback/$(1)
+
+# A shift view is timed at the shift clock, and the scan ports must have
+# their arcs through every instance
+# $(call handoff_shift_liberty,LEVEL,CORNER,CONSTANT_PORTS,LINK_OPTIONS)
+handoff_shift_liberty = $(PYTHON) scripts/handoff_readback.py liberty --level $(1) --corner $(2) --mode shift \
+    --liberty $(HANDOFF)/$(1)/lib/$(1)_shift_$(2).lib --netlist $(HANDOFF)/$(1)/netlist/$(1).v \
+    --constant-ports $(foreach port,$(3),'$(port)') --arc-ports scan_en scan_in scan_out $(4) \
+    --kit-liberty $(call handoff_kit_liberty,$(HANDOFF_CORNER_$(2))) $(crake_oce_SRAM_LIBERTY) \
+    --kit-reference $(call handoff_kit_reference,$(HANDOFF_CORNER_$(2))) \
+    --period $(HANDOFF_SHIFT_PERIOD) --timer '$(TIMER_RUN)' --script scripts/readback_timer.tcl --build $(HANDOFF)/readback/$(1)
 
 # $(call handoff_timing,LEVEL,CORNER,MODE,BLOCK_LIBERTY)
 handoff_timing = $(PYTHON) scripts/handoff_readback.py timing --level $(1) --corner $(2) --mode $(3) \
@@ -63,8 +75,8 @@ handoff_chains = $(PYTHON) scripts/handoff_readback.py chains --level $(1) --cha
 
 # The tile's timing views are linked into the top's netlist, where it stands
 # sixteen times. The top's are linked into a socket. scan_en is held at 0 in
-# functional mode, which the timing views are written for, and bit 63 of the
-# result word is tied low, so neither has an arc.
+# functional mode, so it has no arc in the functional views, and bit 63 of the
+# result word is tied low, so it has none in any view.
 HANDOFF_TILE_LINK = --link-netlist $(HANDOFF)/crake_oce/netlist/crake_oce.v --link-top crake_oce --instances 16
 HANDOFF_TILE_BLOCKED = M1 M2 M3 M4 M5
 HANDOFF_OCE_BLOCKED = M1 M2 M3 M4 M5 M6 M7
@@ -82,6 +94,7 @@ handoff-run-$(1):
 endef
 
 HANDOFF_RUNS = liberty-ss-crake_tile liberty-ff-crake_tile liberty-ss-crake_oce liberty-ff-crake_oce \
+    $(foreach corner,ss ff,$(foreach level,crake_tile crake_oce,liberty-shift-$(corner)-$(level))) \
     $(foreach corner,ss ff,$(foreach mode,func shift,$(foreach level,crake_tile crake_oce,timing-$(corner)-$(mode)-$(level)))) \
     db-crake_tile db-crake_oce lef-crake_tile lef-crake_oce gds-crake_tile gds-crake_oce chains-crake_tile chains-crake_oce
 
@@ -89,10 +102,17 @@ $(eval $(call handoff_run,liberty-ss-crake_tile,$(call handoff_liberty,crake_til
 $(eval $(call handoff_run,liberty-ff-crake_tile,$(call handoff_liberty,crake_tile,ff,scan_en,$(HANDOFF_TILE_LINK))))
 $(eval $(call handoff_run,liberty-ss-crake_oce,$(call handoff_liberty,crake_oce,ss,scan_en out_data[63],)))
 $(eval $(call handoff_run,liberty-ff-crake_oce,$(call handoff_liberty,crake_oce,ff,scan_en out_data[63],)))
+$(foreach corner,ss ff,\
+    $(eval $(call handoff_run,liberty-shift-$(corner)-crake_tile,$(call handoff_shift_liberty,crake_tile,$(corner),,$(HANDOFF_TILE_LINK))))\
+    $(eval $(call handoff_run,liberty-shift-$(corner)-crake_oce,$(call handoff_shift_liberty,crake_oce,$(corner),out_data[63],))))
+
+# The top's shift constraints are timed on the tile's shift views
+HANDOFF_TILE_LIB_func = crake_tile
+HANDOFF_TILE_LIB_shift = crake_tile_shift
 $(foreach corner,ss ff,$(foreach mode,func shift,\
     $(eval $(call handoff_run,timing-$(corner)-$(mode)-crake_tile,$(call handoff_timing,crake_tile,$(corner),$(mode),)))\
     $(eval $(call handoff_run,timing-$(corner)-$(mode)-crake_oce,\
-        $(call handoff_timing,crake_oce,$(corner),$(mode),$(HANDOFF)/crake_tile/lib/crake_tile_$(corner).lib)))))
+        $(call handoff_timing,crake_oce,$(corner),$(mode),$(HANDOFF)/crake_tile/lib/$(HANDOFF_TILE_LIB_$(mode))_$(corner).lib)))))
 $(eval $(call handoff_run,db-crake_tile,$(call handoff_db,crake_tile,$(HANDOFF)/crake_tile/db/crake_tile.def,)))
 $(eval $(call handoff_run,db-crake_oce,$(call handoff_db,crake_oce,$(HANDOFF)/crake_oce/db/crake_oce.def,$(HANDOFF_OCE_MACRO_LEF))))
 $(eval $(call handoff_run,lef-crake_tile,$(call handoff_lef,crake_tile,$(HANDOFF)/crake_tile/lef/crake_tile.lef,$(HANDOFF_TILE_BLOCKED))))
@@ -114,16 +134,17 @@ handoff-readback: $(addprefix handoff-run-,$(HANDOFF_RUNS))
 
 # Copy the top's abstract, timing views and chains into the repository, from
 # the hand-off set that make handoff assembles
-HANDOFF_COMMITTED_FILES = lef/crake_oce.lef lib/crake_oce_ss.lib lib/crake_oce_ff.lib scan/crake_oce.chains
+HANDOFF_COMMITTED_FILES = lef/crake_oce.lef lib/crake_oce_ss.lib lib/crake_oce_ff.lib \
+    lib/crake_oce_shift_ss.lib lib/crake_oce_shift_ff.lib scan/crake_oce.chains
 .PHONY: handoff-commit
 handoff-commit: handoff-assemble
 	@mkdir -p $(HANDOFF_VIEWS)
 	@for file in $(HANDOFF_COMMITTED_FILES); do \
 	    cp $(HANDOFF)/crake_oce/$$file $(HANDOFF_VIEWS)/ && echo "handoff: $(HANDOFF_VIEWS)/$$(basename $$file)"; done
 
-# The top's sign-off compares the committed views with the hand-off copies
+# The ECO top's sign-off compares the committed views with the hand-off copies
 # ([[rebuilt]]), so make signoff assembles the set before it
-signoff-crake_oce: handoff-assemble
+signoff-crake_oce_eco: handoff-assemble
 
 # Deliberate faults
 #
@@ -140,9 +161,9 @@ define handoff_expect_fail
 endef
 
 .PHONY: handoff-faults handoff-fault-lef handoff-fault-liberty handoff-fault-gds handoff-fault-chains \
-    handoff-fault-timing handoff-fault-db
+    handoff-fault-timing handoff-fault-db handoff-fault-lef-implants handoff-fault-shift-liberty
 handoff-faults: handoff-fault-lef handoff-fault-liberty handoff-fault-gds handoff-fault-chains \
-    handoff-fault-timing handoff-fault-db
+    handoff-fault-timing handoff-fault-db handoff-fault-lef-implants handoff-fault-shift-liberty
 
 # The tile's abstract without the pin box_valid
 handoff-fault-lef:
@@ -150,6 +171,21 @@ handoff-fault-lef:
 	@$(PYTHON) tests/faults/handoff_drop_lef_pin.py $(HANDOFF)/crake_tile/lef/crake_tile.lef $(HANDOFF_FAULTS)/crake_tile.lef box_valid
 	@$(call handoff_expect_fail,lef,FAIL no pin box_valid,\
 	    $(call handoff_lef,crake_tile,$(HANDOFF_FAULTS)/crake_tile.lef,$(HANDOFF_TILE_BLOCKED)))
+
+# The tile's abstract as the layout tool wrote it, with obstructions on the
+# threshold implants
+handoff-fault-lef-implants:
+	@mkdir -p $(HANDOFF_FAULTS)
+	@cp $(BUILD)/crake_tile/views/crake_tile.lef $(HANDOFF_FAULTS)/crake_tile_implants.lef
+	@$(call handoff_expect_fail,lef-implants,FAIL obstruction on LVTN,\
+	    $(call handoff_lef,crake_tile,$(HANDOFF_FAULTS)/crake_tile_implants.lef,$(HANDOFF_TILE_BLOCKED)))
+
+# The tile's functional slow view in place of its shift view, so scan_en has no arcs
+handoff-fault-shift-liberty:
+	@mkdir -p $(HANDOFF_FAULTS)/lib
+	@cp $(HANDOFF)/crake_tile/lib/crake_tile_ss.lib $(HANDOFF_FAULTS)/lib/crake_tile_shift_ss.lib
+	@$(call handoff_expect_fail,shift-liberty,FAIL input scan_en has no setup_rising arc from clk,\
+	    $(subst $(HANDOFF)/crake_tile/lib/,$(HANDOFF_FAULTS)/lib/,$(call handoff_shift_liberty,crake_tile,ss,,$(HANDOFF_TILE_LINK))))
 
 # The tile's slow timing view without the pin box_valid, linked into the top
 handoff-fault-liberty:

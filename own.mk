@@ -2,9 +2,13 @@
 
 include tools/own.mk
 
-OWN = $(BUILD)/own
+# The top that the checks read: the frozen top, or with OWN_LEVEL=crake_oce_eco
+# the ECO top, whose RTL is the patched copy
+OWN_LEVEL = crake_oce
+OWN_ECO = $(filter crake_oce_eco,$(OWN_LEVEL))
+OWN = $(BUILD)/own$(if $(OWN_ECO),_eco)
 OWN_TILE = $(BUILD)/crake_tile
-OWN_OCE = $(BUILD)/crake_oce
+OWN_OCE = $(BUILD)/$(OWN_LEVEL)
 PYTHON = python3
 
 # The checks read other levels' builds as they stand and never rebuild them,
@@ -29,7 +33,8 @@ OWN_OCE_CHAINS = $(if $(OWN_OCE_FINAL),$(OWN_OCE_VIEWS)/crake_oce.chains,$(lastw
 OWN_OCE_MODES = func constraints/crake_oce_func.sdc shift constraints/crake_oce_shift.sdc
 
 # Sources of the RTL simulations: the design with the project's SRAM and clock gate models
-OWN_RTL = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
+OWN_RTL = $(if $(OWN_ECO),$(ECO_RTL_SOURCES),$(sort $(wildcard rtl/*.v))) $(sort $(wildcard tb/models/*.v))
+OWN_RTL_READY = $(if $(OWN_ECO),$(ECO_RTL)/.patched)
 
 # Cell models of gate-level runs, with the other threshold voltages mapped onto RVT
 OWN_CELL_MODELS = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
@@ -47,7 +52,7 @@ $(OWN)/netlist/crake_oce.v: FORCE
 	@mkdir -p $(@D)
 	@test -f "$(OWN_OCE_ODB)" || { echo "netlist: no checkpoint of crake_oce"; exit 1; }
 	@if [ -n "$(OWN_OCE_FINAL)" ]; then \
-	    if ! $(call own_fresh,$@.sum,$(OWN_OCE_VIEWS)/crake_oce.v); then \
+	    if [ ! -f $@ ] || ! $(call own_fresh,$@.sum,$(OWN_OCE_VIEWS)/crake_oce.v); then \
 	        echo "netlist: crake_oce from $(OWN_OCE_VIEWS)/crake_oce.v"; \
 	        cp $(OWN_OCE_VIEWS)/crake_oce.v $@ && sha256sum $(OWN_OCE_VIEWS)/crake_oce.v > $@.sum; fi; \
 	elif ! $(call own_fresh,$@.sum,$(OWN_OCE_ODB) flow/write_netlist.tcl flow/open.tcl); then \
@@ -80,7 +85,9 @@ $(OWN)/timing/crake_oce.source: FORCE
 # Each check runs as own-run-NAME, which prints its output, keeps it in
 # $(OWN)/logs/NAME.log and leaves its exit status in $(OWN)/status/NAME, so
 # own-checks runs every check even after one has failed.
-OWN_CHECKS = latency reset-x monitors scan flat-timing crosstalk vt floorplan
+# The SRAM shift check fails on the frozen top by design, since release 1.1
+# lets a shift write the SRAMs, so only the ECO top's checks count it
+OWN_CHECKS = latency reset-x monitors scan $(if $(OWN_ECO),sram-shift) flat-timing crosstalk vt floorplan
 
 # $(call own_run,NAME,COMMANDS,PREREQUISITES)
 define own_run
@@ -95,7 +102,8 @@ endef
 
 # Both latency bounds on the RTL
 $(eval $(call own_run,latency,\
-    $(PYTHON) scripts/check_latency.py --simulator '$(OWN_SIM)' --build $(OWN)/latency --sources $(OWN_RTL)))
+    $(PYTHON) scripts/check_latency.py --simulator '$(OWN_SIM)' --build $(OWN)/latency --sources $(OWN_RTL),\
+    $(OWN_RTL_READY)))
 
 # Control outputs after the shortest reset from an unknown state, on the RTL
 # and on the top's latest netlist with the tile netlist in each tile instance
@@ -106,12 +114,13 @@ $(eval $(call own_run,reset-x,\
         --sources $(OWN_CELL_MODELS) $(OWN)/cells/vt_wrappers.v $(OWN_SRAM_MODELS) $(OWN)/netlist/crake_oce.v $(OWN_TILE_NETLIST) \
         --netlist $(OWN)/netlist/crake_oce.v; \
     [ $$$$? -eq 0 ] && [ $$$$rtl -eq 0 ],\
-    $(OWN)/cells/vt_wrappers.v $(OWN)/netlist/crake_oce.v))
+    $(OWN)/cells/vt_wrappers.v $(OWN)/netlist/crake_oce.v $(OWN_RTL_READY)))
 
 # The monitors of the mutant draws' extra bench on the RTL: tile clock gates
 # open in reset and closed while idle, and both pose buffers written together
 $(eval $(call own_run,monitors,\
-    $(PYTHON) scripts/check_monitors.py --simulator '$(OWN_SIM)' --build $(OWN)/monitors --sources $(OWN_RTL)))
+    $(PYTHON) scripts/check_monitors.py $(if $(OWN_ECO),--sram) --simulator '$(OWN_SIM)' --build $(OWN)/monitors --sources $(OWN_RTL),\
+    $(OWN_RTL_READY)))
 
 # Shift through every chain of the tile's final netlist, then of the top's
 # latest netlist with the tile netlist in each tile instance
@@ -127,6 +136,35 @@ $(eval $(call own_run,scan,\
         --simulator '$(OWN_SIM_GATES)' --build $(OWN)/scan/crake_oce; \
     [ $$$$? -eq 0 ] && [ $$$$tile -eq 0 ],\
     $(OWN)/cells/vt_wrappers.v $(OWN)/netlist/crake_oce.v))
+
+# SRAMs through a scan shift
+#
+# The check reads the top's latest netlist and chains, with the released tile
+# in each tile instance. Set OWN_SRAM_SHIFT_NETLIST, OWN_SRAM_SHIFT_CHAINS and
+# OWN_SRAM_SHIFT_BUILD on the command line to run it on another top. The
+# release 1.1 top fails it, because its SRAM enables are not held off while
+# scan_en is high.
+OWN_SRAM_SHIFT_NETLIST = $(OWN)/netlist/crake_oce.v
+OWN_SRAM_SHIFT_CHAINS = $(OWN_OCE_CHAINS)
+OWN_SRAM_SHIFT_BUILD = $(OWN)/sram_shift
+OWN_SRAM_SHIFT_RELEASED = $(BUILD)/crake_oce/views
+
+# $(call own_sram_shift,NETLIST,CHAINS,BUILD)
+own_sram_shift = $(PYTHON) scripts/check_sram_shift.py --top crake_oce --netlists $(1) $(OWN_TILE_NETLIST) \
+    --chains crake_oce=$(2) crake_tile=$(OWN_TILE_CHAINS) --expect-chains 152 \
+    --models $(OWN_CELL_MODELS) $(OWN)/cells/vt_wrappers.v $(OWN_SRAM_MODELS) \
+    --simulator '$(OWN_SIM_GATES)' --build $(3)
+
+# Every SRAM enable low at each shift edge and every word kept
+$(eval $(call own_run,sram-shift,\
+    $(call own_sram_shift,$$(OWN_SRAM_SHIFT_NETLIST),$$(OWN_SRAM_SHIFT_CHAINS),$$(OWN_SRAM_SHIFT_BUILD)),\
+    $(OWN)/cells/vt_wrappers.v $(OWN_SRAM_SHIFT_NETLIST)))
+
+# The release 1.1 top, which must end in SRAM SHIFT FAIL
+.PHONY: fault-sram-shift
+fault-sram-shift: $(OWN)/cells/vt_wrappers.v
+	@echo "fault: $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v holds the release 1.1 top, whose SRAM enables are not held off while shifting"
+	@$(call own_sram_shift,$(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v,$(OWN_SRAM_SHIFT_RELEASED)/crake_oce.chains,$(OWN)/faults/sram_shift)
 
 # Setup, hold and skew of the top with every tile instance flat, in both modes
 OWN_TIMING_INPUTS = CHECK_TOP_NETLIST=$(OWN)/netlist/crake_oce.v CHECK_TILE_NETLIST=$(OWN_TILE_NETLIST) \
@@ -167,8 +205,8 @@ $(eval $(call own_run,floorplan,\
     if [ $$$$tile -eq 0 ] && [ $$$$top -eq 0 ]; then echo "FLOORPLAN PASS"; else echo "FLOORPLAN FAIL"; false; fi))
 
 # One target a check, and one for them all
-.PHONY: $(addprefix check-,$(OWN_CHECKS)) own-checks
-$(addprefix check-,$(OWN_CHECKS)): check-%: own-run-%
+.PHONY: $(addprefix check-,$(OWN_CHECKS) sram-shift) own-checks
+$(addprefix check-,$(sort $(OWN_CHECKS) sram-shift)): check-%: own-run-%
 	@exit $$(cat $(OWN)/status/$*)
 
 own-checks: $(addprefix own-run-,$(OWN_CHECKS))
@@ -190,36 +228,36 @@ OWN_FAULT_FLOP = awk '$$1 == "chain" { chain = $$2 } chain == $(OWN_FAULT_CHAIN)
 .PHONY: fault-latency fault-reset-x fault-gate-monitor fault-pose-monitor fault-scan fault-flat-timing fault-crosstalk fault-vt fault-floorplan
 
 # A second stage in the result repeater: 6 cycles from the final update to out_valid
-fault-latency:
+fault-latency: $(OWN_RTL_READY)
 	@mkdir -p $(OWN_FAULTS)/latency
 	@patch -s -p1 -o - < tests/faults/latency_result_stage.patch > $(OWN_FAULTS)/latency/crake_result_repeater.v
 	@echo "fault: $(OWN_FAULTS)/latency/crake_result_repeater.v holds a result repeater with two stages"
 	@$(PYTHON) scripts/check_latency.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/latency \
-	    --sources $(filter-out rtl/crake_result_repeater.v,$(OWN_RTL)) $(OWN_FAULTS)/latency/crake_result_repeater.v
+	    --sources $(filter-out %/crake_result_repeater.v,$(OWN_RTL)) $(OWN_FAULTS)/latency/crake_result_repeater.v
 
 # The tile clock gate held open: every idle edge reaches T1 to T11
-fault-gate-monitor:
+fault-gate-monitor: $(OWN_RTL_READY)
 	@mkdir -p $(OWN_FAULTS)/gate_monitor
 	@patch -s -p1 -o - < tests/faults/gate_held_open.patch > $(OWN_FAULTS)/gate_monitor/crake_tile.v
 	@echo "fault: $(OWN_FAULTS)/gate_monitor/crake_tile.v holds a tile whose clock gate is held open"
 	@$(PYTHON) scripts/check_monitors.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/gate_monitor \
-	    --sources $(filter-out rtl/crake_tile.v,$(OWN_RTL)) $(OWN_FAULTS)/gate_monitor/crake_tile.v
+	    --sources $(filter-out %/crake_tile.v,$(OWN_RTL)) $(OWN_FAULTS)/gate_monitor/crake_tile.v
 
 # Pose buffer 1 written at each of its reads
-fault-pose-monitor:
+fault-pose-monitor: $(OWN_RTL_READY)
 	@mkdir -p $(OWN_FAULTS)/pose_monitor
 	@patch -s -p1 -o - < tests/faults/pose_write_held.patch > $(OWN_FAULTS)/pose_monitor/crake_pose_store.v
 	@echo "fault: $(OWN_FAULTS)/pose_monitor/crake_pose_store.v holds a pose store whose buffer 1 write enable is held high"
 	@$(PYTHON) scripts/check_monitors.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/pose_monitor \
-	    --sources $(filter-out rtl/crake_pose_store.v,$(OWN_RTL)) $(OWN_FAULTS)/pose_monitor/crake_pose_store.v
+	    --sources $(filter-out %/crake_pose_store.v,$(OWN_RTL)) $(OWN_FAULTS)/pose_monitor/crake_pose_store.v
 
 # No reset on the tiles' result_valid registers: unknown for one cycle of the reset
-fault-reset-x:
+fault-reset-x: $(OWN_RTL_READY)
 	@mkdir -p $(OWN_FAULTS)/reset_x
 	@patch -s -p1 -o - < tests/faults/reset_result_valid.patch > $(OWN_FAULTS)/reset_x/crake_tile_datapath.v
 	@echo "fault: $(OWN_FAULTS)/reset_x/crake_tile_datapath.v holds a datapath whose result_valid has no reset"
 	@$(PYTHON) scripts/check_reset_x.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/reset_x \
-	    --sources $(filter-out rtl/crake_tile_datapath.v,$(OWN_RTL)) $(OWN_FAULTS)/reset_x/crake_tile_datapath.v
+	    --sources $(filter-out %/crake_tile_datapath.v,$(OWN_RTL)) $(OWN_FAULTS)/reset_x/crake_tile_datapath.v
 
 # One flop of a tile chain that takes D while shifting
 fault-scan: $(OWN)/cells/vt_wrappers.v
@@ -270,6 +308,17 @@ fault-floorplan:
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(OWN_FAULTS)/floorplan/check.log 2>&1; \
 	    status=$$?; grep -E '^(floorplan:|FLOORPLAN)' $(OWN_FAULTS)/floorplan/check.log; exit $$status
 
+# The object banks' wrapper of the ECO's patched copy without its scan-shift
+# guard, which the SRAM monitor sees in the shift run
+.PHONY: fault-sram-monitor
+fault-sram-monitor: $(ECO_RTL)/.patched
+	@mkdir -p $(OWN_FAULTS)/sram_monitor
+	@patch -s -p1 -d $(ECO) -o - < tests/faults/sram_guard_removed.patch > $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v
+	@echo "fault: $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v holds an object bank wrapper that passes its enables straight to the macro"
+	@$(PYTHON) scripts/check_monitors.py --sram --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/sram_monitor \
+	    --sources $(filter-out %/crake_sram_256x128.v,$(ECO_RTL_SOURCES)) $(sort $(wildcard tb/models/*.v)) \
+	    $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v
+
 # Faults planted in place
 #
 # The sign-off command's faults check runs each plant-NAME in its own copy of
@@ -277,7 +326,7 @@ fault-floorplan:
 # built file, so it stops unless FAULT_COPY=yes is given: never give that in a
 # working tree.
 FAULT_COPY = no
-.PHONY: plant-copy plant-scan plant-flat-timing plant-crosstalk plant-vt plant-floorplan
+.PHONY: plant-copy plant-scan plant-sram-shift plant-flat-timing plant-crosstalk plant-vt plant-floorplan
 
 plant-copy:
 	@test "$(FAULT_COPY)" = yes || { echo "fault: planting overwrites built files, and runs only with FAULT_COPY=yes in a copy"; exit 1; }
@@ -297,6 +346,13 @@ plant-flat-timing: plant-copy
 plant-crosstalk: plant-copy
 	@for corner in ss ff; do $(PYTHON) tests/faults/crosstalk_broadcast_coupling.py \
 	    $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef || exit 1; done
+
+# The release 1.1 top's netlist and chains in place of the ECO top's, as the
+# SRAM shift check's bad input
+plant-sram-shift: plant-copy
+	@cp $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v $(ECO)/views/crake_oce.v
+	@cp $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.chains $(ECO)/views/crake_oce.chains
+	@echo "fault: $(ECO)/views holds the release 1.1 top's netlist and chains"
 
 # The tile's final DEF
 plant-vt: plant-copy

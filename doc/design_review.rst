@@ -185,3 +185,103 @@ Cases of the second review
        word is a header; a frame cut short must be resent. Stated in the
        interface and the integration notes.
      - run ``test=reset`` (reset in mid-frame, then a header)
+
+Review of the scan-shift SRAM guard ECO
+---------------------------------------
+
+The ECO of release 1.2 holds the SRAM enables off while ``scan_en`` is high
+(see the run record eco-1). Its plan was reviewed by a reviewer who saw only
+the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Both sign-off modes hold ``scan_en`` constant, so its path through the
+       inverter and the AND gate to the SRAM pins is timed in neither. If
+       ``scan_en`` falls late after the last shift edge, ``ce_in`` can rise
+       inside that edge's hold window and write a random word.
+     - high
+     - The guard stage times ``scan_en`` to the enable pins with
+       ``scan_en`` free, and the shift-mode Liberty views, written with
+       ``scan_en`` free at the shift clock, give ``scan_en`` setup and hold
+       arcs that cover these pins. The integration notes tell the SoC to
+       drive ``scan_en`` from a register on the shift clock.
+     - guard stage report (setup +2.4 ps at SS at the functional period,
+       hold +38.6 ps at FF); shift views' read-back in ``make handoff``
+   * - E2
+     - Equivalence holds ``scan_en`` at 0, so the released netlist, which
+       has no guard, also matches the patched RTL, and so does a guard whose
+       B input is tied high.
+     - medium
+     - None in the equivalence check, whose hold on ``scan_en`` the scan
+       muxes need. The guard in shift mode is tested by simulation of the
+       final netlist and of the RTL.
+     - own check ``sram-shift`` (fails on release 1.1); SRAM monitor in
+       ``test=shift``; fault ``sram_shift``
+   * - E3
+     - Sites held by fillers can lie under M1 and M2 wires of other nets, so
+       the new cells short or block them and the router moves nets that the
+       plan does not list, past its bound of 60.
+     - medium
+     - Every net whose wires changed is counted, and the bound on rerouted
+       nets is 1% of the top's nets, from the trials of the stage.
+     - the stage's DRC check; frozen figure ``nets_rerouted`` (278)
+   * - E4
+     - A search outward from the pin can place a cell inside a macro's
+       keep-out if fillers fill it.
+     - medium
+     - The top has no halo or placement blockage around its SRAMs (the
+       database was queried), and the cells go only where fillers stood.
+     - own check ``floorplan`` on the ECO top; sign-off ``placement``
+   * - E5
+     - In RTL, ``scan_en`` high does not shift, so the scoreboard fails on
+       results across a window; and the main testbench keeps ``scan_en`` at
+       0, so a mutant that removes the guard survives it.
+     - medium
+     - ``test=shift`` skips the results in flight across its windows and
+       checks a full pass after a reset; the SRAM monitor checks the enables
+       at every edge. Both run in the ECO configuration's extra bench.
+     - run ``test=shift``; fault ``sram_monitor``; mutants of the guard in
+       the ECO draw (two drawn, both caught)
+   * - E6
+     - Without a reset before the shift, the released top fails the netlist
+       check on unknown enables alone, and the check then says nothing about
+       the guard.
+     - low
+     - The check resets the engine first, samples the enables 1 ns before
+       each edge and also compares every word. The release 1.1 top fails
+       on enables at 1 and on changed words.
+     - own check ``sram-shift`` on release 1.1 (``make fault-sram-shift``)
+   * - E7
+     - The frozen figures were inconsistent: fillers as removed start cells,
+       20 enable nets where the pose buffers share one write enable, and an
+       SLVT change of 0.002 points.
+     - low
+     - Goals are numeric and measured: 22 cells added, none removed, moved
+       or resized, and at most 345 nets rerouted. The enable nets are 19.
+       The SLVT share of the macro stays at 13.8%.
+     - sign-off ``frozen`` and ``goals``; own check ``vt``
+   * - E8
+     - A capture cycle is functional and may write any word, so the guard
+       keeps the SRAMs only across a shift, not across a test pattern, which
+       the plan did not say.
+     - medium
+     - The specification, the interface and the integration notes say what
+       the SRAMs see in shift mode, and that words are kept across a shift
+       with no capture cycle.
+     - own check ``sram-shift`` (shift only, every word kept)
+   * - E9
+     - A tap on the ``scan_en`` tree far from the SRAMs adds long wire, and
+       a tap on the port's own net changes the port's load.
+     - low
+     - The port's net is never tapped. One inverter for each half of the
+       band, beside the guard nearest to the tree, replaced one for each
+       SRAM after the first trial moved 1,041 nets.
+     - sign-off ``electrical`` (slew and capacitance); eco-1's trials

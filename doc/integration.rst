@@ -20,9 +20,10 @@ The macro is delivered as these views, all under ``build/crake_oce/``.
 ================================ ========================================= ========================
 View                             File                                      Make target
 ================================ ========================================= ========================
-abstract                         ``views/crake_oce.lef``                   ``crake_oce-views``
+abstract                         ``views/abstract/crake_oce.lef``          ``crake_oce-views``
 timing at SS (0.63 V, 100 C)     ``views/crake_oce_ss.lib``                ``crake_oce-views``
 timing at FF (0.77 V, 0 C)       ``views/crake_oce_ff.lib``                ``crake_oce-views``
+shift timing at SS and FF        ``views/crake_oce_shift_{ss,ff}.lib``     ``crake_oce-views``
 netlist                          ``views/crake_oce.v``                     ``crake_oce-views``
 parasitics, SS, TT and FF        ``views/crake_oce_{ss,tt,ff}.spef``       ``crake_oce-views``
 constraints per mode             ``views/crake_oce_{func,shift}.sdc``      ``crake_oce-views``
@@ -30,9 +31,10 @@ scan chains                      ``views/crake_oce.chains``                ``cra
 layout                           ``final/crake_oce.gds``, ``.def``         ``crake_oce-gds``
 ================================ ========================================= ========================
 
-The Liberty views are written from the functional constraints, so they hold
-the functional arcs only. Shift mode is timed with the shift constraints
-against the netlist and parasitics.
+Use the functional Liberty views (``crake_oce_ss.lib`` and
+``crake_oce_ff.lib``) for mission mode. The shift views are written at the
+shift clock of 10 ns and give ``scan_en`` its arcs, for the scan hook-up
+(see `Scan`_).
 
 Outline and pins
 ----------------
@@ -113,7 +115,9 @@ Place the two engines of the SoC side by side in R0, each with its own bump
 sites as given below.
 
 The abstract obstructs M1 to M9 over the whole outline, and nothing of the
-macro reaches past it, so you cannot route over the macro on any layer.
+macro reaches past it, so you cannot route over the macro on any layer. It
+carries obstructions on routing layers only, none on the threshold implants
+or any other layer.
 The LEF also lists under ``VDD`` and ``VSS`` the ends of the macro's M1 and
 M2 rails and of its M6 and M8 straps where they meet the west and east edges,
 as slivers 18 to 40 nm deep. They are not connection points. Connect the
@@ -382,10 +386,32 @@ whether ``scan_out`` is inverted. A chain of odd length inverts.
 
 Shift at 10 ns or slower with ``scan_en`` high. ``scan_en`` also enables
 every tile's clock gate, so every flop shifts. The budgets of shift mode give
-the outside 4.0 ns on ``scan_in`` and ``scan_out``. ``scan_en`` is held by
-case analysis in both modes, so no path from it is timed. Change it only
-while ``clk`` is stopped, and leave at least one shift period before the next
-rising edge. That rule is not checked by any timing run.
+the outside 4.0 ns on ``scan_in`` and ``scan_out``.
+
+Time your scan hook-up at 10 ns with the shift views
+(``crake_oce_shift_ss.lib`` and ``crake_oce_shift_ff.lib``) and the clock
+``clk`` at 10 ns. They were written with ``scan_en`` free, so it has a setup
+and a hold arc to the rising edge of ``clk`` that cover its paths to every
+scan flop and clock gate of both levels, the tiles' included. Drive
+``scan_en`` from a register on the shift clock, and switch it between shift
+and capture only at edges of that clock. Use these arcs:
+
+============== ========================== =============== ===============
+Pin            Arc to ``clk`` rising      SS (ps)         FF (ps)
+============== ========================== =============== ===============
+``scan_en``    setup                      504 to 567      284 to 334
+``scan_en``    hold                       174 to 235      112 to 152
+``scan_in``    setup                      -187 to 23      -123 to -7
+``scan_in``    hold                       72 to 255       66 to 168
+``scan_out``   clock to output            417 to 833      256 to 516
+============== ========================== =============== ===============
+
+The ranges span every bit and the tables' slews and loads. They were read
+from the shift views written from the release-1.1 layout, after that
+release's run. The arcs of ``scan_in`` and ``scan_out`` equal those of the
+functional views, since a timing model's arcs do not depend on the period.
+The other arcs of the shift views, and their minimum period, come from the
+functional paths. No view times ``scan_en`` switching at 937 ps.
 
 In functional mode you must tie ``scan_en`` low. ``scan_in`` can be tied to
 either level, and ``scan_out`` can be left open. Note that each ``scan_out``
@@ -394,10 +420,23 @@ is driven by a functional flop, so it toggles with traffic.
 Note that ``in_ready`` and ``out_valid`` are not forced low while ``scan_en``
 is high. During shift the neighbouring blocks must be in test mode too, with
 their stream registers in their own chains, so that the toggling is not taken
-as traffic. The SRAMs' enables are not held off during shift either, so a
-shift can write the object banks and pose buffers at random. This was read
-from the RTL and not simulated. After a scan test, reset the engine and send
-the configuration and both object frames again.
+as traffic.
+
+The SRAMs behave differently in the two releases:
+
+* In the ECO top of release 1.2, every SRAM's chip and write enables are held
+  low at each edge with ``scan_en`` high. A scan load and unload with no
+  capture cycle between them keeps every word of the object banks and pose
+  buffers, so you can, for example, run a chain test without touching the
+  frames. A capture cycle is functional, and the state that you loaded may
+  then read and write any SRAM.
+* In release 1.1 the enables are not held off, so a shift alone can write the
+  object banks and pose buffers at random.
+
+In both releases the flops' state is lost in a scan test. After it, reset the
+engine and send a configuration as after any reset. Send both object frames
+again after any test with a capture cycle, after any test on release 1.1, and
+for a frame whose packet the test cut short.
 
 Redundant channels
 ------------------
@@ -436,8 +475,9 @@ results.
    * - object frame never written completely since power-up, or cut short
        by a reset
      - scored against undefined SRAM contents
-   * - scan shift of an engine
-     - every flop and both frames overwritten
+   * - scan test of an engine
+     - every flop overwritten, and the SRAMs too in release 1.1 or after a
+       capture cycle
 
 To compare the two channels, match results by trajectory ID and compare bits
 60:0 (ID, cost, collided flag and end step). Compare the row field only when

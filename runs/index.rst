@@ -30,6 +30,7 @@ top-xtalk-2d   crake_oce  routed          0 (+71.1) 0          +7.8  0        0 
 closure-1      both       sign-off        0 (+47.6) 0          +10.1 0        0       2,196 / 4,901
 release-1.0    both       sign-off        0 (+47.6) 0          +10.1 0        0       2,196 / 4,901
 release-1.1    both       sign-off        0 (+47.6) 0          +10.1 0        0       2,196 / 4,901
+eco-1          ECO top    sign-off        +147.2    0          +10.1 0        0       4,903
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
@@ -39,7 +40,9 @@ the sign-off command's, but for top-xtalk-2a to 2d, which are the flow's own
 flat timing as extracted in the crosstalk check (runs of top-crosstalk-2, in
 its table's order). closure-1 is the run of both levels that renewed
 ``signoff.csv``, and release-1.0 and release-1.1 the clean-checkout runs of
-the release, which gave the same figures. Their WNS is the tile's (the top's is +158.6 ps). Overflow
+the release, which gave the same figures. Their WNS is the tile's (the top's is +158.6 ps).
+eco-1 is the sign-off run of the ECO top that renewed its rows of
+``signoff.csv``. Overflow
 counts edges short of real tracks; the edges
 that only cut into the router's reserve are given in each record (104 in
 tile-route-1, 26 in tile-place-2).

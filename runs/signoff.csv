@@ -12,6 +12,19 @@ crake_oce,setup_slack_ns,0.158602
 crake_oce,synth_cells,20513
 crake_oce,timed_endpoints,35278
 crake_oce,wire_length_um,912244
+crake_oce_eco,bench_cycles_per_trajectory,1024
+crake_oce_eco,cell_area_um2,4903.27
+crake_oce_eco,core_area_um2,118046
+crake_oce_eco,die_area_um2,118273
+crake_oce_eco,excepted_endpoints,0
+crake_oce_eco,exceptions,2
+crake_oce_eco,hold_slack_ns,0.010109
+crake_oce_eco,period_ns,0.937
+crake_oce_eco,power_mw,231.014
+crake_oce_eco,setup_slack_ns,0.14721
+crake_oce_eco,synth_cells,20497
+crake_oce_eco,timed_endpoints,35258
+crake_oce_eco,wire_length_um,912786
 crake_tile,bench_cycles_per_trajectory,1024
 crake_tile,cell_area_um2,2195.98
 crake_tile,core_area_um2,3499.2

@@ -22,9 +22,12 @@ FILES = [
     ("db/LEVEL.odb", "BUILD/final/LEVEL.odb", "LEVEL-final", "flow/write_final.tcl"),
     ("db/LEVEL.def", "BUILD/final/LEVEL.def", "LEVEL-final", "flow/write_final.tcl"),
     ("gds/LEVEL.gds", "BUILD/final/LEVEL.gds", "LEVEL-gds", "flow/write_gds.py"),
-    ("lef/LEVEL.lef", "BUILD/views/LEVEL.lef", "LEVEL-views", "flow/write_abstract.tcl"),
+    ("lef/LEVEL.lef", "BUILD/views/abstract/LEVEL.lef", "LEVEL-views",
+     "flow/write_abstract.tcl,flow/keep_routing_obstructions.py"),
     ("lib/LEVEL_ss.lib", "BUILD/views/LEVEL_ss.lib", "LEVEL-views", "flow/write_views.tcl"),
     ("lib/LEVEL_ff.lib", "BUILD/views/LEVEL_ff.lib", "LEVEL-views", "flow/write_views.tcl"),
+    ("lib/LEVEL_shift_ss.lib", "BUILD/views/LEVEL_shift_ss.lib", "LEVEL-views", "flow/write_views.tcl"),
+    ("lib/LEVEL_shift_ff.lib", "BUILD/views/LEVEL_shift_ff.lib", "LEVEL-views", "flow/write_views.tcl"),
     ("netlist/LEVEL.v", "BUILD/views/LEVEL.v", "LEVEL-final", "flow/write_final.tcl"),
     ("spef/LEVEL_ss.spef", "BUILD/views/LEVEL_ss.spef", "LEVEL-final", "flow/write_final.tcl"),
     ("spef/LEVEL_tt.spef", "BUILD/views/LEVEL_tt.spef", "LEVEL-final", "flow/write_final.tcl"),
@@ -67,7 +70,16 @@ def main():
     parser.add_argument("--output", required=True, help="hand-off folder")
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--committed", nargs="*", default=[], help="levels whose views are committed")
+    parser.add_argument("--folder", nargs="*", default=[],
+                        help="LEVEL=FOLDER for a level built in a folder of another name, such as an ECO")
     args = parser.parse_args()
+    folders = {}
+    for item in args.folder:
+        level, _, folder = item.partition("=")
+        if not folder:
+            print(f"handoff: --folder {item} is not LEVEL=FOLDER")
+            return 1
+        folders[level] = Path(folder)
 
     build = Path(args.build)
     output = Path(args.output)
@@ -78,7 +90,8 @@ def main():
     for level in args.levels:
         for target_pattern, source_pattern, make_target, script in FILES:
             relative = target_pattern.replace("LEVEL", level)
-            source = Path(source_pattern.replace("BUILD", str(build / level)).replace("LEVEL", level))
+            folder = folders.get(level, build / level)
+            source = Path(source_pattern.replace("BUILD", str(folder)).replace("LEVEL", level))
             target = output / level / relative
             if not source.is_file():
                 missing.append(str(source))
@@ -92,7 +105,7 @@ def main():
                 script = f"{script},scripts/handoff_assemble.py"
             else:
                 shutil.copyfile(source, target)
-            rows.append((f"{level}/{relative}", target, make_target.replace("LEVEL", level), script))
+            rows.append((f"{level}/{relative}", target, make_target.replace("LEVEL", folder.name), script))
             print(f"handoff: {level}/{relative}", flush=True)
     if missing:
         print(f"handoff: {len(missing)} built files are missing")

@@ -158,21 +158,3 @@ needs = ["build/crake_oce/final/crake_oce.def", "build/crake_oce/final/crake_oce
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram_256x64 = 3.0
-
-# Hand-off views of the top, committed by make handoff-commit from the set that
-# make handoff assembles. Each must equal the copy just built.
-[[rebuilt]]
-committed = "views/crake_oce/crake_oce.lef"
-built = "build/handoff/crake_oce/lef/crake_oce.lef"
-
-[[rebuilt]]
-committed = "views/crake_oce/crake_oce_ss.lib"
-built = "build/handoff/crake_oce/lib/crake_oce_ss.lib"
-
-[[rebuilt]]
-committed = "views/crake_oce/crake_oce_ff.lib"
-built = "build/handoff/crake_oce/lib/crake_oce_ff.lib"
-
-[[rebuilt]]
-committed = "views/crake_oce/crake_oce.chains"
-built = "build/handoff/crake_oce/scan/crake_oce.chains"
