@@ -87,6 +87,29 @@ changed nets' wires and sharing one inverter per half of the band left 21
 changed nets, 22 new nets and 235 nets whose wires moved near the new ones.
 The goal on rerouted nets is 1% of the top's 34,500 nets.
 
+Sign-off of the ECO configuration
+---------------------------------
+
+The run with ``--record`` wrote the ECO top's rows of ``runs/signoff.csv``.
+Every check passed but one fault: the SRAM shift check found no top netlist
+in the faults check's copy, because the copy lacks built files over 1 MB and
+the make rule that copies the netlist trusted its stamp alone. The rule now
+copies a missing netlist, and ``--only faults`` then passed::
+
+    PASS  rebuilt      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        8 of 8 items passed
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    PASS  faults       4 of 4 items passed
+
+The mutant draw caught 30 of 30 over all modules and 18 of 20 in control
+logic, with the extra bench. Two of the draw's mutants are in the guard
+(``~scan_en`` inverted, and a guarded enable stuck at 0), and the bench
+caught both. A guard taken out of the object banks is the fault
+``sram_monitor``, which ``test=shift`` catches.
+
 Frozen figures
 --------------
 
