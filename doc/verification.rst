@@ -210,7 +210,22 @@ pose buffer writes               bound into both ``fakeram_256x64`` pose buffers
 (``tb/crake_oce_pose_monitor``   after the first reset both buffers are written or neither is
 ``.sv``)                         (a trajectory word writes both in one cycle); the run fails
                                  unless two buffers were monitored and a write was seen
+SRAM enables in shift (ECO top)  bound into all ten SRAMs: ``ce_in`` and ``we_in`` are 0 at
+(``tb/crake_oce_sram_monitor``   every edge at which ``scan_en`` is high (X counts as high);
+``.sv``)                         ``test=shift`` fails unless ten SRAMs were monitored and an
+                                 edge with ``scan_en`` high was seen
 ================================ ==============================================================
+
+The ECO top's configuration adds the SRAM monitor and the run
+``+test=shift`` to its extra bench. That run sends the ``reconfig`` case
+three times: once plainly, once with four windows of ``scan_en`` high in
+mid-traffic (one starting on a bank write, one over pose writes), whose
+results are not checked, and once more after a reset, checked in full. With
+``OWN_LEVEL=crake_oce_eco``, ``make check-monitors`` runs it on the patched
+RTL (``--sram``). On the frozen RTL it fails with 2,998 enables asserted,
+and with the guard taken out of the object banks
+(``make fault-sram-monitor``, ``tests/faults/sram_guard_removed.patch``,
+the ECO configuration's fault ``sram_monitor``) with 2,629.
 
 Because they reach inside the design, the monitors do not belong to the
 bench that the sign-off command checks and repeats on netlists. Both levels'
