@@ -85,9 +85,10 @@ $(OWN)/timing/crake_oce.source: FORCE
 # Each check runs as own-run-NAME, which prints its output, keeps it in
 # $(OWN)/logs/NAME.log and leaves its exit status in $(OWN)/status/NAME, so
 # own-checks runs every check even after one has failed.
-# The SRAM shift check fails on the frozen top by design, since release 1.1
-# lets a shift write the SRAMs, so only the ECO top's checks count it
-OWN_CHECKS = latency reset-x monitors scan $(if $(OWN_ECO),sram-shift) flat-timing crosstalk vt floorplan
+# The SRAM shift check and the SRAM guard proof fail on the frozen top by
+# design, since release 1.1 lets a shift write the SRAMs, so only the ECO
+# top's checks count them
+OWN_CHECKS = latency reset-x monitors scan $(if $(OWN_ECO),sram-shift sram-guard) flat-timing crosstalk vt floorplan
 
 # $(call own_run,NAME,COMMANDS,PREREQUISITES)
 define own_run
@@ -166,6 +167,32 @@ fault-sram-shift: $(OWN)/cells/vt_wrappers.v
 	@echo "fault: $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v holds the release 1.1 top, whose SRAM enables are not held off while shifting"
 	@$(call own_sram_shift,$(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v,$(OWN_SRAM_SHIFT_RELEASED)/crake_oce.chains,$(OWN)/faults/sram_shift)
 
+# SRAM enables proved low whenever scan_en is high
+#
+# The equivalence check compares the top's latest netlist with a copy in
+# which each SRAM enable pin is ANDed with the inverse of scan_en, register by
+# register and with scan_en free: they are equal exactly when no register
+# state or input raises an enable while scan_en is high. Tiles and SRAMs are
+# compared at their pins. Set OWN_SRAM_GUARD_NETLIST and OWN_SRAM_GUARD_BUILD
+# on the command line to run it on another top.
+OWN_SRAM_GUARD_NETLIST = $(OWN)/netlist/crake_oce.v
+OWN_SRAM_GUARD_BUILD = $(OWN)/sram_guard
+OWN_SRAM_GUARD_LIBERTY = $(SS_LIBERTY) $(crake_oce_SRAM_LIBERTY) $(OWN_TILE)/views/crake_tile_ss.lib
+
+# $(call own_sram_guard,NETLIST,BUILD)
+own_sram_guard = $(MAKE) --no-print-directory sram-guard-proof SRAM_GUARD_NETLIST=$(1) SRAM_GUARD_BUILD=$(2) \
+    SRAM_GUARD_LIBERTY="$(OWN_SRAM_GUARD_LIBERTY)"
+
+$(eval $(call own_run,sram-guard,\
+    $(call own_sram_guard,$$(OWN_SRAM_GUARD_NETLIST),$$(OWN_SRAM_GUARD_BUILD)),\
+    $(OWN_SRAM_GUARD_NETLIST)))
+
+# The release 1.1 top, which must end in SRAM GUARD FAIL
+.PHONY: fault-sram-guard
+fault-sram-guard:
+	@echo "fault: $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v holds the release 1.1 top, whose SRAM enables are not held off while shifting"
+	@$(call own_sram_guard,$(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v,$(OWN)/faults/sram_guard)
+
 # Setup, hold and skew of the top with every tile instance flat, in both modes
 OWN_TIMING_INPUTS = CHECK_TOP_NETLIST=$(OWN)/netlist/crake_oce.v CHECK_TILE_NETLIST=$(OWN_TILE_NETLIST) \
     CHECK_TOP_SPEF_SS=$(OWN)/timing/crake_oce_ss.spef CHECK_TOP_SPEF_FF=$(OWN)/timing/crake_oce_ff.spef \
@@ -205,8 +232,8 @@ $(eval $(call own_run,floorplan,\
     if [ $$$$tile -eq 0 ] && [ $$$$top -eq 0 ]; then echo "FLOORPLAN PASS"; else echo "FLOORPLAN FAIL"; false; fi))
 
 # One target a check, and one for them all
-.PHONY: $(addprefix check-,$(OWN_CHECKS) sram-shift) own-checks
-$(addprefix check-,$(sort $(OWN_CHECKS) sram-shift)): check-%: own-run-%
+.PHONY: $(addprefix check-,$(OWN_CHECKS) sram-shift sram-guard) own-checks
+$(addprefix check-,$(sort $(OWN_CHECKS) sram-shift sram-guard)): check-%: own-run-%
 	@exit $$(cat $(OWN)/status/$*)
 
 own-checks: $(addprefix own-run-,$(OWN_CHECKS))
@@ -348,7 +375,7 @@ plant-crosstalk: plant-copy
 	    $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef || exit 1; done
 
 # The release 1.1 top's netlist and chains in place of the ECO top's, as the
-# SRAM shift check's bad input
+# bad input of the SRAM shift check and of the SRAM guard proof
 plant-sram-shift: plant-copy
 	@cp $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v $(ECO)/views/crake_oce.v
 	@cp $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.chains $(ECO)/views/crake_oce.chains

@@ -220,11 +220,15 @@ the requirements and the plan.
        has no guard, also matches the patched RTL, and so does a guard whose
        B input is tied high.
      - medium
-     - None in the equivalence check, whose hold on ``scan_en`` the scan
-       muxes need. The guard in shift mode is tested by simulation of the
-       final netlist and of the RTL.
-     - own check ``sram-shift`` (fails on release 1.1); SRAM monitor in
-       ``test=shift``; fault ``sram_shift``
+     - None in the equivalence check against the RTL, whose hold on
+       ``scan_en`` the scan muxes need. A second equivalence check compares
+       the final netlist, with ``scan_en`` free, to a copy with every SRAM
+       enable ANDed with the inverse of ``scan_en``, which proves the guard
+       for every register state. The guard in shift mode is also simulated
+       on the final netlist and on the RTL.
+     - own checks ``sram-guard`` and ``sram-shift`` (both fail on release
+       1.1: faults ``sram_guard`` and ``sram_shift``); SRAM monitor in
+       ``test=shift``
    * - E3
      - Sites held by fillers can lie under M1 and M2 wires of other nets, so
        the new cells short or block them and the router moves nets that the

@@ -660,3 +660,65 @@ The check sees less than a real shift would:
   is not simulated.
 * The simulation has no delays, so a glitch on an enable near the clock edge
   is not seen, and the read data (``rd_out``) is not judged.
+
+SRAM guard proof
+----------------
+
+The shift check above simulates one shift from one state. ``make
+check-sram-guard`` proves the guard for every state instead. It compares the
+top's netlist with a copy of itself by the equivalence check, register by
+register and with no input held, so ``scan_en`` is free.
+
+``scripts/sram_guard_reference.py`` writes the copy. In it, each SRAM's
+``ce_in`` and ``we_in`` is driven by the netlist's own enable net ANDed with
+the inverse of ``scan_en``. The two netlists then differ only at those 20
+pins. The check compares the tiles and the SRAMs at their pins, so their
+outputs are free inputs of the proof. Registers are paired one to one, so a
+register's value is free too and no reachable set is assumed.
+
+Where the netlist's enable is already low whenever ``scan_en`` is high, the
+copy's AND changes nothing and the two are equal. Where any register state or
+input raises an enable while ``scan_en`` is high, the copy differs at that
+pin. So the proof covers every shift edge from every state, including the
+states that a capture cycle leaves, and any value on the tiles' and SRAMs'
+outputs. Capture cycles themselves, with ``scan_en`` low, are
+functional and lie outside the claim.
+
+============ ==================================================================
+Rule         The check fails when
+============ ==================================================================
+proof        the equivalence check finds a difference (exit 1); the pins that
+             differ are listed
+no answer    the check ends with any other status, such as a refused input,
+             a library it can't read or the wall-clock budget spent
+SRAMs        the netlist has not exactly ten SRAMs (``fakeram_*``), or an
+             enable pin is not connected to one net
+pins         the text rewrite does not find exactly 20 enable pins
+============ ==================================================================
+
+The last line is ``SRAM GUARD PASS`` or ``SRAM GUARD FAIL``. It took 4 s on
+the ECO top of the working build, the equivalence check 1.4 s of it:
+
+.. code-block:: text
+
+   sram-guard: 10 SRAMs, 20 enable pins; reference in build/own_eco/sram_guard/in/reference.v
+   sram-guard: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, assuming boxes, compared at their pins alone: 26; the control rule is a best-effort guard, no clock-crossing sign-off
+   SRAM GUARD PASS
+
+On the release 1.1 top (``make fault-sram-guard``, and the ECO configuration's
+fault ``sram_guard``) all 20 enable pins differ:
+
+.. code-block:: text
+
+   sram-guard: NOT-EQUIVALENT (exit 1)
+   sram-guard: points that differ, with registers paired by name or behaviour (20): u_object_store.g_bank[0].u_bank.u_macro.we_in, u_object_store.g_bank[0].u_bank.u_macro.ce_in, u_object_store.g_bank[1].u_bank.u_macro.we_in, u_object_store.g_bank[1].u_bank.u_macro.ce_in and 16 more
+   SRAM GUARD FAIL
+
+A copy of the ECO top's netlist with one guard bypassed (pose buffer 1's
+``ce_in`` connected to its AND gate's A input) failed with that one pin listed.
+That copy was made by hand in a scratch folder and is not a committed fault.
+
+``OWN_SRAM_GUARD_NETLIST`` and ``OWN_SRAM_GUARD_BUILD`` on the make command line
+run the proof on another netlist. The proof reads the cells at SS, the SRAMs'
+views and the tile's SS view for their pins and functions. It is a logic
+proof: it says nothing of timing, of glitches, or of the SRAMs' read data.

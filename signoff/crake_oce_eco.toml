@@ -133,6 +133,17 @@ needs = ["build/crake_oce_eco/final/crake_oce.def", "build/crake_oce_eco/final/c
          "build/crake_oce/views/crake_oce.v", "build/crake_oce/views/crake_oce.chains",
          "build/crake_tile/views/crake_tile.v", "build/crake_tile/views/crake_tile.chains"]
 
+# The release 1.1 top in place of the ECO top: the SRAM guard proof's bad
+# input, on which every one of the 20 enable pins differs from its guarded copy
+[[fault]]
+name = "sram_guard"
+build = "make plant-sram-shift FAULT_COPY=yes"
+command = "make check-sram-guard OWN_LEVEL=crake_oce_eco"
+says = "SRAM GUARD FAIL"
+needs = ["build/crake_oce_eco/final/crake_oce.def", "build/crake_oce_eco/final/crake_oce.odb",
+         "build/crake_oce_eco/views/crake_oce.v", "build/crake_oce/views/crake_oce.v",
+         "build/crake_tile/views/crake_tile_ss.lib"]
+
 # Everything of the frozen top but the guard cells, their nets and the
 # fillers beside them
 [frozen]
