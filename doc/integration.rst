@@ -10,25 +10,30 @@ tells you what each engine needs from the SoC and what you can expect at its
 boundary. The packet and result formats are in the interface document.
 
 Every figure below names the build file or report that it was read from. Unless
-stated otherwise these are the files of the release-1.0 run, which rebuilt both
-levels from a clean checkout and signed them off, so you can refresh each
-figure from the same file of a later release run. The release-1.1 run, which
-added only verification checks, gave the same figures and byte-equal DEFs.
+stated otherwise these are the files of the release-1.2 run, which rebuilt
+every level from a clean checkout and signed it off, so you can refresh each
+figure from the same file of a later release run.
 
-The macro is delivered as these views, all under ``build/crake_oce/``.
+The macro of release 1.2 is the ECO top, ``crake_oce_eco``: release 1.1's top
+with the SRAM enables held off in scan shift (see `Scan`_). Its cell and
+ports keep the name ``crake_oce``, and its outline, pins, placement and clock
+tree are release 1.1's. It is delivered as these views, all under
+``build/crake_oce_eco/``, and in the hand-off set under
+``build/handoff/crake_oce/`` (``doc/handoff.rst``). Release 1.1's top is still
+built, under ``build/crake_oce/``, with the same file names.
 
 ================================ ========================================= ========================
 View                             File                                      Make target
 ================================ ========================================= ========================
-abstract                         ``views/abstract/crake_oce.lef``          ``crake_oce-views``
-timing at SS (0.63 V, 100 C)     ``views/crake_oce_ss.lib``                ``crake_oce-views``
-timing at FF (0.77 V, 0 C)       ``views/crake_oce_ff.lib``                ``crake_oce-views``
-shift timing at SS and FF        ``views/crake_oce_shift_{ss,ff}.lib``     ``crake_oce-views``
-netlist                          ``views/crake_oce.v``                     ``crake_oce-views``
-parasitics, SS, TT and FF        ``views/crake_oce_{ss,tt,ff}.spef``       ``crake_oce-views``
-constraints per mode             ``views/crake_oce_{func,shift}.sdc``      ``crake_oce-views``
-scan chains                      ``views/crake_oce.chains``                ``crake_oce-views``
-layout                           ``final/crake_oce.gds``, ``.def``         ``crake_oce-gds``
+abstract                         ``views/abstract/crake_oce.lef``          ``crake_oce_eco-views``
+timing at SS (0.63 V, 100 C)     ``views/crake_oce_ss.lib``                ``crake_oce_eco-views``
+timing at FF (0.77 V, 0 C)       ``views/crake_oce_ff.lib``                ``crake_oce_eco-views``
+shift timing at SS and FF        ``views/crake_oce_shift_{ss,ff}.lib``     ``crake_oce_eco-views``
+netlist                          ``views/crake_oce.v``                     ``crake_oce_eco-views``
+parasitics, SS, TT and FF        ``views/crake_oce_{ss,tt,ff}.spef``       ``crake_oce_eco-views``
+constraints per mode             ``views/crake_oce_{func,shift}.sdc``      ``crake_oce_eco-views``
+scan chains                      ``views/crake_oce.chains``                ``crake_oce_eco-views``
+layout                           ``final/crake_oce.gds``, ``.def``         ``crake_oce_eco-gds``
 ================================ ========================================= ========================
 
 Use the functional Liberty views (``crake_oce_ss.lib`` and
@@ -63,8 +68,8 @@ those of the SS view.
 
 .. generated: pins
 ..
-   Written by scripts/integration_tables.py from build/crake_oce/views/crake_oce.lef, build/crake_oce/views/crake_oce_ss.lib, build/crake_oce/views/crake_oce_ff.lib, build/crake_oce/views/crake_oce.chains
-   after make crake_oce-views. Rerun it rather than edit the table.
+   Written by scripts/integration_tables.py from build/crake_oce_eco/views/crake_oce.lef, build/crake_oce_eco/views/crake_oce_ss.lib, build/crake_oce_eco/views/crake_oce_ff.lib, build/crake_oce_eco/views/crake_oce_shift_ss.lib, build/crake_oce_eco/views/crake_oce_shift_ff.lib, build/crake_oce_eco/views/crake_oce.chains
+   after make crake_oce_eco-views. Rerun it rather than edit the table.
 
 =========================== === ==== ===== ================== ===== =========== =============
 Pins                        Dir Bits Edge  Span (um)          Layer Cap (fF)    Max load (fF)
@@ -183,7 +188,7 @@ supply pins, the limit is shared out between the macro's two levels, and both
 are measured from ideal supplies at the bump feed points.
 
 =========== ======= ==================== ==================================================
-Level       Share   Release-1.0 drop     Worst place
+Level       Share   Release-1.2 drop     Worst place
 =========== ======= ==================== ==================================================
 crake_oce   2.2%    VDD 1.62%, VSS 1.61% pose buffer 1 (11.4 mV and 11.2 mV)
 crake_tile  0.8%    VDD 0.21%, VSS 0.22% logic and a clock buffer (1.4 and 1.5 mV)
@@ -191,7 +196,7 @@ macro       3.0%    1.84% at most        sum of the two worst drops
 =========== ======= ==================== ==================================================
 
 The figures are the sign-off run's (``ir`` check of
-``build/signoff/crake_oce/report.json`` and ``build/signoff/crake_tile/report.json``).
+``build/signoff/crake_oce_eco/report.json`` and ``build/signoff/crake_tile/report.json``).
 The drop in your package, bumps and redistribution layer is not part of the
 3% and comes on top of it. If your budget counts from the package to the
 cells, reserve 3% of it for the macro. The macro needs 1.84% with the power
@@ -231,8 +236,8 @@ input slews.
 
 .. generated: clock
 ..
-   Written by scripts/integration_tables.py from build/crake_oce/views/crake_oce.lef, build/crake_oce/views/crake_oce_ss.lib, build/crake_oce/views/crake_oce_ff.lib, build/crake_oce/views/crake_oce.chains
-   after make crake_oce-views. Rerun it rather than edit the table.
+   Written by scripts/integration_tables.py from build/crake_oce_eco/views/crake_oce.lef, build/crake_oce_eco/views/crake_oce_ss.lib, build/crake_oce_eco/views/crake_oce_ff.lib, build/crake_oce_eco/views/crake_oce_shift_ss.lib, build/crake_oce_eco/views/crake_oce_shift_ff.lib, build/crake_oce_eco/views/crake_oce.chains
+   after make crake_oce_eco-views. Rerun it rather than edit the table.
 
 ====== ============= ======================= =======================
 Corner Conditions    Rise at 20 ps slew (ps) Rise at 40 ps slew (ps)
@@ -246,7 +251,7 @@ FF     0.77 V, 0 C   182.1 to 209.0          183.4 to 210.3
 The port budgets count from the mean clock arrival at the 214 registers next
 to the stream pins. The sign-off run reads it as follows, with each of those
 registers within the skew given of the mean (the limit is 46.9 ps, 5% of the
-period). Source: ``clocks`` check of ``build/signoff/crake_oce/report.json``.
+period). Source: ``clocks`` check of ``build/signoff/crake_oce_eco/report.json``.
 
 ====== ======================= ===================
 Corner Mean arrival (ps)       Port skew (ps)
@@ -348,8 +353,8 @@ definitions, which list every flop of every chain in shift order.
 
 .. generated: chains
 ..
-   Written by scripts/integration_tables.py from build/crake_oce/views/crake_oce.lef, build/crake_oce/views/crake_oce_ss.lib, build/crake_oce/views/crake_oce_ff.lib, build/crake_oce/views/crake_oce.chains
-   after make crake_oce-views. Rerun it rather than edit the table.
+   Written by scripts/integration_tables.py from build/crake_oce_eco/views/crake_oce.lef, build/crake_oce_eco/views/crake_oce_ss.lib, build/crake_oce_eco/views/crake_oce_ff.lib, build/crake_oce_eco/views/crake_oce_shift_ss.lib, build/crake_oce_eco/views/crake_oce_shift_ff.lib, build/crake_oce_eco/views/crake_oce.chains
+   after make crake_oce_eco-views. Rerun it rather than edit the table.
 
 ======== ======= ================= ============ ===== ==================
 Flops of Chains  Flops a chain     Out inverted Edge  Span (um)
@@ -396,19 +401,25 @@ scan flop and clock gate of both levels, the tiles' included. Drive
 ``scan_en`` from a register on the shift clock, and switch it between shift
 and capture only at edges of that clock. Use these arcs:
 
-============== ========================== =============== ===============
-Pin            Arc to ``clk`` rising      SS (ps)         FF (ps)
-============== ========================== =============== ===============
-``scan_en``    setup                      504 to 567      284 to 334
-``scan_en``    hold                       174 to 235      112 to 152
-``scan_in``    setup                      -187 to 23      -123 to -7
-``scan_in``    hold                       72 to 255       66 to 168
-``scan_out``   clock to output            417 to 833      256 to 516
-============== ========================== =============== ===============
+.. generated: scan arcs
+..
+   Written by scripts/integration_tables.py from build/crake_oce_eco/views/crake_oce.lef, build/crake_oce_eco/views/crake_oce_ss.lib, build/crake_oce_eco/views/crake_oce_ff.lib, build/crake_oce_eco/views/crake_oce_shift_ss.lib, build/crake_oce_eco/views/crake_oce_shift_ff.lib, build/crake_oce_eco/views/crake_oce.chains
+   after make crake_oce_eco-views. Rerun it rather than edit the table.
 
-The ranges span every bit and the tables' slews and loads. They were read
-from the shift views written from the release-1.1 layout, after that
-release's run. The arcs of ``scan_in`` and ``scan_out`` equal those of the
+============ ===================== ========== ==========
+Pin          Arc to ``clk`` rising SS (ps)    FF (ps)
+============ ===================== ========== ==========
+``scan_en``  setup                 504 to 567 284 to 334
+``scan_en``  hold                  174 to 235 112 to 152
+``scan_in``  setup                 -187 to 23 -123 to -7
+``scan_in``  hold                  72 to 255  66 to 168
+``scan_out`` clock to output       417 to 833 256 to 516
+============ ===================== ========== ==========
+
+.. end of generated: scan arcs
+
+The ranges span every bit and the tables' slews and loads of the shift views
+of the release-1.2 run. The arcs of ``scan_in`` and ``scan_out`` equal those of the
 functional views, since a timing model's arcs do not depend on the period.
 The other arcs of the shift views, and their minimum period, come from the
 functional paths. No view times ``scan_en`` switching at 937 ps.

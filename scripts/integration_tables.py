@@ -243,15 +243,60 @@ def clock_table(views, clock):
     return simple_table(["Corner", "Conditions"] + [f"Rise at {slew:g} ps slew (ps)" for slew in SLEWS_PS], rows)
 
 
+# Scan arcs of the shift views: {(bus, kind): (low, high)} over every bit and
+# every entry of the rise and fall tables
+SCAN_ARCS = (("scan_en", "setup_rising", "setup"), ("scan_en", "hold_rising", "hold"),
+             ("scan_in", "setup_rising", "setup"), ("scan_in", "hold_rising", "hold"),
+             ("scan_out", "rising_edge", "clock to output"))
+
+
+def read_scan_arcs(path, clock):
+    text = Path(path).read_text()
+    found = {}
+    for block in re.split(r'^\s*pin\(', text, flags=re.M)[1:]:
+        name = re.match(r'"([^"]+)"\) \{', block)
+        if not name:
+            raise ViewError(f"{path}: unparsed pin group '{block.splitlines()[0]}'")
+        bus, _ = bus_of(name.group(1))
+        if bus not in ("scan_en", "scan_in", "scan_out"):
+            continue
+        for arc in re.split(r"^\s*timing\(\) \{", block, flags=re.M)[1:]:
+            related = re.search(r'^\s*related_pin : "([^"]+)";', arc, re.M)
+            kind = re.search(r"^\s*timing_type : (\w+);", arc, re.M)
+            if not related or not kind:
+                raise ViewError(f"{path}: pin {name.group(1)} has a timing group without related pin or type")
+            if related.group(1) != clock:
+                continue
+            tables = re.findall(r'^\s*(?:rise_constraint|fall_constraint|cell_rise|cell_fall)\(\w+\) \{\s*values\((.*?)\);', arc, re.M | re.S)
+            if not tables:
+                raise ViewError(f"{path}: pin {name.group(1)} {kind.group(1)} has no table")
+            values = [float(value) for table in tables for value in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", table)]
+            key = (bus, kind.group(1))
+            low, high = found.get(key, (min(values), max(values)))
+            found[key] = (min(low, min(values)), max(high, max(values)))
+    for bus, kind, _ in SCAN_ARCS:
+        if (bus, kind) not in found:
+            raise ViewError(f"{path}: no {kind} arc of {bus} to {clock}")
+    return found
+
+
+def scan_table(views, clock):
+    arcs = [(corner, read_scan_arcs(path, clock)) for corner, path in views]
+    rows = []
+    for bus, kind, label in SCAN_ARCS:
+        rows.append([f"``{bus}``", label] + [f"{found[(bus, kind)][0]:.0f} to {found[(bus, kind)][1]:.0f}" for _, found in arcs])
+    return simple_table(["Pin", f"Arc to ``{clock}`` rising"] + [f"{corner} (ps)" for corner, _ in arcs], rows)
+
+
 # Replace the text between ".. generated: NAME" and ".. end of generated: NAME"
-def update(path, blocks, sources):
+def update(path, blocks, sources, target):
     text = Path(path).read_text()
     for name, body in blocks.items():
         pattern = re.compile(rf"(^\.\. generated: {name}\n)(.*?)(^\.\. end of generated: {name}\n)", re.M | re.S)
         if len(pattern.findall(text)) != 1:
             raise ViewError(f"{path}: no single pair of markers for {name}")
         note = (f"..\n   Written by scripts/integration_tables.py from {sources}\n"
-                f"   after make crake_oce-views. Rerun it rather than edit the table.\n\n")
+                f"   after make {target}. Rerun it rather than edit the table.\n\n")
         text = pattern.sub(lambda match: match.group(1) + note + body + "\n\n" + match.group(3), text)
         print(f"tables: {name} written into {path}")
     Path(path).write_text(text)
@@ -262,8 +307,10 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--macro", default="crake_oce")
     parser.add_argument("--liberty", nargs="+", required=True, help="CORNER=FILE, slow corner first")
+    parser.add_argument("--shift-liberty", nargs="+", required=True, help="CORNER=FILE of the shift views")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--target", default="crake_oce_eco-views", help="make target that writes the views")
     parser.add_argument("--update", required=True, help="document whose generated tables are rewritten")
     args = parser.parse_args()
 
@@ -282,8 +329,12 @@ def main():
         blocks["chains"] = chain_table(chains, pins, width, height)
         print(f"tables: {len(chains)} chains, {sum(chain[2] for chain in chains.values())} flops")
         blocks["clock"] = clock_table(views, args.clock)
-        sources = ", ".join([args.lef] + [path for _, path in views] + [args.chains])
-        update(args.update, blocks, sources)
+        shift_views = [tuple(item.split("=", 1)) for item in args.shift_liberty]
+        if any(len(view) != 2 for view in shift_views):
+            raise ViewError("give each shift view as CORNER=FILE")
+        blocks["scan arcs"] = scan_table(shift_views, args.clock)
+        sources = ", ".join([args.lef] + [path for _, path in views + shift_views] + [args.chains])
+        update(args.update, blocks, sources, args.target)
     except (OSError, ViewError, AttributeError) as error:
         print(f"tables: FAIL {error}")
         return 1
