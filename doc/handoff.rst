@@ -153,18 +153,18 @@ DEF                         abstracts. Block name, die, instances, nets and
                             one port for each port of the netlist and supply.
 ========== ================ ===================================================
 
-``make handoff`` from a clean checkout of commit ``0f1d392`` (run release-1.0)
-read the whole set back in 4 minutes, after ``make signoff`` had built it,
-with this result. The run release-1.1, from commit ``0c48b8e``, gave the same
-result in 3 minutes; its manifest differs from release-1.0's only in the
-commit, the two monitor files among the testbench files, and the GDS files'
-sums, which KLayout's time stamps change (the GDS sizes are equal).
+``make handoff`` from a clean checkout of commit ``52b621b`` (run
+release-1.2) read the whole set back in 3 minutes, after ``make signoff`` had
+built it, with this result: 24 read-backs, all passed. Its top is the ECO
+top. The runs release-1.0 (commit ``0f1d392``) and release-1.1 (commit
+``0c48b8e``) passed every read-back of their sets too, which had no shift
+views and release 1.1's top.
 
 =============================== ============== ==============
 Read-back                       ``crake_tile`` ``crake_oce``
 =============================== ============== ==============
 Liberty, SS and FF              pass           pass
-shift views, SS and FF          not run        not run
+shift views, SS and FF          pass           pass
 netlist, SPEF and SDC at SS     pass           pass
 netlist, SPEF and SDC at FF     pass           pass
 database and DEF                pass           pass
@@ -172,6 +172,11 @@ LEF                             pass           pass
 GDS                             pass           pass
 scan chains                     pass           pass
 =============================== ============== ==============
+
+Release-1.2's manifest differs from release-1.1's in the commit, the four
+shift views, the SRAM monitor among the testbench files, the tile's abstract
+(routing and cut layers only), every file of the top, which is now the ECO
+top, and the GDS files' sums, which KLayout's time stamps change.
 
 An earlier clean checkout failed the top's LEF and GDS, whose rails, cells
 and strap ends stood up to 23 nm outside the south and north edges, and the
@@ -182,11 +187,11 @@ library's name. KLayout writes the time into each GDS, so the GDS sums change
 with every build. Every other file repeats byte for byte.
 
 The shift views and the abstracts without implant obstructions came after
-release 1.1, so no release run has read them back. Written from the
-release-1.1 layouts in a build folder of their own, they gave a set whose 24
-read-backs all passed (``HANDOFF PASS``, in 3 minutes). The functional views
-written there were byte-equal to release 1.1's, and the top's abstract
-differed only in the four implant obstructions.
+release 1.1. Before release 1.2, written from the release-1.1 layouts in a
+build folder of their own, they gave a set whose 24 read-backs all passed
+(``HANDOFF PASS``, in 3 minutes). The functional views written there were
+byte-equal to release 1.1's, and the top's abstract differed only in the
+four implant obstructions. The release-1.2 run read them back in its set.
 
 ``make handoff-faults`` breaks one view for each kind of read-back and passes
 only when that read-back fails on it: the tile's abstract, slow timing view and

@@ -31,6 +31,7 @@ closure-1      both       sign-off        0 (+47.6) 0          +10.1 0        0 
 release-1.0    both       sign-off        0 (+47.6) 0          +10.1 0        0       2,196 / 4,901
 release-1.1    both       sign-off        0 (+47.6) 0          +10.1 0        0       2,196 / 4,901
 eco-1          ECO top    sign-off        +147.2    0          +10.1 0        0       4,903
+release-1.2    all three  sign-off        0 (+47.6) 0          +10.1 0        0       2,196 / 4,903
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
@@ -42,7 +43,10 @@ its table's order). closure-1 is the run of both levels that renewed
 ``signoff.csv``, and release-1.0 and release-1.1 the clean-checkout runs of
 the release, which gave the same figures. Their WNS is the tile's (the top's is +158.6 ps).
 eco-1 is the sign-off run of the ECO top that renewed its rows of
-``signoff.csv``. Overflow
+``signoff.csv``. release-1.2 is the clean-checkout run of the tile, the
+frozen top and the ECO top; its WNS is the tile's, and its cell area the
+tile's and the ECO top's (the ECO top's setup is +147.2 ps, the frozen top's
+figures equal release-1.1's). Overflow
 counts edges short of real tracks; the edges
 that only cut into the router's reserve are given in each record (104 in
 tile-route-1, 26 in tile-place-2).
