@@ -44,6 +44,10 @@ top, seed 3          250     59    514 of 1,247 (41.2%)  1,141
 top, seed 4          250     60    574 of 1,247 (46.0%)  732
 ==================== ======= ===== ===================== ==========
 
+Counted again in drc-coverage-2, whose window scoring corrects one clip's
+place, seed 4 added 61 windows, not 60, and the top's union is 575 of 1,247
+(46.1%).
+
 Every draw of both levels passed: 0 markers outside the stock classes. The
 stock classes held about 10,300 to 10,900 markers in each tile draw and about
 226,000 to 230,000 in each top draw, which the command does not judge.
