@@ -1,7 +1,23 @@
 # crake-oce build
 
 SHELL = /bin/bash
+
+# Speed grade: the released 1.067 GHz grade in build/, or with GRADE=1200 the
+# 1.2 GHz grade in build/1200/. The 1.2 GHz grade has its own copy of the RTL
+# (grade/rules.mk) and its own constraints, constraints/*_1200_*.sdc, and keeps
+# the released grade's layout scripts, outline and pins.
+GRADE ?= 1067
+ifeq ($(GRADE),1067)
 BUILD = build
+GRADE_SDC =
+GRADE_PERIOD_NS = 0.937
+else ifeq ($(GRADE),1200)
+BUILD = build/1200
+GRADE_SDC = _1200
+GRADE_PERIOD_NS = 0.833
+else
+$(error GRADE is 1067 or 1200)
+endif
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 LIBRARY = $(PLATFORM)/lib/NLDM
@@ -149,15 +165,19 @@ $(2)/abstract/$(1).lef: $(2)/$(1).lef flow/keep_routing_obstructions.py $(TECH_L
 	    || { cat $(2)/abstract/$(1).log; exit 1; }
 endef
 
+# The RTL of the grade: the committed sources, or the 1.2 GHz grade's patched
+# copy of them. $(call grade_rtl,FILES) names FILES of rtl/ in that copy.
+include grade/rules.mk
+
 # Tile
 
 TILE = $(BUILD)/crake_tile
-crake_tile_SOURCES = $(sort $(wildcard rtl/crake_tile*.v)) rtl/crake_clock_gate.v rtl/crake_reset_pipe.v
-crake_tile_SYNTH_SDC = constraints/crake_tile_clocks.sdc
-crake_tile_FLOW_SDC = constraints/crake_tile_clocks.sdc
-crake_tile_SDC_FILES = constraints/crake_tile_clocks.sdc
-crake_tile_SDC_func = constraints/crake_tile_func.sdc
-crake_tile_SDC_shift = constraints/crake_tile_shift.sdc
+crake_tile_SOURCES = $(call grade_rtl,$(sort $(wildcard rtl/crake_tile*.v)) rtl/crake_clock_gate.v rtl/crake_reset_pipe.v)
+crake_tile_SYNTH_SDC = constraints/crake_tile$(GRADE_SDC)_clocks.sdc
+crake_tile_FLOW_SDC = constraints/crake_tile$(GRADE_SDC)_clocks.sdc
+crake_tile_SDC_FILES = constraints/crake_tile$(GRADE_SDC)_clocks.sdc
+crake_tile_SDC_func = constraints/crake_tile$(GRADE_SDC)_func.sdc
+crake_tile_SDC_shift = constraints/crake_tile$(GRADE_SDC)_shift.sdc
 # Placement density at the placed utilization, so that the logic spreads into
 # the east of the core instead of crowding the register columns
 crake_tile_DENSITY = 0.60
@@ -237,12 +257,12 @@ crake_tile-check-routed: $(TILE_FINAL)/crake_tile.odb
 # functional constraints without the input drivers, whose delay a timing model
 # would count into every arc.
 TILE_MODEL_SDC = $(TILE_VIEWS)/model
-$(TILE_MODEL_SDC)/crake_tile_clocks.sdc: constraints/crake_tile_clocks.sdc
+$(TILE_MODEL_SDC)/crake_tile_clocks.sdc: $(crake_tile_SDC_FILES)
 	@mkdir -p $(@D)
 	@sed '/set_driving_cell/d' $< > $@
-$(TILE_MODEL_SDC)/crake_tile_func.sdc: constraints/crake_tile_func.sdc
+$(TILE_MODEL_SDC)/crake_tile_func.sdc: $(crake_tile_SDC_func)
 	@mkdir -p $(@D)
-	@sed 's#constraints/crake_tile_clocks.sdc#$(TILE_MODEL_SDC)/crake_tile_clocks.sdc#' $< > $@
+	@sed 's#$(crake_tile_SDC_FILES)#$(TILE_MODEL_SDC)/crake_tile_clocks.sdc#' $< > $@
 TILE_VIEW_INPUTS = $(TILE_FINAL)/crake_tile.odb $(call layout_inputs,crake_tile)
 
 # Write each corner's timing view in a session of its own

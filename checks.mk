@@ -20,7 +20,7 @@ $(eval $(call floorplan_check,crake_oce,$(OCE)/9_place_detail.odb))
 define function_signoff
 .PHONY: $(1)-signoff-function
 $(1)-signoff-function:
-	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/$(1)$(GRADE_SDC).toml --only lock,design,bench$(if $(GRADE_SDC),,$(comma)mutants)
 endef
 $(eval $(call function_signoff,crake_tile))
 $(eval $(call function_signoff,crake_oce))
@@ -32,7 +32,7 @@ crake_oce_eco-signoff-function: crake_oce_eco-rtl
 define early_signoff
 .PHONY: $(1)-signoff-early
 $(1)-signoff-early: $(2)
-	$(SIGNOFF) run signoff/$(1).toml --early $(2)
+	$(SIGNOFF) run signoff/$(1)$(GRADE_SDC).toml --early $(2)
 endef
 $(eval $(call early_signoff,crake_tile,$(TILE)/10_place_detail.def))
 $(eval $(call early_signoff,crake_oce,$(OCE)/9_place_detail.def))
@@ -51,22 +51,32 @@ ci: tools-present model-test
 	$(MAKE) crake_tile-ci crake_tile-floorplan crake_tile-signoff-early
 	$(MAKE) crake_tile-views
 	$(MAKE) crake_oce-place crake_oce-floorplan crake_oce-signoff-early
+	$(MAKE) GRADE=1200 grade-rtl
+	$(MAKE) GRADE=1200 crake_tile-signoff-function crake_oce-signoff-function
+	$(MAKE) GRADE=1200 crake_tile-ci crake_tile-floorplan crake_tile-signoff-early
+	$(MAKE) GRADE=1200 crake_tile-views
+	$(MAKE) GRADE=1200 crake_oce-place crake_oce-floorplan crake_oce-signoff-early
 
 # One bench run in the four-state simulator: make sim RUN="+test=workload"
 RUN ?= +test=workload
 .PHONY: sim
-sim:
+sim: $(GRADE_RTL_READY)
 	$(call bench_sim,$(RUN))
 
 # Every level from the sources to GDS and hand-off views, the sign-off
-# command on each, then the project's own checks on the frozen top and on the
-# ECO top. Run it as make -k signoff, so that one level's failure does not stop
-# the others.
+# command on each, then the project's own checks on the tops. Run it as
+# make -k signoff, so that one level's failure does not stop the others.
+# The released grade signs off the tile, the frozen top and the ECO top, with
+# the own checks on both tops, and then runs the same target with GRADE=1200,
+# which signs off the 1.2 GHz grade's tile and top, with the own checks on
+# that top.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release gives the
 # release bars. Both levels are built before the tile's sign-off, because the
 # tile's planted faults run own checks that read the top's layout too.
-.PHONY: signoff signoff-crake_tile signoff-crake_oce signoff-crake_oce_eco own-checks-eco
-signoff: signoff-crake_tile signoff-crake_oce signoff-crake_oce_eco own-checks own-checks-eco
+.PHONY: signoff signoff-crake_tile signoff-crake_oce signoff-crake_oce_eco own-checks-eco signoff-grade-1200
+.PHONY: signoff-crake_tile_1200 signoff-crake_oce_1200
+ifeq ($(GRADE),1067)
+signoff: signoff-crake_tile signoff-crake_oce signoff-crake_oce_eco own-checks own-checks-eco signoff-grade-1200
 signoff-crake_tile: crake_tile-gds crake_tile-views crake_tile-check crake_tile-image crake_oce-gds crake_oce-views
 	$(SIGNOFF) run signoff/crake_tile.toml $(SIGNOFF_FLAGS)
 signoff-crake_oce: crake_oce-gds crake_oce-views crake_oce-image | signoff-crake_tile
@@ -75,3 +85,36 @@ signoff-crake_oce_eco: crake_oce_eco-gds crake_oce_eco-views crake_oce_eco-image
 	$(SIGNOFF) run signoff/crake_oce_eco.toml $(SIGNOFF_FLAGS)
 own-checks-eco: crake_oce_eco-views | own-checks
 	@$(MAKE) --no-print-directory own-checks OWN_LEVEL=crake_oce_eco
+# The 1.2 GHz grade after the released one: its SRAM shift faults read the
+# frozen top's netlist as their bad input
+signoff-grade-1200: | own-checks-eco
+	@$(MAKE) --no-print-directory GRADE=1200 signoff
+else
+signoff: signoff-crake_tile_1200 signoff-crake_oce_1200 own-checks
+signoff-crake_tile_1200: crake_tile-gds crake_tile-views crake_tile-check crake_tile-image crake_oce-gds crake_oce-views
+	$(SIGNOFF) run signoff/crake_tile_1200.toml $(SIGNOFF_FLAGS)
+signoff-crake_oce_1200: crake_oce-gds crake_oce-views crake_oce-image crake_oce-routed-image | signoff-crake_tile_1200
+	$(SIGNOFF) run signoff/crake_oce_1200.toml $(SIGNOFF_FLAGS)
+endif
+
+# Worst setup paths of one checkpoint by class, with its extraction where the
+# stage wrote one: make LEVEL-paths STAGE=13_route_detail [MODE=shift]. Clocks
+# are propagated from the level's clock tree stage on. MODE=flow reads the
+# layout's own constraints, with scan_en free.
+STAGE ?= 10_place_detail
+MODE ?= func
+# $(call paths_report,LEVEL,CLOCK_TREE_STAGE_NUMBER)
+define paths_report
+.PHONY: $(1)-paths
+$(1)-paths:
+	@mkdir -p $(BUILD)/$(1)/reports
+	@$(call layout_env,$(1)) $$(if $$(filter-out flow,$$(MODE)),FLOW_SDC=$$($(1)_SDC_$$(MODE))) FLOW_CLOCK_TREE=$$$$([ $$(firstword $$(subst _, ,$$(STAGE))) -ge $(2) ] && echo 1 || echo 0) \
+	    FLOW_INPUT=$(BUILD)/$(1)/$$(STAGE).odb FLOW_SPEF=$$(wildcard $(BUILD)/$(1)/$$(STAGE).spef) \
+	    FLOW_OUTPUT=$(BUILD)/$(1)/reports/$$(STAGE)_$$(MODE) \
+	    $(PNR_RUN) flow/report_paths.tcl > $(BUILD)/$(1)/reports/$$(STAGE)_$$(MODE).paths.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/reports/$$(STAGE)_$$(MODE).paths.log; exit 1; }
+	@grep '^paths:' $(BUILD)/$(1)/reports/$$(STAGE)_$$(MODE).paths.log
+	@head -25 $(BUILD)/$(1)/reports/$$(STAGE)_$$(MODE).classes.rpt
+endef
+$(eval $(call paths_report,crake_tile,11))
+$(eval $(call paths_report,crake_oce,10))

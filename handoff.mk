@@ -7,7 +7,7 @@ PYTHON ?= python3
 
 # Timer of the read-back, and the periods of the core and the shift clock in ps
 TIMER_RUN = sta -no_splash -exit
-HANDOFF_PERIOD = 937
+HANDOFF_PERIOD = $(if $(GRADE_SDC),833,937)
 HANDOFF_SHIFT_PERIOD = 10000
 
 # Kit files that the read-back loads beside each view
@@ -20,16 +20,23 @@ HANDOFF_CORNER_ff = FF
 handoff_kit_reference = $(firstword $(wildcard $(LIBRARY)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_2*.lib*))
 
 # Copy every level's files into $(HANDOFF) and write the manifest. The top
-# handed off is the ECO top, with the frozen top's names.
+# handed off is the ECO top, with the frozen top's names, and in the 1.2 GHz
+# grade that grade's top, whose views are not committed.
+HANDOFF_TOP = $(if $(GRADE_SDC),$(OCE),$(ECO))
+HANDOFF_GRADE = $(if $(GRADE_SDC),--grade "1.2 GHz" --make-flags GRADE=$(GRADE),--grade "1.067 GHz" --committed crake_oce)
 .PHONY: handoff handoff-assemble
-handoff-assemble: crake_tile-views crake_oce_eco-views
+handoff-assemble: crake_tile-views $(notdir $(HANDOFF_TOP))-views
 	@$(PYTHON) scripts/handoff_assemble.py --build $(BUILD) --output $(HANDOFF) \
-	    --levels $(HANDOFF_LEVELS) --committed crake_oce --folder crake_oce=$(ECO)
+	    --levels $(HANDOFF_LEVELS) $(HANDOFF_GRADE) --folder crake_oce=$(HANDOFF_TOP)
 
 # Assemble, then read every view back. Each read-back runs even after another
-# has failed, and the last line gives the verdict.
+# has failed, and the last line gives the verdict. The released grade's set
+# is followed by the 1.2 GHz grade's, in build/1200/handoff/.
 handoff: handoff-assemble
 	@$(MAKE) --no-print-directory handoff-readback
+ifeq ($(GRADE),1067)
+	@$(MAKE) --no-print-directory GRADE=1200 handoff
+endif
 
 # Read-back commands
 #
@@ -138,6 +145,7 @@ HANDOFF_COMMITTED_FILES = lef/crake_oce.lef lib/crake_oce_ss.lib lib/crake_oce_f
     lib/crake_oce_shift_ss.lib lib/crake_oce_shift_ff.lib scan/crake_oce.chains
 .PHONY: handoff-commit
 handoff-commit: handoff-assemble
+	@test -z "$(GRADE_SDC)" || { echo "handoff: the committed views are the released grade's"; exit 1; }
 	@mkdir -p $(HANDOFF_VIEWS)
 	@for file in $(HANDOFF_COMMITTED_FILES); do \
 	    cp $(HANDOFF)/crake_oce/$$file $(HANDOFF_VIEWS)/ && echo "handoff: $(HANDOFF_VIEWS)/$$(basename $$file)"; done

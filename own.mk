@@ -3,9 +3,12 @@
 include tools/own.mk
 
 # The top that the checks read: the frozen top, or with OWN_LEVEL=crake_oce_eco
-# the ECO top, whose RTL is the patched copy
+# the ECO top, whose RTL is the patched copy. With GRADE=1200 the checks read
+# the 1.2 GHz grade's tile and top, whose RTL is that grade's copy, with the
+# SRAM guard.
 OWN_LEVEL = crake_oce
 OWN_ECO = $(filter crake_oce_eco,$(OWN_LEVEL))
+OWN_GUARDED = $(OWN_ECO)$(GRADE_SDC)
 OWN = $(BUILD)/own$(if $(OWN_ECO),_eco)
 OWN_TILE = $(BUILD)/crake_tile
 OWN_OCE = $(BUILD)/$(OWN_LEVEL)
@@ -30,11 +33,13 @@ OWN_OCE_ODB = $(OWN_OCE_DEF:.def=.odb)
 OWN_OCE_FINAL = $(filter $(OWN_OCE)/final/%,$(OWN_OCE_DEF))
 OWN_OCE_VIEWS = $(OWN_OCE)/views
 OWN_OCE_CHAINS = $(if $(OWN_OCE_FINAL),$(OWN_OCE_VIEWS)/crake_oce.chains,$(lastword $(wildcard $(OWN_OCE)/*_scan_stitch.chains)))
-OWN_OCE_MODES = func constraints/crake_oce_func.sdc shift constraints/crake_oce_shift.sdc
+OWN_OCE_MODES = func $(crake_oce_SDC_func) shift $(crake_oce_SDC_shift)
 
 # Sources of the RTL simulations: the design with the project's SRAM and clock gate models
-OWN_RTL = $(if $(OWN_ECO),$(ECO_RTL_SOURCES),$(sort $(wildcard rtl/*.v))) $(sort $(wildcard tb/models/*.v))
-OWN_RTL_READY = $(if $(OWN_ECO),$(ECO_RTL)/.patched)
+OWN_RTL_SOURCES = $(if $(OWN_ECO),$(ECO_RTL_SOURCES),$(GRADE_RTL_SOURCES))
+OWN_RTL = $(OWN_RTL_SOURCES) $(sort $(wildcard tb/models/*.v))
+OWN_RTL_READY = $(if $(OWN_ECO),$(ECO_RTL)/.patched,$(GRADE_RTL_READY))
+OWN_RTL_DIR = $(if $(OWN_ECO),$(ECO_RTL),$(GRADE_RTL))
 
 # Cell models of gate-level runs, with the other threshold voltages mapped onto RVT
 OWN_CELL_MODELS = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
@@ -88,7 +93,8 @@ $(OWN)/timing/crake_oce.source: FORCE
 # The SRAM shift check and the SRAM guard proof fail on the frozen top by
 # design, since release 1.1 lets a shift write the SRAMs, so only the ECO
 # top's checks count them
-OWN_CHECKS = latency reset-x monitors scan $(if $(OWN_ECO),sram-shift sram-guard) flat-timing crosstalk vt floorplan
+OWN_CHECKS = latency reset-x monitors scan $(if $(OWN_GUARDED),sram-shift sram-guard) flat-timing crosstalk vt floorplan \
+    $(if $(GRADE_SDC),drop-in)
 
 # $(call own_run,NAME,COMMANDS,PREREQUISITES)
 define own_run
@@ -120,7 +126,7 @@ $(eval $(call own_run,reset-x,\
 # The monitors of the mutant draws' extra bench on the RTL: tile clock gates
 # open in reset and closed while idle, and both pose buffers written together
 $(eval $(call own_run,monitors,\
-    $(PYTHON) scripts/check_monitors.py $(if $(OWN_ECO),--sram) --simulator '$(OWN_SIM)' --build $(OWN)/monitors --sources $(OWN_RTL),\
+    $(PYTHON) scripts/check_monitors.py $(if $(OWN_GUARDED),--sram) --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN)/monitors --sources $(OWN_RTL),\
     $(OWN_RTL_READY)))
 
 # Shift through every chain of the tile's final netlist, then of the top's
@@ -148,7 +154,7 @@ $(eval $(call own_run,scan,\
 OWN_SRAM_SHIFT_NETLIST = $(OWN)/netlist/crake_oce.v
 OWN_SRAM_SHIFT_CHAINS = $(OWN_OCE_CHAINS)
 OWN_SRAM_SHIFT_BUILD = $(OWN)/sram_shift
-OWN_SRAM_SHIFT_RELEASED = $(BUILD)/crake_oce/views
+OWN_SRAM_SHIFT_RELEASED = build/crake_oce/views
 
 # $(call own_sram_shift,NETLIST,CHAINS,BUILD)
 own_sram_shift = $(PYTHON) scripts/check_sram_shift.py --top crake_oce --netlists $(1) $(OWN_TILE_NETLIST) \
@@ -231,9 +237,16 @@ $(eval $(call own_run,floorplan,\
     top=$$$$?; grep -E '^(floorplan:|FLOORPLAN)' $(OWN)/floorplan/crake_oce.log; \
     if [ $$$$tile -eq 0 ] && [ $$$$top -eq 0 ]; then echo "FLOORPLAN PASS"; else echo "FLOORPLAN FAIL"; false; fi))
 
+# The grade's top abstract against release 1.2's, which is committed:
+# size, pin names, directions, layers and shapes
+OWN_DROP_IN_RELEASED = views/crake_oce/crake_oce.lef
+OWN_DROP_IN_CANDIDATE = $(OWN_OCE_VIEWS)/abstract/crake_oce.lef
+$(eval $(call own_run,drop-in,\
+    $(PYTHON) scripts/check_drop_in.py --released $(OWN_DROP_IN_RELEASED) --candidate $(OWN_DROP_IN_CANDIDATE)))
+
 # One target a check, and one for them all
-.PHONY: $(addprefix check-,$(OWN_CHECKS) sram-shift sram-guard) own-checks
-$(addprefix check-,$(sort $(OWN_CHECKS) sram-shift sram-guard)): check-%: own-run-%
+.PHONY: $(addprefix check-,$(OWN_CHECKS) sram-shift sram-guard drop-in) own-checks
+$(addprefix check-,$(sort $(OWN_CHECKS) sram-shift sram-guard drop-in)): check-%: own-run-%
 	@exit $$(cat $(OWN)/status/$*)
 
 own-checks: $(addprefix own-run-,$(OWN_CHECKS))
@@ -267,7 +280,7 @@ fault-gate-monitor: $(OWN_RTL_READY)
 	@mkdir -p $(OWN_FAULTS)/gate_monitor
 	@patch -s -p1 -o - < tests/faults/gate_held_open.patch > $(OWN_FAULTS)/gate_monitor/crake_tile.v
 	@echo "fault: $(OWN_FAULTS)/gate_monitor/crake_tile.v holds a tile whose clock gate is held open"
-	@$(PYTHON) scripts/check_monitors.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/gate_monitor \
+	@$(PYTHON) scripts/check_monitors.py --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/gate_monitor \
 	    --sources $(filter-out %/crake_tile.v,$(OWN_RTL)) $(OWN_FAULTS)/gate_monitor/crake_tile.v
 
 # Pose buffer 1 written at each of its reads
@@ -275,7 +288,7 @@ fault-pose-monitor: $(OWN_RTL_READY)
 	@mkdir -p $(OWN_FAULTS)/pose_monitor
 	@patch -s -p1 -o - < tests/faults/pose_write_held.patch > $(OWN_FAULTS)/pose_monitor/crake_pose_store.v
 	@echo "fault: $(OWN_FAULTS)/pose_monitor/crake_pose_store.v holds a pose store whose buffer 1 write enable is held high"
-	@$(PYTHON) scripts/check_monitors.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/pose_monitor \
+	@$(PYTHON) scripts/check_monitors.py --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/pose_monitor \
 	    --sources $(filter-out %/crake_pose_store.v,$(OWN_RTL)) $(OWN_FAULTS)/pose_monitor/crake_pose_store.v
 
 # No reset on the tiles' result_valid registers: unknown for one cycle of the reset
@@ -338,12 +351,12 @@ fault-floorplan:
 # The object banks' wrapper of the ECO's patched copy without its scan-shift
 # guard, which the SRAM monitor sees in the shift run
 .PHONY: fault-sram-monitor
-fault-sram-monitor: $(ECO_RTL)/.patched
+fault-sram-monitor: $(OWN_RTL_READY)
 	@mkdir -p $(OWN_FAULTS)/sram_monitor
-	@patch -s -p1 -d $(ECO) -o - < tests/faults/sram_guard_removed.patch > $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v
+	@patch -s -p1 -d $(OWN_RTL_DIR)/.. -o - < tests/faults/sram_guard_removed.patch > $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v
 	@echo "fault: $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v holds an object bank wrapper that passes its enables straight to the macro"
-	@$(PYTHON) scripts/check_monitors.py --sram --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/sram_monitor \
-	    --sources $(filter-out %/crake_sram_256x128.v,$(ECO_RTL_SOURCES)) $(sort $(wildcard tb/models/*.v)) \
+	@$(PYTHON) scripts/check_monitors.py --sram --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/sram_monitor \
+	    --sources $(filter-out %/crake_sram_256x128.v,$(OWN_RTL_SOURCES)) $(sort $(wildcard tb/models/*.v)) \
 	    $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v
 
 # Faults planted in place
@@ -353,7 +366,7 @@ fault-sram-monitor: $(ECO_RTL)/.patched
 # built file, so it stops unless FAULT_COPY=yes is given: never give that in a
 # working tree.
 FAULT_COPY = no
-.PHONY: plant-copy plant-scan plant-sram-shift plant-flat-timing plant-crosstalk plant-vt plant-floorplan
+.PHONY: plant-copy plant-scan plant-sram-shift plant-flat-timing plant-crosstalk plant-vt plant-floorplan plant-drop-in
 
 plant-copy:
 	@test "$(FAULT_COPY)" = yes || { echo "fault: planting overwrites built files, and runs only with FAULT_COPY=yes in a copy"; exit 1; }
@@ -374,12 +387,13 @@ plant-crosstalk: plant-copy
 	@for corner in ss ff; do $(PYTHON) tests/faults/crosstalk_broadcast_coupling.py \
 	    $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef || exit 1; done
 
-# The release 1.1 top's netlist and chains in place of the ECO top's, as the
-# bad input of the SRAM shift check and of the SRAM guard proof
+# The release 1.1 top's netlist and chains in place of the checked top's, as
+# the bad input of the SRAM shift check and of the SRAM guard proof
+OWN_GUARDED_VIEWS = $(if $(OWN_ECO),$(ECO)/views,$(OWN_OCE_VIEWS))
 plant-sram-shift: plant-copy
-	@cp $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v $(ECO)/views/crake_oce.v
-	@cp $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.chains $(ECO)/views/crake_oce.chains
-	@echo "fault: $(ECO)/views holds the release 1.1 top's netlist and chains"
+	@cp $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v $(OWN_GUARDED_VIEWS)/crake_oce.v
+	@cp $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.chains $(OWN_GUARDED_VIEWS)/crake_oce.chains
+	@echo "fault: $(OWN_GUARDED_VIEWS) holds the release 1.1 top's netlist and chains"
 
 # The tile's final DEF
 plant-vt: plant-copy
@@ -391,3 +405,7 @@ plant-floorplan: plant-copy
 	@FAULT_INPUT=$(OWN_TILE_ODB) FAULT_OUTPUT=$(OWN_TILE_ODB) \
 	    $(PNR_RUN) tests/faults/move_pin.tcl > $(OWN_FAULTS)/floorplan/plant.log 2>&1 || { tail -20 $(OWN_FAULTS)/floorplan/plant.log; exit 1; }
 	@grep '^fault:' $(OWN_FAULTS)/floorplan/plant.log
+
+# The grade's top abstract with out_valid moved 2 um along the east edge
+plant-drop-in: plant-copy
+	@$(PYTHON) tests/faults/lef_move_pin.py $(OWN_DROP_IN_CANDIDATE) $(OWN_DROP_IN_CANDIDATE) out_valid 2

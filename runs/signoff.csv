@@ -38,3 +38,16 @@ crake_tile,setup_slack_ns,0.04762
 crake_tile,synth_cells,12411
 crake_tile,timed_endpoints,7396
 crake_tile,wire_length_um,89965
+crake_tile_1200,bench_cycles_per_trajectory,1024
+crake_tile_1200,cell_area_um2,2247.99
+crake_tile_1200,core_area_um2,3499.2
+crake_tile_1200,die_area_um2,3659.87
+crake_tile_1200,excepted_endpoints,0
+crake_tile_1200,exceptions,2
+crake_tile_1200,hold_slack_ns,0.008925
+crake_tile_1200,period_ns,0.833
+crake_tile_1200,power_mw,8.80613
+crake_tile_1200,setup_slack_ns,0.03559
+crake_tile_1200,synth_cells,13024
+crake_tile_1200,timed_endpoints,7396
+crake_tile_1200,wire_length_um,90940.5

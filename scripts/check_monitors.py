@@ -24,7 +24,6 @@ SRAM_BENCH = "tb/crake_oce_sram_monitor.sv"
 # The runs of the extra bench in the sign-off configurations
 RUNS = [["+test=reset"], ["+test=extremes"]]
 SHIFT_RUN = ["+test=shift"]
-PERIOD = "+period_ns=0.937"
 GATE_REPORT = re.compile(r"^gate monitor: (\d+) gates, (\d+) edges in reset seen open, "
                          r"(\d+) idle edges seen closed, (\d+) misses$")
 POSE_REPORT = re.compile(r"^pose monitor: (\d+) buffers, (\d+) edges with a write, (\d+) misses$")
@@ -105,6 +104,8 @@ def main():
     parser.add_argument("--simulator", required=True, help="command with {top} and {files}")
     parser.add_argument("--build", required=True, help="folder for the file list and the logs")
     parser.add_argument("--sources", nargs="+", required=True, help="design and model sources")
+    parser.add_argument("--period-ns", type=float, default=0.937,
+                        help="clock period of the bench runs, the grade's (default 0.937)")
     parser.add_argument("--sram", action="store_true",
                         help="bind the SRAM enable monitor too and add the scan shift run")
     args = parser.parse_args()
@@ -124,7 +125,7 @@ def main():
     failures = []
     for plusargs in runs:
         name = ",".join(arg.lstrip("+") for arg in plusargs)
-        status, lines = simulate.run(args.simulator, "crake_oce_tb", file_list, plusargs + [PERIOD],
+        status, lines = simulate.run(args.simulator, "crake_oce_tb", file_list, plusargs + [f"+period_ns={args.period_ns:g}"],
                                      build / f"{name}.log", PREFIX)
         for failure in judge(lines, status, args.sram, plusargs == SHIFT_RUN):
             failures.append(f"{name}: {failure}")

@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--output", required=True, help="hand-off folder")
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--committed", nargs="*", default=[], help="levels whose views are committed")
+    parser.add_argument("--grade", default="1.067 GHz", help="speed grade of the set, as its manifest names it")
+    parser.add_argument("--make-flags", default="", help="make flags that build the set, such as GRADE=1200")
     parser.add_argument("--folder", nargs="*", default=[],
                         help="LEVEL=FOLDER for a level built in a folder of another name, such as an ECO")
     args = parser.parse_args()
@@ -105,7 +107,8 @@ def main():
                 script = f"{script},scripts/handoff_assemble.py"
             else:
                 shutil.copyfile(source, target)
-            rows.append((f"{level}/{relative}", target, make_target.replace("LEVEL", folder.name), script))
+            target_name = make_target.replace("LEVEL", folder.name)
+            rows.append((f"{level}/{relative}", target, f"{args.make_flags} {target_name}".strip(), script))
             print(f"handoff: {level}/{relative}", flush=True)
     if missing:
         print(f"handoff: {len(missing)} built files are missing")
@@ -123,6 +126,7 @@ def main():
     with open(manifest, "w") as handle:
         handle.write("# crake-oce hand-off set\n")
         handle.write(f"commit {commit} {state}\n")
+        handle.write(f"grade {args.grade}\n")
         handle.write("\n# Built files, copied here by make handoff from the make target named\n")
         handle.write("# file, bytes, SHA-256, make target, script\n")
         for name, path, make_target, script in rows:

@@ -13,13 +13,13 @@ crake_oce_VIEWS_FF = $(OCE_TILE_VIEWS)/crake_tile_ff.lib $(crake_oce_SRAM_LIBERT
 crake_oce_LEFS = $(OCE_TILE_VIEWS)/crake_tile.lef $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram_256x64.lef
 
 # Synthesis reads the tile's own file only for its ports, as a black box
-crake_oce_SOURCES = $(filter-out rtl/crake_tile_%.v,$(sort $(wildcard rtl/*.v)))
+crake_oce_SOURCES = $(call grade_rtl,$(filter-out rtl/crake_tile_%.v,$(sort $(wildcard rtl/*.v))))
 crake_oce_BLACKBOXES = crake_tile
-crake_oce_SYNTH_SDC = constraints/crake_oce_func.sdc
-crake_oce_FLOW_SDC = constraints/crake_oce_clocks.sdc
-crake_oce_SDC_FILES = constraints/crake_oce_clocks.sdc
-crake_oce_SDC_func = constraints/crake_oce_func.sdc
-crake_oce_SDC_shift = constraints/crake_oce_shift.sdc
+crake_oce_SYNTH_SDC = constraints/crake_oce$(GRADE_SDC)_func.sdc
+crake_oce_FLOW_SDC = constraints/crake_oce$(GRADE_SDC)_clocks.sdc
+crake_oce_SDC_FILES = constraints/crake_oce$(GRADE_SDC)_clocks.sdc
+crake_oce_SDC_func = constraints/crake_oce$(GRADE_SDC)_func.sdc
+crake_oce_SDC_shift = constraints/crake_oce$(GRADE_SDC)_shift.sdc
 crake_oce_DENSITY = 0.6
 
 # Keep 20 ps of setup in the repairs after global route. Counting each
@@ -98,12 +98,12 @@ crake_oce-gds: $(OCE_FINAL)/crake_oce.gds
 # constraints without the input drivers, whose delay a timing model would
 # count into every arc.
 OCE_MODEL_SDC = $(OCE_VIEWS)/model
-$(OCE_MODEL_SDC)/crake_oce_clocks.sdc: constraints/crake_oce_clocks.sdc
+$(OCE_MODEL_SDC)/crake_oce_clocks.sdc: $(crake_oce_SDC_FILES)
 	@mkdir -p $(@D)
 	@sed '/set_driving_cell/d' $< > $@
-$(OCE_MODEL_SDC)/crake_oce_func.sdc: constraints/crake_oce_func.sdc
+$(OCE_MODEL_SDC)/crake_oce_func.sdc: $(crake_oce_SDC_func)
 	@mkdir -p $(@D)
-	@sed 's#constraints/crake_oce_clocks.sdc#$(OCE_MODEL_SDC)/crake_oce_clocks.sdc#' $< > $@
+	@sed 's#$(crake_oce_SDC_FILES)#$(OCE_MODEL_SDC)/crake_oce_clocks.sdc#' $< > $@
 OCE_VIEW_INPUTS = $(OCE_FINAL)/crake_oce.odb $(call layout_inputs,crake_oce)
 
 # Write each corner's timing view in a session of its own

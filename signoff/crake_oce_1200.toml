@@ -1,0 +1,208 @@
+# The top level of the 1.2 GHz speed grade, built with make GRADE=1200 in
+# build/1200/ from the grade's copy of the RTL, which holds the release's SRAM
+# scan-shift guard, and its own constraints, with the grade's tile inside
+include = ["signoff/crake_oce_1200.limits.toml", "signoff/crake_oce_bumps.toml"]
+design = "designs/crake_oce_1200.json"
+patience = 3
+
+# The tile's views and GDS as its own flow writes them. A run can point them
+# elsewhere with -D.
+[vars]
+tile_views = "build/1200/crake_tile/views"
+tile_final = "build/1200/crake_tile/final"
+
+[files]
+synth = "build/1200/crake_oce/synth/crake_oce.v"
+def = "build/1200/crake_oce/final/crake_oce.def"
+gds = "build/1200/crake_oce/final/crake_oce.gds"
+
+# Drivers and loads of every port, and the budgets that the locked limits
+# leave open: the reset comes with the west stream, scan ports take 40% of
+# the period in each mode, and the streams keep their budgets in shift
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3332]
+output_ns = [0.0, 0.3332]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["in_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crake_oce_1200_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crake_oce_1200_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "crake_tile"
+lef = "$tile_views/crake_tile.lef"
+gds = "$tile_final/crake_tile.gds"
+lib = { slow = "$tile_views/crake_tile_ss.lib", typical = "$tile_views/crake_tile_tt.lib", fast = "$tile_views/crake_tile_ff.lib" }
+# the grade's tile is signed off as crake_tile_1200
+report = "build/signoff/crake_tile_1200/report.json"
+
+# scan chains of the top are stitched in the layout; tile chains pass through
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement; the RTL declares the ports and ties the top's own scan_out bits low"
+
+# The top bit of the result word is always zero
+[[allow]]
+what = "constant_output"
+names = ["out_data[63]"]
+reason = "bit 63 of the result word is zero by the interface definition, so the egress ties it low"
+
+# The bench with three monitors bound into macros and cells: the tile clock
+# gates and the pose buffers as at the frozen top, and the SRAM enables, which
+# must be low at every edge while scan_en is high. The shift run raises scan_en
+# in mid-traffic. The monitors reach inside the design, so they run in an extra
+# bench, which the mutant draws count outside a release.
+[[extra_bench]]
+top = "crake_oce_tb"
+files = ["tb/crake_oce_tb.sv", "tb/crake_oce_gate_monitor.sv", "tb/crake_oce_pose_monitor.sv",
+         "tb/crake_oce_sram_monitor.sv"]
+plusargs = ["+test=reset", "+test=extremes", "+test=shift"]
+
+# Deliberate faults
+#
+# Each is planted in the faults check's copy of the project and build, and
+# must turn one of the project's own checks from PASS to FAIL. The plant-NAME
+# targets of own.mk overwrite a built file of that copy. Files over 1 MB that
+# a check reads are named under needs, since a large build is copied in part.
+
+# A second register stage in the result repeater
+[[fault]]
+name = "latency"
+patch = "tests/faults/latency_result_stage.patch"
+command = "make GRADE=1200 check-latency"
+says = "final update to out_valid takes 6 cycles"
+
+# The tile clock gate held open, which the gate monitor of the extra bench
+# sees in the idle cycles at the end of each run
+[[fault]]
+name = "gate_monitor"
+patch = "tests/faults/gate_held_open.patch"
+command = "make GRADE=1200 check-monitors"
+says = "gated clock open at an edge with every tile idle"
+
+# Pose buffer 1 written at each of its reads, which the pose buffer monitor
+# of the extra bench sees as a write to one buffer alone
+[[fault]]
+name = "pose_monitor"
+patch = "tests/faults/pose_write_held.patch"
+command = "make GRADE=1200 check-monitors"
+says = "written alone"
+
+# The object banks' guard taken out of the grade's patched copy. The patch
+# applies to that copy alone, so it is a build step, and the copy's stamp is
+# renewed so that make keeps the fault.
+[[fault]]
+name = "sram_monitor"
+build = "patch -s -p1 -d build/1200 < tests/faults/sram_guard_removed.patch && touch build/1200/rtl/.patched"
+command = "make GRADE=1200 check-monitors"
+says = "at an edge with scan_en high"
+
+# The release 1.1 top, without the guard, in place of the grade's top: the
+# SRAM shift check's bad input
+[[fault]]
+name = "sram_shift"
+build = "make GRADE=1200 plant-sram-shift FAULT_COPY=yes"
+command = "make GRADE=1200 check-sram-shift"
+says = "SRAM SHIFT FAIL"
+needs = ["build/1200/crake_oce/final/crake_oce.def", "build/1200/crake_oce/final/crake_oce.odb",
+         "build/1200/crake_oce/views/crake_oce.v", "build/1200/crake_oce/views/crake_oce.chains",
+         "build/crake_oce/views/crake_oce.v", "build/crake_oce/views/crake_oce.chains",
+         "build/1200/crake_tile/views/crake_tile.v", "build/1200/crake_tile/views/crake_tile.chains"]
+
+# The release 1.1 top in place of the grade's top: the SRAM guard proof's bad
+# input
+[[fault]]
+name = "sram_guard"
+build = "make GRADE=1200 plant-sram-shift FAULT_COPY=yes"
+command = "make GRADE=1200 check-sram-guard"
+says = "SRAM GUARD FAIL"
+needs = ["build/1200/crake_oce/final/crake_oce.def", "build/1200/crake_oce/final/crake_oce.odb",
+         "build/1200/crake_oce/views/crake_oce.v", "build/crake_oce/views/crake_oce.v",
+         "build/1200/crake_tile/views/crake_tile_ss.lib"]
+
+# The grade's top abstract with one pin moved: the drop-in check's bad input
+[[fault]]
+name = "drop_in"
+build = "make GRADE=1200 plant-drop-in FAULT_COPY=yes"
+command = "make GRADE=1200 check-drop-in"
+says = "FAIL pin out_valid moved"
+needs = ["build/1200/crake_oce/views/abstract/crake_oce.lef", "views/crake_oce/crake_oce.lef"]
+
+# Every wire of the tile ten times heavier, at both corners. The clean and
+# the broken flat timing runs take over a minute together, so this one runs
+# only at a release.
+[[fault]]
+name = "flat_timing"
+build = "make GRADE=1200 plant-flat-timing FAULT_COPY=yes"
+command = "make GRADE=1200 check-flat-timing"
+says = "FAIL func ss setup slack"
+release = true
+needs = ["build/1200/crake_oce/final/crake_oce.def", "build/1200/crake_oce/final/crake_oce.odb",
+         "build/1200/crake_oce/views/crake_oce.v", "build/1200/own/netlist/crake_oce.v", "build/1200/crake_tile/views/crake_tile.v",
+         "build/1200/crake_oce/views/crake_oce_ss.spef", "build/1200/crake_oce/views/crake_oce_ff.spef",
+         "build/1200/own/timing/crake_oce_ss.spef", "build/1200/own/timing/crake_oce_ff.spef",
+         "build/1200/crake_tile/views/crake_tile_ss.spef", "build/1200/crake_tile/views/crake_tile_ff.spef"]
+
+# The row broadcasts' couplings five times larger in the top's parasitics. The
+# clean and the broken bound take three minutes together, so this one runs
+# only at a release.
+[[fault]]
+name = "crosstalk"
+build = "make GRADE=1200 plant-crosstalk FAULT_COPY=yes"
+command = "make GRADE=1200 check-crosstalk"
+says = "CROSSTALK FAIL"
+release = true
+needs = ["build/1200/crake_oce/final/crake_oce.def", "build/1200/crake_oce/final/crake_oce.odb",
+         "build/1200/crake_oce/views/crake_oce.v", "build/1200/own/netlist/crake_oce.v", "build/1200/crake_tile/views/crake_tile.v",
+         "build/1200/crake_oce/views/crake_oce_ss.spef", "build/1200/crake_oce/views/crake_oce_ff.spef",
+         "build/1200/own/timing/crake_oce_ss.spef", "build/1200/own/timing/crake_oce_ff.spef",
+         "build/1200/crake_tile/views/crake_tile_ss.spef", "build/1200/crake_tile/views/crake_tile_ff.spef"]
+
+# SRAM power at the grade's access rate: the specification's 6 mW a bank and
+# 3 mW a pose buffer at 1.067 GHz, times 1.2/1.067 (doc/specification.rst)
+[power]
+macro_mw.fakeram_256x128 = 6.75
+macro_mw.fakeram_256x64 = 3.375
