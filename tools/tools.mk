@@ -51,8 +51,8 @@ define equiv_job
   echo "log_file: 'equivalence.log'"; } > $(1)
 endef
 
-# Four-state run of the top-level bench: $(call bench_sim,PLUSARGS)
-bench_sim = $(SIM_RUN) -Irtl $(sort $(wildcard rtl/*.v)) $(wildcard tb/models/*.v) tb/crake_oce_tb.sv --top crake_oce_tb $(1) +period_ns=0.937
+# Four-state run of the top-level bench on the grade's RTL: $(call bench_sim,PLUSARGS)
+bench_sim = $(SIM_RUN) -I$(GRADE_RTL) $(GRADE_RTL_SOURCES) $(wildcard tb/models/*.v) tb/crake_oce_tb.sv --top crake_oce_tb $(1) +period_ns=$(GRADE_PERIOD_NS)
 
 # Each tool that the build names is installed
 .PHONY: tools-present
