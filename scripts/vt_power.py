@@ -11,21 +11,28 @@ from pathlib import Path
 
 CLASSES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
-PERIOD_PS = 937.0
-MARGIN_PS = 0.05 * PERIOD_PS
+
+# Each grade's levels: sign-off name, build folder and module, and its period
+GRADES = {
+    "1067": {"period_ps": 937.0, "suffix": "", "levels": [
+        ("crake_tile", "crake_tile", "crake_tile"), ("crake_oce_eco", "crake_oce_eco", "crake_oce")]},
+    "1200": {"period_ps": 833.0, "suffix": "_1200", "levels": [
+        ("crake_tile_1200", "1200/crake_tile", "crake_tile"), ("crake_oce_1200", "1200/crake_oce", "crake_oce")]},
+}
+TESTS_PER_CYCLE = 16
 
 
-def level_inputs(level, build, platform):
+def level_inputs(level, folder, module, grade, build, platform):
     signoff = build / "signoff" / level
     inputs = {
-        "VT_DESIGN": level,
-        "VT_NETLIST": build / level / "views" / f"{level}.v",
-        "VT_SDC": Path("constraints") / f"{level}_func.sdc",
+        "VT_DESIGN": module,
+        "VT_NETLIST": build / folder / "views" / f"{module}.v",
+        "VT_SDC": Path("constraints") / f"{module}{grade['suffix']}_func.sdc",
         "VT_ACTIVITY": signoff / "activity" / "activity.tcl",
     }
     views = {"ss": [], "tt": []}
-    if level == "crake_oce":
-        tile_views = build / "crake_tile" / "views"
+    if module == "crake_oce":
+        tile_views = build / Path(folder).parent / "crake_tile" / "views"
         sram_views = [platform / "lib" / "NLDM" / f"fakeram_{size}.lib" for size in ("256x128", "256x64")]
         views = {corner: [tile_views / f"crake_tile_{corner}.lib"] + sram_views for corner in views}
     return signoff, inputs, views
@@ -76,7 +83,7 @@ def add(total, values):
     return [sum(pair) for pair in zip(total, values)]
 
 
-def summarize(level, power_rows, slack_rows):
+def summarize(level, power_rows, slack_rows, margin_ps):
     classes = {}
     macros = {}
     for name, (cell, internal, switching, leakage, total) in power_rows.items():
@@ -102,17 +109,17 @@ def summarize(level, power_rows, slack_rows):
         # Bin by slack: under 5% of the period, under 10%, more, or on no timed path
         if not slack or slack.lower() in ("inf", "-inf"):
             entry["bins"][3] += 1
-        elif float(slack) < MARGIN_PS:
+        elif float(slack) < margin_ps:
             entry["bins"][0] += 1
             entry["near_mw"] = add(entry["near_mw"], values)
-        elif float(slack) < 2 * MARGIN_PS:
+        elif float(slack) < 2 * margin_ps:
             entry["bins"][1] += 1
         else:
             entry["bins"][2] += 1
     return classes, macros
 
 
-def print_level(level, classes, macros, figures):
+def print_level(level, classes, macros, figures, margin_ps):
     print(f"\n{level}: power at TT on the workload in mW (internal, switching, leakage, total), and leakage at SS")
     cells_total = [0.0] * 4
     for flavour in ("RVT", "LVT", "SLVT"):
@@ -128,7 +135,7 @@ def print_level(level, classes, macros, figures):
     print(f"  sign-off figures: power_mw {figures['power_mw']:.4f}, macro_power_mw {figures['macro_power_mw']:.4f}, "
           f"leakage_power_mw {figures['leakage_power_mw']:.5f}")
 
-    print(f"{level}: cells by worst setup slack at SS, under {MARGIN_PS:.2f} ps, under {2 * MARGIN_PS:.2f} ps, "
+    print(f"{level}: cells by worst setup slack at SS, under {margin_ps:.2f} ps, under {2 * margin_ps:.2f} ps, "
           f"more, on no timed path")
     for flavour in ("RVT", "LVT", "SLVT"):
         roles = classes.get(flavour, {})
@@ -144,26 +151,34 @@ def print_level(level, classes, macros, figures):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--levels", nargs="+", default=["crake_tile", "crake_oce"])
+    parser.add_argument("--grade", choices=sorted(GRADES), default="1067")
     parser.add_argument("--build", type=Path, default=Path("build"))
     parser.add_argument("--out", type=Path, default=Path("build/vt_power"))
     parser.add_argument("--timer", default="sta -no_splash -exit")
     args = parser.parse_args()
 
+    grade = GRADES[args.grade]
+    margin_ps = 0.05 * grade["period_ps"]
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
     args.out.mkdir(parents=True, exist_ok=True)
-    summary = {}
-    for level in args.levels:
-        signoff, inputs, views = level_inputs(level, args.build, platform)
+    summary = {"grade": args.grade, "period_ps": grade["period_ps"], "levels": {}}
+    for level, folder, module in grade["levels"]:
+        signoff, inputs, views = level_inputs(level, folder, module, grade, args.build, platform)
         report = signoff / "report.json"
         if not report.is_file():
             raise SystemExit(f"vt: missing input {report}")
         figures = json.loads(report.read_text())["figures"]
         power_rows = read_rows(run_corner(level, "tt", args, signoff, inputs, views))
         slack_rows = read_rows(run_corner(level, "ss", args, signoff, inputs, views))
-        classes, macros = summarize(level, power_rows, slack_rows)
-        print_level(level, classes, macros, figures)
-        summary[level] = {"classes": classes, "macros": macros, "figures": {
+        classes, macros = summarize(level, power_rows, slack_rows, margin_ps)
+        print_level(level, classes, macros, figures, margin_ps)
+
+        # Energy of one separating-axis test: each tile runs one a cycle in the workload
+        tests_per_ns = (TESTS_PER_CYCLE if module == "crake_oce" else 1) * 1e3 / grade["period_ps"]
+        energy_pj = figures["power_mw"] / tests_per_ns
+        print(f"{level}: {figures['power_mw']:.2f} mW at TT, {energy_pj:.3f} pJ a separating-axis test "
+              f"at {TESTS_PER_CYCLE if module == 'crake_oce' else 1} a cycle of {grade['period_ps']:.0f} ps")
+        summary["levels"][level] = {"classes": classes, "macros": macros, "energy_pj": energy_pj, "figures": {
             key: figures[key] for key in figures if key.endswith("_mw") or key in ("setup_slack_ns", "workload_ns")}}
     (args.out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"\nvt: summary in {args.out / 'summary.json'}")
