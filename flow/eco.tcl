@@ -9,6 +9,19 @@ set block [ord::get_db_block]
 set setup_margin $env(FLOW_SETUP_MARGIN)
 set hold_margin 6
 
+# A level can repair its functional setup a second time with every coupling
+# counted more than once, as the crosstalk bound counts them, so that its long
+# nets get drivers that a neighbour's switching cannot slow past the period
+set setup_coupling 1
+if {[info exists env(FLOW_SETUP_COUPLING)]} {
+    set setup_coupling $env(FLOW_SETUP_COUPLING)
+}
+proc read_coupled_parasitics {spef factor} {
+    foreach corner $::corners {
+        read_spef -corner $corner -coupling_reduction_factor $factor $spef
+    }
+}
+
 # Time the routed wires as extracted
 extract_for_timing $env(FLOW_OUTPUT).before.spef
 report_worst_slack -max
@@ -29,6 +42,16 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair the functional paths again with the couplings scaled, scan_en held
+# at 0 as the functional mode holds it, then go back to the extracted wires
+if {$setup_coupling != 1} {
+    set_case_analysis 0 [get_ports scan_en]
+    read_coupled_parasitics $env(FLOW_OUTPUT).before.spef $setup_coupling
+    repair_timing -setup -setup_margin $setup_margin
+    unset_case_analysis [get_ports scan_en]
+    read_coupled_parasitics $env(FLOW_OUTPUT).before.spef 1
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -27,6 +27,12 @@ crake_oce_DENSITY = 0.6
 # paths within a few ps of zero even with the long wires spaced.
 crake_oce_SETUP_MARGIN = 20
 
+# In the 1.2 GHz grade the ECO stage repairs the functional paths again with
+# every coupling counted 2.5 times. The row broadcasts lost up to 150 ps to the
+# crosstalk bound's doubled couplings, and a repair at twice still left ends
+# below zero once the changed nets were routed again.
+crake_oce_SETUP_COUPLING = $(if $(GRADE_SDC),2.5)
+
 $(eval $(call synthesis,crake_oce))
 $(eval $(call layout_stage,crake_oce,2_floorplan,flow/floorplan.tcl,$(OCE)/synth/crake_oce.v,flow/crake_oce/floorplan.tcl flow/crake_oce/macros.tcl))
 $(eval $(call layout_stage,crake_oce,3_pins,flow/pins.tcl,$(OCE)/2_floorplan.odb,flow/crake_oce/pins.tcl))
