@@ -289,3 +289,86 @@ the requirements and the plan.
        band, beside the guard nearest to the tree, replaced one for each
        SRAM after the first trial moved 1,041 nets.
      - sign-off ``electrical`` (slew and capacitance); eco-1's trials
+
+Review of the 1.2 GHz speed grade
+---------------------------------
+
+The grade's plan (the specification's section on the 1.2 GHz speed grade,
+with the trial run grade1200-trial-1) was reviewed by a reviewer who saw only
+the requirements, the grade's requirements and that plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The layout times ``scan_en`` at 833 ps against its 333.2 ps budget, so
+       every endpoint that failed after the trial's global-route repair
+       (315) started at ``scan_en``, which sign-off does not time in
+       functional mode, and the functional paths kept only 1.9 ps there
+       against the released plan's 20 ps.
+     - medium
+     - ``scan_en`` stays free in the layout, so that the shift paths get hold
+       repair. The ECO stage repairs the functional paths a second time with
+       ``scan_en`` held at 0 (see G2). The cell ceiling counts the
+       synthesized netlist (20,643 cells against 32,000).
+     - sign-off ``slack`` and ``size`` of ``crake_oce_1200``; run
+       grade1200-route-1
+   * - G2
+     - The plan's crosstalk margin of about 67 ps cannot hold when the top's
+       worst routed path keeps 21.8 ps. The bound on the trial's routed top
+       gave -42.6 ps on the northern row's west load bus, which lost 150 ps
+       to doubled couplings behind an INVx1 and BUFx2 repeaters.
+     - medium
+     - The grade's ECO stage repairs the functional paths again with every
+       coupling counted 2.5 times, then routes the changed nets. At twice,
+       the rerouted nets still left six ends below zero.
+     - own check ``crosstalk`` on ``crake_oce_1200``; run
+       grade1200-route-1
+   * - G3
+     - The tile's placed cell area is 62.1% of its core against a placement
+       density of 0.60, and the outline goal leaves no room to grow it.
+     - medium
+     - No change. Global placement sees 50.4% of the free area (its least
+       feasible density is 0.504), so 0.60 holds. The routed tile is at
+       64.7% against the floorplan check's band of 55% to 65%, a thin
+       margin that the README lists.
+     - own check ``floorplan``; ``crake_tile-check-routed`` (bit-slice
+       slots) on ``crake_tile_1200``
+   * - G4
+     - Static IR was not analysed for the grade, whose logic draws at least
+       1.16 times the tile's current, so the shares hold only if the
+       released drops were below 0.69% and 1.96%.
+     - medium
+     - None needed. The released drops were 0.22% and 1.62%, and the grade
+       is analysed at the workload's activity at 833 ps with the SRAMs at
+       6.75 mW and 3.375 mW.
+     - sign-off ``ir`` of both levels of the grade
+   * - G5
+     - The plan did not name the drop-in check, the locked bench or the SRAM
+       guard's checks, while the grade's pins and guard come from a new
+       placement and a new netlist.
+     - medium
+     - The specification names all three. The drop-in check compares the
+       top's abstract with release 1.2's committed one, pin by pin.
+     - own checks ``drop-in``, ``sram-shift``, ``sram-guard``; fault
+       ``drop_in``; sign-off ``bench`` with the locked bench
+   * - G6
+     - The 22.3 ps at the pose SRAM's address pin rests on a typical-only
+       view, and "under 5% of the period, so no stage was pipelined" does
+       not follow.
+     - low
+     - Reworded, the figure is marked as an estimate, and the pose buffer's
+       address path is named as the first to get a register.
+     - sign-off ``slack`` of ``crake_oce_1200``
+   * - G7
+     - The plan's ratio 1.2/1.067 gives 6.748 mW and 3.374 mW, not the
+       required 6.75 mW and 3.375 mW.
+     - low
+     - The ratio is given as 1.125, the ratio of the periods.
+     - ``[power]`` of ``signoff/crake_oce_1200.toml`` (6.75, 3.375)

@@ -51,6 +51,38 @@ against its commit when the set was built. ``make model-test`` runs the
 model's self-test, and ``make sim RUN=+test=workload`` runs one testbench run
 in the simulator.
 
+Speed grades
+------------
+
+The macro comes in two grades, with one hand-off set each. ``make handoff``
+builds and reads back the 1.067 GHz set in ``build/handoff/`` and then the
+1.2 GHz set in ``build/1200/handoff/`` (``make GRADE=1200 handoff`` builds
+that one alone). The manifest's ``grade`` line names the grade, and its make
+targets carry ``GRADE=1200`` for the faster one.
+
+============================= ============================= =============================
+Item                          1.067 GHz grade               1.2 GHz grade
+============================= ============================= =============================
+Sign-off levels               ``crake_tile``, ``crake_oce`` ``crake_tile_1200``,
+                              (ECO top ``crake_oce_eco``)   ``crake_oce_1200``
+``clk`` in functional mode    937 ps                        833 ps
+Timing views and SPEF         this grade's layouts          this grade's layouts
+Constraints in ``sdc/``       937 ps, scan ports 374.8 ps   833 ps, scan ports 333.2 ps
+Top's layout                  release 1.1's top with the    placed and routed anew from
+                              guard ECO                     the guarded RTL
+Committed views               ``views/crake_oce/``          none
+============================= ============================= =============================
+
+Both grades have the same function, which is release 1.2's with the SRAM
+scan-shift guard, and the same outline (421.2 x 280.8 um), pins, pin layers
+and pin shapes, which the 1.2 GHz grade's drop-in check holds to release
+1.2's committed abstract. The cell names stay ``crake_oce`` and
+``crake_tile`` in both, with the same ports and the same 152 scan chains
+between the same ports, so the SoC's netlist and floorplan take either grade.
+The chains' flop order differs, because each grade's layout stitched its own
+chains, so use the ``scan/`` files of the grade that you integrate. Do not mix
+the files of the two sets.
+
 Corners and modes
 -----------------
 
@@ -210,7 +242,7 @@ and their timing views are typical only. Timing through them is an estimate.
 Committed views
 ---------------
 
-``views/crake_oce/`` holds the top's abstract, its functional timing views at
+``views/crake_oce/`` holds the 1.067 GHz top's abstract, its functional timing views at
 SS and FF and its scan chains, as ``make handoff-commit`` copies them from the
 set. The shift views are not committed. The
 top's sign-off compares them with the copies just built, so a new layout fails

@@ -420,7 +420,8 @@ crake_oce   M1 to M7          rails, M5 to M7 straps, M8/M9   2.2%
 The two shares add to the 3% budget, because a tile's own drop comes on top
 of the top level's drop at its supply pins. The top is fed at 40 bump sites on
 the M9 straps at a 50 um pitch, alternating VDD and VSS. For IR analysis each
-object bank draws 6 mW and each pose buffer 3 mW.
+object bank draws 6 mW and each pose buffer 3 mW at 1.067 GHz, and 6.75 mW and
+3.375 mW at 1.2 GHz, since their power scales with the access rate.
 
 Vt mix
 ------
@@ -431,6 +432,98 @@ Design for SoCs" (Zyuban and Strenski, section I, hardware intensity), SLVT
 goes to the cells on the paths with the least slack rather than to whole
 stages, and repair keeps each cell's threshold voltage. The first placement
 gave 14.5% SLVT in the tile and 0.2% in the top.
+
+The 1.2 GHz speed grade
+-----------------------
+
+A second grade of the block runs synchronous with a 9,600 MT/s memory fabric,
+at that rate divided by eight: 1.2 GHz, or 833 ps. It is a drop-in
+replacement for the 1.067 GHz grade. Its function is release 1.2's, with the
+SRAM scan-shift guard, and it keeps the outline, the tile's outline and
+placements, the pins with their names, layers, shapes and places, the scan
+chains' ports and the cell names ``crake_oce`` and ``crake_tile``, so the
+SoC's floorplan and netlist stay the same. Its levels are ``crake_tile_1200``
+and ``crake_oce_1200``, built with ``make GRADE=1200`` into ``build/1200/``.
+
+================================= ========================= =========================
+Item                              1.067 GHz grade           1.2 GHz grade
+================================= ========================= =========================
+``clk`` period in ``func``        937 ps                    833 ps
+``clk`` period in ``shift``       10 ns                     10 ns
+West and east stream budgets      375 ps, 470 ps            375 ps, 470 ps
+Scan port budget in ``func``      374.8 ps                  333.2 ps
+Tile port budgets                 300 ps in, 420 ps out     300 ps in, 420 ps out
+Object bank power for IR analysis 6 mW                      6.75 mW
+Pose buffer power for IR analysis 3 mW                      3.375 mW
+RTL                               ``rtl/``, guard as an ECO copy with the guard
+Constraints                       ``crake_*_func.sdc``      ``crake_*_1200_func.sdc``
+================================= ========================= =========================
+
+Every other target is the same in both grades: the uncertainties, OCV,
+corners, skew, latency, scan, Vt mix, IR shares, outline, channels, layers and
+bit-slice placement. The stream budgets are the neighbours' own delays and do
+not scale with the grade. The tile's port budgets are wire, repeater and skew
+figures of the top's floorplan, which the grade keeps. At 833 ps they leave
+505 ps from a tile input to its first register and 385 ps from a result
+register to the tile's pins, and both are a register and a wire. An SRAM's
+power scales with its access rate, one access a cycle at full rate, so the
+IR analysis takes the 1.067 GHz figures times 1.125, the ratio of the
+periods (937 ps to 833 ps). The logic's power in that analysis comes from the
+workload's activity at 833 ps.
+
+The grade reads a copy of the RTL in ``build/1200/rtl/``: ``rtl/`` with the
+guard patch of ``eco/``, then the grade's own patches in ``grade/``, in the
+order of their names. A patch was chosen over parameters because the released
+levels read ``rtl/`` as committed, and the top's design instantiates the tile
+without a parameter override. A patch leaves every file that the released
+grade reads unchanged, so its netlists and layouts cannot move. The trial at
+833 ps (``runs/grade1200-trial-1.rst``) needed no RTL change, and ``grade/``
+holds no patch. The grade's RTL is therefore exactly the released ECO top's.
+
+Synthesis, placement and repair run with the released scripts and settings
+at the tighter clock. Synthesis takes the speed from SLVT cells and larger
+drives. At placement every class of path kept positive slack: 29 ps in the
+tile (T1 sine into the T2 projection) and 22 ps in the top (a pose buffer's
+read address into its SRAM). The top's figure is an estimate, because the
+SRAMs have typical-only views. No stage was pipelined, so both latency bounds
+keep their two and zero spare cycles (15 of 17, 5 of 5). If an SRAM view at
+SS takes that margin, the pose buffer's address path is the first to get a
+register. The row repeaters keep 150 ps and the SRAM read with the bank
+rotation 267 ps, so both keep their register counts. The tile's SLVT share
+rose from 14.5% to 18.8% at placement, against the 28% limit. Throughput
+stays at 1,024 cycles a trajectory a tile, which is 853 ns at 833 ps.
+
+The layout reads the clocks file with ``scan_en`` free, as in the released
+grade, so that the shift paths get hold repair. It therefore also times
+``scan_en`` at 833 ps, against the 333.2 ps port budget, and the repairs
+serve those paths beside the functional ones. Sign-off holds ``scan_en`` at 0
+in functional mode and times it at 10 ns in shift mode.
+
+The row broadcasts lose most to coupling. At the trial's routed top, the
+load bus of the northern row into its outer west tile kept 108 ps as
+extracted and lost 150 ps with every coupling counted twice, because weak
+drivers (an INVx1 and BUFx2 repeaters) drive 14 to 22 fF of wire. The
+grade's ECO stage therefore repairs the functional paths a second time with
+``scan_en`` held at 0 and every coupling counted 2.5 times, and then hold
+with the couplings as extracted (``crake_oce_SETUP_COUPLING``). The estimate
+counts them twice, and the extra half covers the changes to the couplings
+when the repaired nets are routed again. The released grade repairs as
+extracted.
+
+Both grades are held to the same checks: the sign-off command with the
+locked limits and the locked testbench of release 1.2, run unchanged, and
+the own checks of the verification plan, with the SRAM shift check and the
+SRAM guard proof. The 1.2 GHz top also has a drop-in check, which compares
+its abstract with release 1.2's committed one, pin by pin, for the size and
+each pin's name, direction, use, layers and shapes.
+
+Hold at FF keeps the released margin: the repairs hold 6 ps, and the tile's
+sign-off hold at the trial's routed database was 8.9 ps at FF. Flat timing
+read hold inside a tile 4 to 6 ps worse than the tile alone in the released
+grade's closure, so the own flat timing check decides whether the tile's
+hold margin must rise. More SLVT cells shorten the fast corner's data paths
+and clock-to-output together, so the hold repairs may add buffers, which
+the cell ceilings (52,000 and 32,000) leave room for.
 
 RTL freeze
 ----------

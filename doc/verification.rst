@@ -716,9 +716,53 @@ fault ``sram_guard``) all 20 enable pins differ:
 
 A copy of the ECO top's netlist with one guard bypassed (pose buffer 1's
 ``ce_in`` connected to its AND gate's A input) failed with that one pin listed.
-That copy was made by hand in a scratch folder and is not a committed fault.
+That copy was made in a scratch folder and is not a committed fault.
 
 ``OWN_SRAM_GUARD_NETLIST`` and ``OWN_SRAM_GUARD_BUILD`` on the make command line
 run the proof on another netlist. The proof reads the cells at SS, the SRAMs'
 views and the tile's SS view for their pins and functions. It is a logic
 proof: it says nothing of timing, of glitches, or of the SRAMs' read data.
+
+The 1.2 GHz grade
+-----------------
+
+The grade is verified with the same testbench, the same cases and the same
+own checks as the released grade. Its sign-off configurations run every bench
+run of the table with ``+period_ns=0.833`` on the grade's copy of the RTL,
+which holds the SRAM guard, and on its netlists. ``make GRADE=1200
+own-checks`` runs the own checks on the grade's tile and top, the SRAM shift
+check and the SRAM guard proof among them, and adds the drop-in check.
+
+The drop-in check (``scripts/check_drop_in.py``, ``make GRADE=1200
+check-drop-in``) compares the grade's top abstract,
+``build/1200/crake_oce/views/abstract/crake_oce.lef``, with release 1.2's
+committed abstract, ``views/crake_oce/crake_oce.lef``. It fails on a
+different size, on a pin that either abstract lacks, and on any pin whose
+direction, use, layers or shapes differ, and it fails when either file has
+no such macro, no size or a pin without shapes. On the layout of run
+grade1200-route-1:
+
+.. code-block:: text
+
+   drop-in: size 421.2 x 280.8 um, 505 pins, 2351 pin shapes; released 505 pins
+   DROP-IN PASS
+
+With ``out_valid`` moved 2 um north in the grade's abstract (the grade's
+fault ``drop_in``, ``tests/faults/lef_move_pin.py``):
+
+.. code-block:: text
+
+   drop-in: FAIL pin out_valid moved or reshaped: M4 421.116 162.032 421.2 162.056, released M4 421.116 160.032 421.2 160.056
+   DROP-IN FAIL
+
+The check compares abstracts only. It does not read the GDS, and it does not
+compare obstructions, which differ between the grades.
+
+The grade's faults are the released ones, planted in the grade's build:
+``reset_x``, ``scan``, ``vt`` and ``floorplan`` for the tile, and
+``latency``, ``gate_monitor``, ``pose_monitor``, ``sram_monitor``,
+``sram_shift``, ``sram_guard``, ``drop_in``, ``flat_timing`` and
+``crosstalk`` for the top. The bad input of ``sram_shift`` and ``sram_guard``
+is release 1.1's top from the released grade's build, whose SRAM enables are
+not held off.
+

@@ -32,6 +32,11 @@ release-1.0    both       sign-off        0 (+47.6) 0          +10.1 0        0 
 release-1.1    both       sign-off        0 (+47.6) 0          +10.1 0        0       2,196 / 4,901
 eco-1          ECO top    sign-off        +147.2    0          +10.1 0        0       4,903
 release-1.2    all three  sign-off        0 (+47.6) 0          +10.1 0        0       2,196 / 4,903
+g1200-trial-1  tile 1200  placement       0 (+29.3) 0          +0.5  not run  not run 2,172
+g1200-trial-1  top 1200   placement       0 (+22.3) 0          +1.1  not run  not run 4,575
+g1200-trial-1  top 1200   routed          0 (+21.2) 0          +10.6 0        0       not kept
+g1200-route-1  tile 1200  sign-off        0 (+35.6) 0          +8.9  0        0       2,248
+g1200-route-1  top 1200   sign-off        0 (+44.6) 0          +10.3 0        0       5,125
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
@@ -50,3 +55,10 @@ figures equal release-1.1's). Overflow
 counts edges short of real tracks; the edges
 that only cut into the router's reserve are given in each record (104 in
 tile-route-1, 26 in tile-place-2).
+
+The rows g1200-trial-1 and g1200-route-1 are the 1.2 GHz grade's runs
+(``grade1200-trial-1.rst``, ``grade1200-route-1.rst``), at 833 ps. The trial's
+routed top is the flow's own extraction as read by the crosstalk check, with
+release 1.2's settings. The route run's rows are the sign-off command's, at
+the layouts that renewed the grade's rows of ``signoff.csv``; its variants are
+in the record.
