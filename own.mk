@@ -39,7 +39,6 @@ OWN_OCE_MODES = func $(crake_oce_SDC_func) shift $(crake_oce_SDC_shift)
 OWN_RTL_SOURCES = $(if $(OWN_ECO),$(ECO_RTL_SOURCES),$(GRADE_RTL_SOURCES))
 OWN_RTL = $(OWN_RTL_SOURCES) $(sort $(wildcard tb/models/*.v))
 OWN_RTL_READY = $(if $(OWN_ECO),$(ECO_RTL)/.patched,$(GRADE_RTL_READY))
-OWN_RTL_DIR = $(if $(OWN_ECO),$(ECO_RTL),$(GRADE_RTL))
 
 # Cell models of gate-level runs, with the other threshold voltages mapped onto RVT
 OWN_CELL_MODELS = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
@@ -351,12 +350,14 @@ fault-floorplan:
 # The object banks' wrapper of the ECO's patched copy without its scan-shift
 # guard, which the SRAM monitor sees in the shift run
 .PHONY: fault-sram-monitor
-fault-sram-monitor: $(OWN_RTL_READY)
+OWN_GUARDED_RTL = $(if $(GRADE_SDC),$(GRADE_RTL),$(ECO_RTL))
+OWN_GUARDED_SOURCES = $(if $(GRADE_SDC),$(GRADE_RTL_SOURCES),$(ECO_RTL_SOURCES))
+fault-sram-monitor: $(OWN_GUARDED_RTL)/.patched
 	@mkdir -p $(OWN_FAULTS)/sram_monitor
-	@patch -s -p1 -d $(OWN_RTL_DIR)/.. -o - < tests/faults/sram_guard_removed.patch > $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v
+	@patch -s -p1 -d $(OWN_GUARDED_RTL)/.. -o - < tests/faults/sram_guard_removed.patch > $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v
 	@echo "fault: $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v holds an object bank wrapper that passes its enables straight to the macro"
 	@$(PYTHON) scripts/check_monitors.py --sram --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/sram_monitor \
-	    --sources $(filter-out %/crake_sram_256x128.v,$(OWN_RTL_SOURCES)) $(sort $(wildcard tb/models/*.v)) \
+	    --sources $(filter-out %/crake_sram_256x128.v,$(OWN_GUARDED_SOURCES)) $(sort $(wildcard tb/models/*.v)) \
 	    $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v
 
 # Faults planted in place
@@ -387,9 +388,10 @@ plant-crosstalk: plant-copy
 	@for corner in ss ff; do $(PYTHON) tests/faults/crosstalk_broadcast_coupling.py \
 	    $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef || exit 1; done
 
-# The release 1.1 top's netlist and chains in place of the checked top's, as
-# the bad input of the SRAM shift check and of the SRAM guard proof
-OWN_GUARDED_VIEWS = $(if $(OWN_ECO),$(ECO)/views,$(OWN_OCE_VIEWS))
+# The release 1.1 top's netlist and chains in place of the guarded top's (the
+# ECO top's, or the 1.2 GHz grade's top), as the bad input of the SRAM shift
+# check and of the SRAM guard proof
+OWN_GUARDED_VIEWS = $(if $(GRADE_SDC),$(OWN_OCE_VIEWS),$(ECO)/views)
 plant-sram-shift: plant-copy
 	@cp $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v $(OWN_GUARDED_VIEWS)/crake_oce.v
 	@cp $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.chains $(OWN_GUARDED_VIEWS)/crake_oce.chains
