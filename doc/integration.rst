@@ -534,3 +534,54 @@ views.
 The stream port paths end at registers and do not touch an SRAM, so the
 port budgets and the pin timing of the Liberty views do not rest on the SRAM
 views.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is a second build of the same macro for an SoC whose
+memory fabric runs at 9,600 MT/s. It drops into the same place: the cell is
+``crake_oce`` with the same ports, the outline is 421.2 x 280.8 um, and every
+pin has the name, layer, shape and place of release 1.2's abstract (its own
+drop-in check compares the two pin by pin). The function, the interface
+document, the reset, the scan chains' ports and the SRAM guard are those of
+release 1.2. Its views are under ``build/1200/crake_oce/`` and its hand-off
+set is ``build/1200/handoff/`` (``make GRADE=1200 handoff``).
+
+These figures of the grade differ from the sections above, whose figures in
+parentheses are the 1.067 GHz grade's. They are read from the grade's views
+by ``scripts/integration_tables.py`` and from
+``build/signoff/crake_oce_1200/report.json`` (``clocks``, ``power`` and
+``ir`` checks) of the release-1.3 run.
+
+============================================== ============================
+Item                                           1.2 GHz grade
+============================================== ============================
+``clk`` in functional mode                     833 ps
+``scan_in``, ``scan_out`` budget in func       333.2 ps (40% of 833 ps)
+Clock to registers at SS, 20 ps and 40 ps slew 280.6 to 318.9 ps, 283.1 to
+                                               321.4 ps
+Clock to registers at FF, 20 ps and 40 ps slew 185.0 to 210.6 ps, 186.3 to
+                                               211.9 ps
+``clk`` pin capacitance at SS                  9.6 fF
+``in_valid`` pin capacitance at SS             14.3 fF (0.6 fF in the
+                                               1.067 GHz grade)
+Largest load on ``out_data`` and ``scan_out``  92.2 to 184.3 fF
+``scan_en`` setup and hold at SS (shift view)  557 to 621 ps, 155 to 215 ps
+Mean arrival at the 218 port registers         319.1 ps (SS), 244.0 ps (TT),
+                                               203.4 ps (FF)
+Port skew at SS, TT and FF                     10.8 ps, 7.7 ps, 6.3 ps
+                                               (limit 41.7 ps, 5% of 833)
+Power at TT on the workload                    260.9 mW (231.0 mW)
+Static IR drop of the top                      1.82% (1.62%)
+============================================== ============================
+
+The stream budgets stay at 375 ps and 470 ps, so at 833 ps your side of each
+stream path has the same time as before, and the macro's side has 104 ps
+less. The bounds of `Skew that you may add`_ hold unchanged with the grade's
+mean arrival. Drive ``clk`` at 833 ps in functional mode and at 10 ns or
+slower in shift mode. The grade's own Liberty views, SPEF and constraints
+must be used together, and its scan chain files, since its chains were
+stitched anew and their flop order differs from the 1.067 GHz grade's.
+
+Each object bank draws 6.75 mW and each pose buffer 3.375 mW at 1.2 GHz for
+the IR analysis, the 1.067 GHz figures times 1.125.
