@@ -37,6 +37,7 @@ g1200-trial-1  top 1200   placement       0 (+22.3) 0          +1.1  not run  no
 g1200-trial-1  top 1200   routed          0 (+21.2) 0          +10.6 0        0       not kept
 g1200-route-1  tile 1200  sign-off        0 (+35.6) 0          +8.9  0        0       2,248
 g1200-route-1  top 1200   sign-off        0 (+44.6) 0          +10.3 0        0       5,125
+release-1.3    all five   sign-off        0 (+35.6) 0          +8.9  0        0       see record
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
@@ -62,3 +63,6 @@ routed top is the flow's own extraction as read by the crosstalk check, with
 release 1.2's settings. The route run's rows are the sign-off command's, at
 the layouts that renewed the grade's rows of ``signoff.csv``; its variants are
 in the record.
+release-1.3 is the clean-checkout run of all five levels. Its WNS and hold
+are the 1.2 GHz tile's, the least of the five, and its layouts are byte-equal
+to those of grade1200-route-1 and release-1.2's flow.
