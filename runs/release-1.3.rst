@@ -155,4 +155,6 @@ tile, latencies of 15 and 5 cycles, 282,370 cells in the whole macro with
 17.0% SLVT, and the drop-in check passed.
 
 Not checked: the DRC deck ran on the sign-off command's default sample of
-250 windows of each top, and no further draw was run on the 1.2 GHz top.
+250 windows of each top. After the run, one further draw on the 1.2 GHz top
+in the working build (``--only drc --seed 1``, the same layout) passed with
+no marker outside the stock classes.
