@@ -2,7 +2,7 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LEVELS = crake_tile crake_oce
-HANDOFF_VIEWS = views/crake_oce
+HANDOFF_VIEWS = views/crake_oce$(GRADE_SDC)
 PYTHON ?= python3
 
 # Timer of the read-back, and the periods of the core and the shift clock in ps
@@ -21,9 +21,9 @@ handoff_kit_reference = $(firstword $(wildcard $(LIBRARY)/asap7sc7p5t_SEQ_LVT_$(
 
 # Copy every level's files into $(HANDOFF) and write the manifest. The top
 # handed off is the ECO top, with the frozen top's names, and in the 1.2 GHz
-# grade that grade's top, whose views are not committed.
+# grade that grade's top.
 HANDOFF_TOP = $(if $(GRADE_SDC),$(OCE),$(ECO))
-HANDOFF_GRADE = $(if $(GRADE_SDC),--grade "1.2 GHz" --make-flags GRADE=$(GRADE),--grade "1.067 GHz" --committed crake_oce)
+HANDOFF_GRADE = $(if $(GRADE_SDC),--grade "1.2 GHz" --make-flags GRADE=$(GRADE),--grade "1.067 GHz") --committed crake_oce
 .PHONY: handoff handoff-assemble
 handoff-assemble: crake_tile-views $(notdir $(HANDOFF_TOP))-views
 	@$(PYTHON) scripts/handoff_assemble.py --build $(BUILD) --output $(HANDOFF) \
@@ -140,19 +140,24 @@ handoff-readback: $(addprefix handoff-run-,$(HANDOFF_RUNS))
 	    echo "HANDOFF PASS" | tee -a $(HANDOFF)/READBACK
 
 # Copy the top's abstract, timing views and chains into the repository, from
-# the hand-off set that make handoff assembles
+# the hand-off set that make handoff assembles. The cell is named crake_oce in
+# both grades, and the folder tells them apart: views/crake_oce/ holds the
+# released grade, views/crake_oce_1200/ the 1.2 GHz grade.
 HANDOFF_COMMITTED_FILES = lef/crake_oce.lef lib/crake_oce_ss.lib lib/crake_oce_ff.lib \
     lib/crake_oce_shift_ss.lib lib/crake_oce_shift_ff.lib scan/crake_oce.chains
 .PHONY: handoff-commit
 handoff-commit: handoff-assemble
-	@test -z "$(GRADE_SDC)" || { echo "handoff: the committed views are the released grade's"; exit 1; }
 	@mkdir -p $(HANDOFF_VIEWS)
 	@for file in $(HANDOFF_COMMITTED_FILES); do \
 	    cp $(HANDOFF)/crake_oce/$$file $(HANDOFF_VIEWS)/ && echo "handoff: $(HANDOFF_VIEWS)/$$(basename $$file)"; done
 
-# The ECO top's sign-off compares the committed views with the hand-off copies
-# ([[rebuilt]]), so make signoff assembles the set before it
+# The sign-off of each grade's top compares the committed views with the
+# hand-off copies ([[rebuilt]]), so make signoff assembles the set before it
+ifeq ($(GRADE),1067)
 signoff-crake_oce_eco: handoff-assemble
+else
+signoff-crake_oce_1200: handoff-assemble
+endif
 
 # Deliberate faults
 #

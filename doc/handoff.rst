@@ -70,7 +70,7 @@ Timing views and SPEF         this grade's layouts          this grade's layouts
 Constraints in ``sdc/``       937 ps, scan ports 374.8 ps   833 ps, scan ports 333.2 ps
 Top's layout                  release 1.1's top with the    placed and routed anew from
                               guard ECO                     the guarded RTL
-Committed views               ``views/crake_oce/``          none
+Committed views               ``views/crake_oce/``          ``views/crake_oce_1200/``
 ============================= ============================= =============================
 
 Both grades have the same function, which is release 1.2's with the SRAM
@@ -242,8 +242,20 @@ and their timing views are typical only. Timing through them is an estimate.
 Committed views
 ---------------
 
-``views/crake_oce/`` holds the 1.067 GHz top's abstract, its functional timing views at
-SS and FF and its scan chains, as ``make handoff-commit`` copies them from the
-set. The shift views are not committed. The
-top's sign-off compares them with the copies just built, so a new layout fails
-sign-off until you run ``make handoff-commit`` and commit the folder.
+The repository holds the top's abstract, its timing views at SS and FF of
+both modes and its scan chains for each grade, as ``make handoff-commit``
+copies them from that grade's set.
+
+=========================== ========= ======================================
+Folder                      Grade     Written by
+=========================== ========= ======================================
+``views/crake_oce/``        1.067 GHz ``make handoff-commit``
+``views/crake_oce_1200/``   1.2 GHz   ``make GRADE=1200 handoff-commit``
+=========================== ========= ======================================
+
+The cell and its files are named ``crake_oce`` in both grades, and only the
+folder tells the grades apart. Take every file from the folder of the grade
+that you integrate. The sign-off of each grade's top (``crake_oce_eco`` and
+``crake_oce_1200``) compares the committed files with the copies just built,
+so a new layout fails sign-off until you run that grade's
+``make handoff-commit`` and commit the folder.

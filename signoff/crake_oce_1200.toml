@@ -101,6 +101,34 @@ files = ["tb/crake_oce_tb.sv", "tb/crake_oce_gate_monitor.sv", "tb/crake_oce_pos
          "tb/crake_oce_sram_monitor.sv"]
 plusargs = ["+test=reset", "+test=extremes", "+test=shift"]
 
+# Hand-off views of the grade's top, committed by make GRADE=1200
+# handoff-commit from the set that make GRADE=1200 handoff assembles. Each
+# must equal the copy just built.
+
+[[rebuilt]]
+committed = "views/crake_oce_1200/crake_oce.lef"
+built = "build/1200/handoff/crake_oce/lef/crake_oce.lef"
+
+[[rebuilt]]
+committed = "views/crake_oce_1200/crake_oce_ss.lib"
+built = "build/1200/handoff/crake_oce/lib/crake_oce_ss.lib"
+
+[[rebuilt]]
+committed = "views/crake_oce_1200/crake_oce_ff.lib"
+built = "build/1200/handoff/crake_oce/lib/crake_oce_ff.lib"
+
+[[rebuilt]]
+committed = "views/crake_oce_1200/crake_oce_shift_ss.lib"
+built = "build/1200/handoff/crake_oce/lib/crake_oce_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/crake_oce_1200/crake_oce_shift_ff.lib"
+built = "build/1200/handoff/crake_oce/lib/crake_oce_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/crake_oce_1200/crake_oce.chains"
+built = "build/1200/handoff/crake_oce/scan/crake_oce.chains"
+
 # Deliberate faults
 #
 # Each is planted in the faults check's copy of the project and build, and
