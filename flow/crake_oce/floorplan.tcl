@@ -14,6 +14,10 @@ lassign [master_size crake_tile] tile_width tile_height
 lassign [master_size fakeram_256x128] bank_width bank_height
 lassign [master_size fakeram_256x64] buffer_width buffer_height
 
+# Tile rows of four, two north of the band and the rest south of it
+set tile_rows [expr {[llength [lsearch -all -exact [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] crake_tile]] / 4}]
+set north_rows [expr {($tile_rows + 1) / 2}]
+
 # Channels and margins
 set central_channel 25.0
 set tile_channel 6.48
@@ -29,15 +33,19 @@ set egress_width 50.0
 
 # The width is the larger of the four tile columns and the band's run from the
 # ingress over the pose buffers and bank pairs to the egress, widened to 3:2 if
-# the tile rows and the band leave the block taller than that.
+# the tile rows and the band leave the block taller than that. Rounding to the
+# site grid must not cut into the band's run.
 set pair_width [expr {2 * $bank_width + $pair_channel}]
 set band_west [expr {$ingress_width + $macro_halo + $buffer_width + 3 * $bank_gap + 2 * $pair_width}]
 set band_east [expr {2 * ($bank_gap + $pair_width) + $macro_halo + $egress_width}]
 set band_width [expr {$central_channel + 2 * max($band_west, $band_east)}]
 set tiles_width [expr {2 * $edge_margin + 4 * $tile_width + 2 * $tile_channel + $central_channel}]
 set band_height [expr {$bank_height + 2 * $band_margin}]
-set die_height [snap [expr {2 * $edge_margin + 4 * $tile_height + 2 * $row_channel + $band_height}] 2.16]
+set die_height [snap [expr {2 * $edge_margin + $tile_rows * $tile_height + ($tile_rows - 2) * $row_channel + $band_height}] 2.16]
 set die_width [snap [expr {max($tiles_width, $band_width, 1.5 * $die_height)}] 0.432]
+if {$die_width < max($tiles_width, $band_width)} {
+    set die_width [format %.3f [expr {$die_width + 0.432}]]
+}
 
 # Give added width to the plain channels up to their limit, then to the side margins
 set spare [expr {$die_width - $tiles_width}]

@@ -7,7 +7,8 @@ proc place_block {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-# Tile grid. Rows g = 0 to 3 run north to south, columns c = 0 to 3 west to east.
+# Tile grid. Rows g run north to south, the first north_rows of them north of
+# the band, and columns c = 0 to 3 west to east.
 # Columns sit on the site grid, rows on the M4 track grid, so the tiles' pins
 # land on the top's tracks.
 set centre_x [expr {$die_width / 2.0}]
@@ -18,13 +19,17 @@ set column_x [list \
     [snap [expr {$channel_left - $tile_width}] 0.054] \
     $channel_right \
     [snap [expr {$channel_right + $tile_width + $tile_channel}] 0.054]]
-set row_y [list \
-    [snap [expr {$die_height - $edge_margin - $tile_height}] 0.048] \
-    [snap [expr {$die_height - $edge_margin - 2 * $tile_height - $row_channel}] 0.048] \
-    [snap [expr {$edge_margin + $tile_height + $row_channel}] 0.048] \
-    [snap $edge_margin 0.048]]
-set band_bottom [expr {[lindex $row_y 2] + $tile_height}]
-set band_top [lindex $row_y 1]
+set row_y {}
+for {set row 0} {$row < $tile_rows} {incr row} {
+    if {$row < $north_rows} {
+        lappend row_y [snap [expr {$die_height - $edge_margin - ($row + 1) * $tile_height - $row * $row_channel}] 0.048]
+    } else {
+        set below [expr {$tile_rows - 1 - $row}]
+        lappend row_y [snap [expr {$edge_margin + $below * $tile_height + $below * $row_channel}] 0.048]
+    }
+}
+set band_bottom [expr {[lindex $row_y $north_rows] + $tile_height}]
+set band_top [lindex $row_y [expr {$north_rows - 1}]]
 
 # Tiles, mirrored west of the central channel so every pin edge faces it
 set tile_pattern {g_row\\?\[([0-9]+)\\?\][./]g_tile\\?\[([0-9]+)\\?\][./]u_tile$}
@@ -147,7 +152,7 @@ proc port_registers {patterns} {
 set port_strip 15.0
 guide_registers west_ports [port_registers {in_* rst_n}] 0 $band_bottom $port_strip $band_top
 guide_registers east_ports [port_registers {out_*}] [expr {$die_width - $port_strip}] $band_bottom $die_width $band_top
-for {set row 0} {$row < 4} {incr row} {
+for {set row 0} {$row < $tile_rows} {incr row} {
     guide_registers repeater$row [unit_registers "g_row\\\[$row\\\].u_repeater.*"] \
         [expr {$channel_left + $macro_halo}] [lindex $row_y $row] \
         [expr {$channel_right - $macro_halo}] [expr {[lindex $row_y $row] + $tile_height}]

@@ -6,15 +6,17 @@ set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set centre_x [expr {$die_width / 2.0}]
 set tile_pattern {g_row\\?\[([0-9]+)\\?\][./]g_tile\\?\[([0-9]+)\\?\][./]u_tile$}
+set tile_rows [expr {[llength [lsearch -all -exact [lmap inst [$block getInsts] {[$inst getMaster] getName}] crake_tile]] / 4}]
+set north_rows [expr {($tile_rows + 1) / 2}]
 set band_bottom 0.0
 set band_top $die_height
 foreach inst [$block getInsts] {
     if {![regexp $tile_pattern [$inst getName] -> row column]} continue
     set box [$inst getBBox]
-    if {$row == 1} {
+    if {$row == $north_rows - 1} {
         set band_top [expr {min($band_top, [ord::dbu_to_microns [$box yMin]])}]
     }
-    if {$row == 2} {
+    if {$row == $north_rows} {
         set band_bottom [expr {max($band_bottom, [ord::dbu_to_microns [$box yMax]])}]
     }
     if {$column < 2} {
@@ -68,9 +70,9 @@ place_edge_pin scan_en south [expr {$centre_x + 2.0}]
 # Tile chains on the nearer of the north and south edges, beside the tile's pin
 # edge: the outer row's pins first, then the inner row's further along
 set tile_chains 8
-for {set row 0} {$row < 4} {incr row} {
-    set edge [expr {$row < 2 ? "north" : "south"}]
-    set first [expr {($row == 0 || $row == 3) ? 0 : 2 * $tile_chains}]
+for {set row 0} {$row < $tile_rows} {incr row} {
+    set edge [expr {$row < $north_rows ? "north" : "south"}]
+    set first [expr {($row == 0 || $row == $tile_rows - 1) ? 0 : 2 * $tile_chains}]
     for {set column 0} {$column < 4} {incr column} {
         set base [expr {(4 * $row + $column) * $tile_chains}]
         for {set chain 0} {$chain < $tile_chains} {incr chain} {
@@ -88,7 +90,7 @@ for {set row 0} {$row < 4} {incr row} {
 # the lower half of the chains leaves at the west end of the south edge and the upper
 # half at the west end of the north edge.
 set scan_bits [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
-set top_chain_base [expr {16 * $tile_chains}]
+set top_chain_base [expr {4 * $tile_rows * $tile_chains}]
 set top_chains [expr {$scan_bits - $top_chain_base}]
 for {set chain 0} {$chain < $top_chains} {incr chain} {
     set bit [expr {$top_chain_base + $chain}]
@@ -98,4 +100,4 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
     place_edge_pin "scan_in\[$bit\]" $edge $offset
     place_edge_pin "scan_out\[$bit\]" $edge [expr {$offset + 1}]
 }
-puts "pins: clock, scan enable, 16 tile chain pairs and $top_chains top chain pairs on the north and south edges"
+puts "pins: clock, scan enable, [expr {4 * $tile_rows * $tile_chains}] tile chain pairs and $top_chains top chain pairs on the north and south edges"

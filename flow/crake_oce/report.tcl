@@ -96,8 +96,14 @@ set bottoms [lsort -real -unique [lmap tile $tiles {lindex $tile 2}]]
 set tops [lsort -real -unique [lmap tile $tiles {lindex $tile 3}]]
 set column_gaps [lmap left [lrange $lefts 1 end] right [lrange $rights 0 end-1] {format %.3f [expr {$left - $right}]}]
 set row_gaps [lmap bottom [lrange $bottoms 1 end] top [lrange $tops 0 end-1] {format %.3f [expr {$bottom - $top}]}]
-set band_bottom [lindex $tops 1]
-set band_top [lindex $bottoms 2]
+set widest 0
+for {set gap 1} {$gap < [llength $row_gaps]} {incr gap} {
+    if {[lindex $row_gaps $gap] > [lindex $row_gaps $widest]} {
+        set widest $gap
+    }
+}
+set band_bottom [lindex $tops $widest]
+set band_top [lindex $bottoms [expr {$widest + 1}]]
 
 # Band use, taps aside, over the band less its SRAMs
 set cell_area 0.0
