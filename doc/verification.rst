@@ -538,6 +538,52 @@ one cost in the ``.exp`` file and run it with ``+cases=``. The run reports
 the result with the expected and received fields and ends with
 ``BENCH FAIL``.
 
+Row groups
+~~~~~~~~~~
+
+The bench takes the number of row groups as its parameter ``TILE_ROWS``. The
+define ``CRAKE_TILE_ROWS`` sets its default and also chooses the design that
+stands as ``dut``: ``crake_oce`` at 4, which is the value when nothing is
+defined, and ``crake_oce_12tile`` at 3. Any other value names no design, and
+the bench does not compile. Set the row groups with the define and not with a
+parameter override, so that the bench and the design always agree. A result
+whose row field (bits 62:61) names a row that the design does not have fails
+the run.
+
+To run the bench on the twelve-tile derivative, you build its copy of the RTL
+and add the define:
+
+.. code-block:: sh
+
+   make crake_oce_12tile-rtl
+   verilator --binary --timing -Wno-fatal --top-module crake_oce_tb -DCRAKE_TILE_ROWS=3 \
+       -Mdir build/tb/obj12 -Ibuild/crake_oce_12tile/rtl build/crake_oce_12tile/rtl/*.v \
+       tb/models/*.v tb/crake_oce_tb.sv
+   build/tb/obj12/Vcrake_oce_tb +test=workload +period_ns=0.937
+
+``designs/crake_oce_12tile.json`` sets the same define for the bench
+(``"defines": {"CRAKE_TILE_ROWS": 3}``) and keeps the twelve runs of the table
+above. ``signoff/crake_oce_12tile.toml`` sets it for the extra bench of the
+three monitors, where the clock gate monitor then expects one gate in each of
+the 12 tiles.
+
+The cases and their expected results serve both tops, because the model's
+result for a trajectory does not depend on the row that scores it. The checks
+that count tiles follow the parameter. The turnover check's allowance for
+port contention looks back two cycles per tile, which is 24 cycles at three
+row groups. The throughput figure stays a mean per tile, and the goal of
+1,034 cycles holds for both tops.
+
+On the derivative's RTL every run passed, in Verilator and in the four-state
+simulator. The workload run took 7,494 cycles, against 5,659 at four row
+groups, at 1,024 cycles per trajectory per tile. The twelve-tile level's
+default mutant draw scored 27 of 30 and 18 of 20 with the bench alone, and 29
+of 30 and 19 of 20 with the monitors. Neither of its two survivors changes
+anything at the ports. Number 110 is the lost reset of a tile's T4 valid bit
+(see Survivors that the ports do not show). Number 29 holds bit 1 of the T10
+square at 0, which that bit always is, because the square of an integer is 0
+or 1 modulo 4.
+
 Crosstalk estimate
 ------------------
 

@@ -2,9 +2,20 @@
 
 `timescale 1ns/1ps
 
-module crake_oce_tb;
+// Row groups of the design, four unless the build defines CRAKE_TILE_ROWS
+`ifndef CRAKE_TILE_ROWS
+`define CRAKE_TILE_ROWS 4
+`endif
 
-    localparam integer TILE_ROWS = 4;
+// Name the design by its row groups. A count with no top of its own fails to compile.
+`define CRAKE_OCE_TOP_4 crake_oce
+`define CRAKE_OCE_TOP_3 crake_oce_12tile
+`define CRAKE_OCE_TOP(rows) `CRAKE_OCE_TOP_``rows
+
+module crake_oce_tb #(
+    parameter integer TILE_ROWS = `CRAKE_TILE_ROWS
+);
+
     localparam integer TILES = TILE_ROWS * 4;
 
     localparam integer RESET_MIN = 4;
@@ -71,7 +82,7 @@ module crake_oce_tb;
     logic out_ready = 1'b0;
     logic scan_en = 1'b0;
 
-    crake_oce dut (
+    `CRAKE_OCE_TOP(`CRAKE_TILE_ROWS) dut (
         .clk       (clk),
         .rst_n     (rst_n),
         .in_valid  (in_valid),
@@ -566,6 +577,11 @@ module crake_oce_tb;
 
         if (out_data[63] !== 1'b0)
             fail_check($sformatf("result %016h has bit 63 set", out_data));
+
+        if (row >= TILE_ROWS) begin
+            fail_check($sformatf("result %016h names row %0d of a design with %0d rows", out_data, row, TILE_ROWS));
+            return;
+        end
 
         if (!expected_index.exists(key)) begin
             fail_check($sformatf("unexpected id %08h in segment %0d (cost %06h collided %0d step %0d row %0d)",
