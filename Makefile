@@ -363,6 +363,7 @@ clean:
 
 -include flow/crake_oce/rules.mk
 -include flow/crake_oce_eco/rules.mk
+-include flow/crake_oce_12tile/rules.mk
 
 # Hold at FF on the routed level, by path class, in one mode
 # $(call hold_report,LEVEL,MODE,SDC,FINAL,VIEWS)

@@ -372,3 +372,100 @@ the requirements, the grade's requirements and that plan.
      - low
      - The ratio is given as 1.125, the ratio of the periods.
      - ``[power]`` of ``signoff/crake_oce_1200.toml`` (6.75, 3.375)
+
+Review of the twelve-tile derivative
+------------------------------------
+
+The derivative's plan (the specification's section on the twelve-tile
+derivative, with the trial run twelve-tile-trial-1) was reviewed by a
+reviewer who saw only the requirements and that plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The requirements ask for a block of about 3:2, and the derivative is
+       1.70:1. A height of 246.24 um would give 1.61:1 at 97,653 um2, under
+       the ceiling.
+     - high
+     - The derivative's outline is a rectangle wider east to west under the
+       98,500 um2 ceiling, which its limits derive at 1.81:1. 3:2 cannot be
+       met under the ceiling, because the band's run needs 396.2 um and 3:2
+       allows at most 384.4 um. The extra height of 1.61:1 would hold no
+       cell, so it is not added. The specification states the reasoning.
+     - sign-off goal ``die_area_um2``; own check ``floorplan`` of
+       ``crake_oce_12tile``
+   * - D2
+     - The 1.2 GHz grade's ``crake_tile`` is another layout under the same
+       name, so a library with the 1.2 GHz top and the derivative holds two
+       cells ``crake_tile``. The plan did not name the Liberty library or
+       say which cells the engines share.
+     - high
+     - The derivative goes into one library with the 1.067 GHz engine only,
+       whose tile it shares. Its Liberty libraries are
+       ``crake_oce_12tile_ss`` and ``crake_oce_12tile_ff``, and its netlist
+       is flat down to the tile, the SRAMs and the kit's cells. A library
+       merge check compares every GDS cell, abstract macro, Liberty library
+       and netlist module that both macros name.
+     - own check ``library-merge`` (passes against the released top, fails
+       against the 1.2 GHz top on ``crake_tile``)
+   * - D3
+     - The derivative runs the released top's layout scripts, so a change
+       made for three rows can move the released top.
+     - medium
+     - The scripts take the row count from the netlist, and the released top
+       is rebuilt with them and compared.
+     - released top's DEFs byte-equal to release 1.3's at every stage (run
+       twelve-tile-trial-1); release 1.4's clean-checkout run
+   * - D4
+     - The plan named no bench, limits, sign-off configuration or checks
+       for the derivative, and the trial covered setup at placement only.
+     - medium
+     - The specification's verification part names them: the bench at
+       three row groups, results matched by trajectory ID, the derivative's
+       locked limits, its sign-off and own checks, and CI.
+     - sign-off of ``crake_oce_12tile`` with ``--release``; own checks of
+       ``crake_oce_12tile``
+   * - D5
+     - With three rows one bank in four has no reading row each cycle. A
+       pointer with a value for an absent row could give an unknown SRAM
+       enable or a spurious read.
+     - medium
+     - The crossbar enables a bank only for a row that reads it or for an
+       ingress write, the pose buffers' turn wraps at three rows and the
+       egress masks twelve tiles. The specification states the rules.
+     - own checks ``reset-x`` and ``monitors`` on the derivative; sign-off
+       ``equiv`` and ``gatesim``
+   * - D6
+     - 28 bump sites in a 7 x 4 array can split 16 to 12 between the rails,
+       and no static IR figure was given.
+     - medium
+     - The sites alternate in both directions, 14 of each, and the top is
+       analysed against its 2.2% share.
+     - sign-off ``ir`` of ``crake_oce_12tile``
+   * - D7
+     - The trial gave no placed cell count against the ceiling of 26,000.
+     - low
+     - The trial record gives the placed count, and the ceiling counts the
+       synthesized netlist, as for the sixteen-tile top.
+     - sign-off ``size`` of ``crake_oce_12tile``
+   * - D8
+     - The integrator's view was not specified: scan widths, which chain
+       belongs to which tile, pin sides and views.
+     - medium
+     - The specification gives the chain numbering and pin sides, and the
+       integration notes and hand-off notes give the derivative's set.
+     - hand-off read-back of the derivative's set
+   * - D9
+     - Several figures disagreed: the band height, the columns' channels
+       "widening" from the row channel's 6.48 um, "exactly as far" for row
+       0, and "three of four banks read each cycle".
+     - low
+     - Corrected in the specification.
+     - own check ``floorplan``, which reads the sizes from the layout

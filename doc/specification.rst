@@ -525,6 +525,133 @@ hold margin must rise. More SLVT cells shorten the fast corner's data paths
 and clock-to-output together, so the hold repairs may add buffers, which
 the cell ceilings (52,000 and 32,000) leave room for.
 
+The twelve-tile derivative
+--------------------------
+
+The twelve-tile engine serves a planning SoC with a lower trajectory rate in
+a smaller outline. It is the released engine with three row groups of four
+tiles (``TILE_ROWS`` = 3) under a top of its own, ``crake_oce_12tile``, at
+1.067 GHz. Its function is release 1.2's with the SRAM scan-shift guard, as
+the 1.2 GHz grade reads it, and every trajectory's result is the same as in
+the sixteen-tile engine. It runs twelve tests a cycle, and each tile still
+finishes one trajectory every 1,024 cycles. The macro has its own cell name,
+so an integrator's library can hold both engines of the 1.067 GHz grade. The
+engines share the cells of the released tile and the kit, which are the same
+layouts in both. The 1.2 GHz grade's tile is another layout under the same
+name ``crake_tile``, as its top is under ``crake_oce``, so the derivative
+does not go into one library with the 1.2 GHz grade.
+
+================================= ========================= =========================
+Item                              Sixteen tiles             Twelve tiles
+================================= ========================= =========================
+Cell name                         ``crake_oce``             ``crake_oce_12tile``
+Tile rows                         4, two each side of band  3, two north, one south
+Tests a cycle                     16                        12
+Outline                           421.2 x 280.8 um (1.50:1) 396.576 x 233.28 um (1.70:1)
+Area                              118,273 um2               92,513 um2
+Channels between tile columns     9.99 um                   7.61 um
+Channels between tile rows        6.47 um                   6.47 um
+Tile chains                       128                       96
+Top chains                        24 of at most 285 flops   24 of at most 239 flops
+Bump sites                        40                        28
+Cell ceiling of the top           32,000                    26,000
+================================= ========================= =========================
+
+The tile is the released ``crake_tile``, hardened once. The derivative reads
+its views and GDS from the ``crake_tile`` level and has no tile level of its
+own. Every target other than the outline and the top's cell ceiling is that
+of the sixteen-tile block: the clock, uncertainties, OCV, corners, stream
+budgets, skew, both latency bounds, scan, Vt mix, layers and the IR shares.
+
+RTL
+~~~
+
+The derivative reads a copy of the RTL in ``build/crake_oce_12tile/rtl/``:
+``rtl/`` with the guard patch of ``eco/``, then
+``derivative/crake_oce_12tile.patch``, which names the top module
+``crake_oce_12tile`` and sets the default of ``TILE_ROWS`` to 3. A patch was
+chosen for the same reasons as in the 1.2 GHz grade. The released levels read
+``rtl/`` unchanged, so their netlists cannot move, and the top stands in its
+design without a parameter override. The units already take the row count as
+a parameter. With three rows the crossbar still rotates over the four banks
+of a frame, so each cycle at most three of the four banks are read and every
+row meets every bank in turn. The bank that no row is given in a cycle is
+enabled only if the ingress writes it. The pose buffers' round-robin turn
+wraps at three rows, and the egress's arbiter masks twelve tiles, so no
+pointer has a value without a requester. Synthesis of the top gave 17,341
+cells and 5,736 flops, against 20,539 and 6,829 for the sixteen-tile top.
+
+Floorplan
+~~~~~~~~~
+
+The outline follows from the same rules as the sixteen-tile block, with the
+tile row count taken from the netlist by the layout scripts. The height is
+two edge margins, three tile rows, one row channel and the band:
+2 x 2.16 + 3 x 41.58 + 6.48 + 97.2 = 232.74 um, rounded to 233.28 um on the
+2.16 um grid. The width is the larger of the four tile columns with their
+channels (394.4 um) and the band's run from the ingress over the pose
+buffers and bank pairs to the egress (396.2 um), rounded up to 396.576 um on
+the site grid. The band's run sets the width, so the plain channels between
+tile columns take the spare 2.2 um and are 7.61 um, within the 10 um limit.
+In the sixteen-tile block the widening to 3:2 gave them 9.99 um.
+
+The derivative is 1.70:1. A 3:2 outline under the ceiling of 98,500 um2
+would be at most 384.4 um wide, less than the band's run, and at this width
+3:2 needs 265.68 um of height and 105,362 um2. The tallest outline under the
+ceiling at this width is 246.24 um (1.61:1, 97,653 um2), and its extra
+12.96 um would hold no cell, so the derivative keeps the height that its
+rows and band need. The rows snap to the M4 track grid, so the band is
+97.76 um high between the tiles' edges. Its 92,513 um2 is 78% of the
+sixteen-tile block's.
+
+The third row goes south of the band, and rows 0 and 1 stay north of it as
+in the sixteen-tile block. Row 2 then abuts the band, and the farthest row
+(row 0) stands about as far from the band's centre as rows 0 and 3 of the
+sixteen-tile block (117.7 um against 117.45 um). The row broadcasts, load buses and result returns
+therefore keep their lengths and their repeater and result-repeater
+registers, and the latency stays at 15 of 17 cycles to the accumulator and
+5 of 5 to the east port. The band, 97.76 um high after the rounding, holds
+the same macros in the same order, and its logic fills 15.8% of the band
+outside the SRAMs at placement.
+
+The west and east stream pins are centred on the band, as before. Each
+row's tile chains leave on the nearer of the north and south edges beside
+the tile's pin edge, so rows 0 and 1 use the north edge and row 2 the south
+edge. The top's 24 chains start and end at the west ends of the north and
+south edges. The ports are the sixteen-tile block's with 120 scan bits in
+place of 152: ``scan_in[8T+k]`` and ``scan_out[8T+k]`` are chain ``k`` of
+tile ``T`` = 4g + c (row ``g``, column ``c``), and bits 96 to 119 are the
+top's own chains. The power grid keeps its layers, widths and pitches. The
+top is fed at 28 bump sites, a centred 7 x 4 array at a 50 um pitch on the
+M9 straps, alternating VDD and VSS in both directions (14 of each), which
+``flow/crake_oce/report.tcl`` writes from the placed top.
+
+Verification
+~~~~~~~~~~~~
+
+The top-level testbench takes the number of row groups, and at four it runs
+exactly as before. The derivative's design runs the same twelve tests at
+three row groups against the same expected results, matched by trajectory
+ID, and the workload's run measures the cycles a trajectory a tile. The
+level ``crake_oce_12tile`` has its own locked limits (the outline and cell
+ceilings above, every other target the sixteen-tile top's) and sign-off
+configuration, and every own check of the verification plan runs on its
+top. A library merge check reads the derivative's and the released top's
+GDS, abstract, Liberty and netlists and fails on any name that both use for
+different contents. CI runs the derivative's sources through sign-off and
+its top through placement with the early checks.
+
+Trial
+~~~~~
+
+The first placement (``runs/twelve-tile-trial-1.rst``) kept +78.5 ps of
+setup at SS, against +36.1 ps for the sixteen-tile top, and every class of
+path between units kept more than 120 ps. The result arbiter over twelve
+tiles kept 124 ps (47 ps over sixteen), the SRAM read with the bank rotation
+333 ps, the row repeaters 183 ps into the tiles and the pose buffer read
+385 ps. No stage needs a register more or fewer than in the sixteen-tile
+top.
+
 RTL freeze
 ----------
 

@@ -1,0 +1,4 @@
+# Twelve-tile top clock tree
+
+# Take the sixteen-tile top's script, which counts the tile rows in the netlist
+source flow/crake_oce/cts.tcl

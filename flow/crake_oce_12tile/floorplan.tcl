@@ -1,0 +1,4 @@
+# Twelve-tile top outline
+
+# Take the sixteen-tile top's script, which counts the tile rows in the netlist
+source flow/crake_oce/floorplan.tcl
