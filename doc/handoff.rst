@@ -5,7 +5,9 @@ crake-oce goes to chip integration as one hard macro, ``crake_oce``, of
 421.2 x 280.8 um. It contains sixteen instances of the hardened tile
 ``crake_tile`` and ten SRAMs. The top level's files are all that you need to
 place, route and time the macro in the SoC. The tile's files come with them,
-so that you can time across the hierarchy and look at the tile alone.
+so that you can time across the hierarchy and look at the tile alone. The
+twelve-tile derivative ``crake_oce_12tile`` has a set of its own (see
+`The twelve-tile derivative`_).
 
 Building the set
 ----------------
@@ -55,10 +57,11 @@ Speed grades
 ------------
 
 The macro comes in two grades, with one hand-off set each. ``make handoff``
-builds and reads back the 1.067 GHz set in ``build/handoff/`` and then the
+builds and reads back the 1.067 GHz set in ``build/handoff/``, then the
 1.2 GHz set in ``build/1200/handoff/`` (``make GRADE=1200 handoff`` builds
-that one alone). The manifest's ``grade`` line names the grade, and its make
-targets carry ``GRADE=1200`` for the faster one.
+that one alone), and last the twelve-tile derivative's set. The manifest's
+``grade`` line names the grade, and its make targets carry ``GRADE=1200``
+for the faster one.
 
 ============================= ============================= =============================
 Item                          1.067 GHz grade               1.2 GHz grade
@@ -151,9 +154,9 @@ Liberty    OpenSTA          Library name, voltage and temperature as in the
                             clock-to-output arc on every output. A minimum
                             period no longer than the mode's clock. The tile's
                             views are linked into the top's netlist at all 16
-                            instances, the top's into a socket module, and
-                            both are timed at 937 ps, or at 10 ns for the
-                            shift views.
+                            instances (12 in the derivative's set), the top's
+                            into a socket module, and both are timed at
+                            937 ps, or at 10 ns for the shift views.
 Shift view OpenSTA          As for Liberty, with arcs on ``scan_en`` too. A
                             setup and a hold path through ``scan_en``,
                             ``scan_in`` and ``scan_out`` of every instance,
@@ -259,3 +262,51 @@ that you integrate. The sign-off of each grade's top (``crake_oce_eco`` and
 ``crake_oce_1200``) compares the committed files with the copies just built,
 so a new layout fails sign-off until you run that grade's
 ``make handoff-commit`` and commit the folder.
+
+The twelve-tile derivative
+--------------------------
+
+The twelve-tile derivative is a second macro, ``crake_oce_12tile``, of
+396.576 x 233.28 um. It contains twelve instances of the released tile
+``crake_tile`` and the same ten SRAMs (Integration notes, section The
+twelve-tile derivative). Its hand-off set is built in the 1.067 GHz grade
+alone, in ``build/handoff_12tile/``. ``make handoff-12tile`` assembles it
+from the views of ``make crake_tile-views crake_oce_12tile-views`` and reads
+every view back, and ``make handoff`` runs it after the sets of both grades.
+
+The set has the form of the released grade's set, with these folders:
+
+========================= ==================================================
+Path                      Contents
+========================= ==================================================
+``crake_tile/``           the released tile, the same files as in
+                          ``build/handoff/crake_tile/``
+``crake_oce_12tile/``     the derivative's top, in the same folders and with
+                          the same kinds of file, named ``crake_oce_12tile``
+                          (``lib/crake_oce_12tile_ss.lib``, for example)
+``MANIFEST``              as in the released set, under the title line
+                          ``# crake-oce twelve-tile hand-off set``
+``READBACK``              the verdict of each read-back
+``logs/``, ``readback/``  output of each read-back and the logs of its tools
+========================= ==================================================
+
+The cell, the libraries and the top's block in the database and GDS are all
+named ``crake_oce_12tile``. The derivative has no committed views, so the
+headers of its abstract, Liberty views and chains say only that
+``make handoff`` generated them.
+
+The derivative's set is read back by the same 24 read-backs as the released
+set, under the name ``crake_oce_12tile`` in place of ``crake_oce``. The
+tile's timing views are linked into the derivative's netlist at its 12
+instances, and the top's views into a socket. The top's chain definitions
+hold 120 chains, 96 through the tiles and 24 of the top's own, each of at
+most 300 flops, and are traced through the tile's netlist. The top's
+abstract must obstruct M1 to M7, and its database is read with the tile's
+abstract and the SRAMs' abstracts. The tile's other read-backs repeat those
+of the released set on the same files. ``make handoff-faults`` breaks views
+of the released set only.
+
+Built from the derivative's first routed top, the set passed all 24
+read-backs (``HANDOFF PASS``). Its 120 chains held 227 to 239 flops, and
+the top's SS and FF timing views gave minimum periods of 802.4 ps and 475.8 ps
+against the clock of 937 ps.

@@ -585,3 +585,203 @@ stitched anew and their flop order differs from the 1.067 GHz grade's.
 
 Each object bank draws 6.75 mW and each pose buffer 3.375 mW at 1.2 GHz for
 the IR analysis, the 1.067 GHz figures times 1.125.
+
+The twelve-tile derivative
+--------------------------
+
+The twelve-tile derivative is a second macro, ``crake_oce_12tile``, for an
+SoC that needs a lower trajectory rate in a smaller outline. It contains three
+row groups of four instances of the released tile ``crake_tile`` under a top
+of its own, and runs from ``clk`` at 937 ps (1.067 GHz). It performs 12 tests
+a cycle in place of 16, and each tile still finishes one trajectory every
+1,024 cycles. Its function is release 1.2's with the SRAM guard, and every
+trajectory gets the same cost, collided flag and end step as in the
+sixteen-tile engine. Its views have the file names of the top's views above
+with ``crake_oce_12tile`` in place of ``crake_oce``, under
+``build/crake_oce_12tile/`` (make targets ``crake_oce_12tile-views`` and
+``crake_oce_12tile-gds``). Its hand-off set is ``build/handoff_12tile/``
+(Hand-off set, section The twelve-tile derivative).
+
+The rules of the sections above apply to the derivative too, but their
+measured figures (pin spans, chains, clock delays, IR drop and power) are the
+sixteen-tile engine's. These are the same in both macros:
+
+* the names and directions of the ports, except the widths of ``scan_in``
+  and ``scan_out``
+* the packet and result formats of the interface document, the valid/ready
+  protocol of both streams, and the reset
+* ``clk`` at 937 ps in functional mode and at 10 ns or slower in shift mode,
+  and the port budgets of both modes
+* the pin layers (M4 for the streams, M5 for ``clk``, ``scan_en`` and the
+  scan ports), the pitch and shape of the pins, and the order of the stream
+  pins along each edge
+* placement in R0 alone, the obstructions on M1 to M9 over the whole outline,
+  the halo, and the clearance beside the stream pins
+* one supply ``VDD`` and one ground ``VSS`` at 0.7 V, the layers, widths and
+  pitches of the grid, the M9 straps as the only connection points of the
+  supply, and the shares of the IR drop limit (2.2% for the top and 0.8% for
+  the tile)
+* the SRAM enables held off in scan shift, and the estimates that rest on the
+  SRAM views
+
+The figures below are read from the derivative's abstract, timing views and
+chain definitions, and from its floorplan report
+(``build/crake_oce_12tile/reports/floorplan.json``).
+
+=========================== =============================== ==========================
+Item                        Sixteen tiles                   Twelve tiles
+=========================== =============================== ==========================
+Cell name                   ``crake_oce``                   ``crake_oce_12tile``
+Tile row groups             4, two on each side of the band 3, two north and one south
+Tests a cycle               16                              12
+Outline                     421.2 x 280.8 um                396.576 x 233.28 um
+West stream pins (y)        99.852 to 180.972 um            52.044 to 133.164 um
+East stream pins (y)        120.108 to 160.668 um           72.348 to 112.908 um
+``clk``, ``scan_en`` (x)    210.588 um, 212.604 um          198.300 um, 200.268 um
+``scan_in``, ``scan_out``   152 bits each                   120 bits each
+Tile chains                 128 (0 to 127)                  96 (0 to 95)
+Top chains                  24 (128 to 151)                 24 (96 to 119)
+Longest chain               285 flops                       239 flops
+M9 straps                   78 VDD, 78 VSS                  73 VDD, 74 VSS
+Bump sites                  40 (8 x 5)                      28 (7 x 4)
+Minimum period (SS, FF)     818.3 ps, 466.5 ps              802.4 ps, 475.8 ps
+=========================== =============================== ==========================
+
+Pins and chains
+~~~~~~~~~~~~~~~
+
+The SRAM band lies between the second and third tile rows in both macros, and
+the stream pins stay centred on it. In the derivative the band runs from
+y = 43.74 um to 141.50 um, so the stream pins stand about 48 um lower than in
+the sixteen-tile engine. ``clk`` is at the centre of the south edge and
+``scan_en`` about 2 um east of it, as before.
+
+Every tile's eight chains run between ports on the edge nearer to its tile
+row. Rows 0 and 1 lie north of the band and use the north edge, and row 2
+lies south of it and uses the south edge. Chain ``k`` of the tile in row
+``g`` and column ``c`` runs from ``scan_in[8T+k]`` to ``scan_out[8T+k]``,
+where ``T`` = 4g + c. The top's own chains 96 to 107 start and end at the
+west end of the south edge, and chains 108 to 119 at the west end of the
+north edge.
+
+.. generated: pins crake_oce_12tile
+..
+   Written by scripts/integration_tables.py from build/crake_oce_12tile/views/crake_oce_12tile.lef, build/crake_oce_12tile/views/crake_oce_12tile_ss.lib, build/crake_oce_12tile/views/crake_oce_12tile_ff.lib, build/crake_oce_12tile/views/crake_oce_12tile_shift_ss.lib, build/crake_oce_12tile/views/crake_oce_12tile_shift_ff.lib, build/crake_oce_12tile/views/crake_oce_12tile.chains
+   after make crake_oce_12tile-views. Rerun it rather than edit the table.
+
+=========================== === ==== ===== ================= ===== =========== =============
+Pins                        Dir Bits Edge  Span (um)         Layer Cap (fF)    Max load (fF)
+=========================== === ==== ===== ================= ===== =========== =============
+``clk``                     in  1    south 198.300           M5    2.4
+``rst_n``                   in  1    west  131.916           M4    1.8
+``in_valid``                in  1    west  132.540           M4    2.9
+``in_data[127:0]``          in  128  west  52.044 to 131.292 M4    0.6 to 6.6
+``in_ready``                out 1    west  133.164           M4                92.2
+``out_valid``               out 1    east  112.284           M4                92.2
+``out_data[63:0]``          out 64   east  72.348 to 111.660 M4                92.2
+``out_ready``               in  1    east  112.908           M4    1.2
+``scan_en``                 in  1    south 200.268           M5    2.3
+``scan_in[119:108, 63:0]``  in  76   north 1.020 to 337.404  M5    1.0 to 19.5
+``scan_in[107:64]``         in  44   south 1.020 to 321.420  M5    1.0 to 9.2
+``scan_out[119:108, 63:0]`` out 76   north 1.980 to 338.412  M5                92.2 to 184.3
+``scan_out[107:64]``        out 44   south 1.980 to 322.380  M5                92.2
+=========================== === ==== ===== ================= ===== =========== =============
+
+.. end of generated: pins crake_oce_12tile
+
+.. generated: chains crake_oce_12tile
+..
+   Written by scripts/integration_tables.py from build/crake_oce_12tile/views/crake_oce_12tile.lef, build/crake_oce_12tile/views/crake_oce_12tile_ss.lib, build/crake_oce_12tile/views/crake_oce_12tile_ff.lib, build/crake_oce_12tile/views/crake_oce_12tile_shift_ss.lib, build/crake_oce_12tile/views/crake_oce_12tile_shift_ff.lib, build/crake_oce_12tile/views/crake_oce_12tile.chains
+   after make crake_oce_12tile-views. Rerun it rather than edit the table.
+
+======== ======= ================ ============ ===== ==================
+Flops of Chains  Flops a chain    Out inverted Edge  Span (um)
+======== ======= ================ ============ ===== ==================
+tile 0,0 7:0     7 x 229, 1 x 227 yes          north 74.172 to 89.196
+tile 0,1 15:8    7 x 229, 1 x 227 yes          north 169.836 to 184.812
+tile 0,2 23:16   7 x 229, 1 x 227 yes          north 211.740 to 226.764
+tile 0,3 31:24   7 x 229, 1 x 227 yes          north 307.404 to 322.380
+tile 1,0 39:32   7 x 229, 1 x 227 yes          north 58.188 to 73.164
+tile 1,1 47:40   7 x 229, 1 x 227 yes          north 153.804 to 168.828
+tile 1,2 55:48   7 x 229, 1 x 227 yes          north 227.772 to 242.748
+tile 1,3 63:56   7 x 229, 1 x 227 yes          north 323.388 to 338.412
+tile 2,0 71:64   7 x 229, 1 x 227 yes          south 74.172 to 89.196
+tile 2,1 79:72   7 x 229, 1 x 227 yes          south 169.836 to 184.812
+tile 2,2 87:80   7 x 229, 1 x 227 yes          south 211.740 to 226.764
+tile 2,3 95:88   7 x 229, 1 x 227 yes          south 307.404 to 322.380
+top      107:96  12 x 239         yes          south 1.020 to 24.012
+top      119:108 12 x 239         yes          north 1.020 to 24.012
+======== ======= ================ ============ ===== ==================
+
+.. end of generated: chains crake_oce_12tile
+
+No chain holds more than 239 flops, so a full load takes 239 shift cycles,
+or 2.39 us at 10 ns.
+
+Clock and scan arcs
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's Liberty views give the delay from ``clk`` to its registers
+and the arcs of its scan ports as follows.
+
+.. generated: clock crake_oce_12tile
+..
+   Written by scripts/integration_tables.py from build/crake_oce_12tile/views/crake_oce_12tile.lef, build/crake_oce_12tile/views/crake_oce_12tile_ss.lib, build/crake_oce_12tile/views/crake_oce_12tile_ff.lib, build/crake_oce_12tile/views/crake_oce_12tile_shift_ss.lib, build/crake_oce_12tile/views/crake_oce_12tile_shift_ff.lib, build/crake_oce_12tile/views/crake_oce_12tile.chains
+   after make crake_oce_12tile-views. Rerun it rather than edit the table.
+
+====== ============= ======================= =======================
+Corner Conditions    Rise at 20 ps slew (ps) Rise at 40 ps slew (ps)
+====== ============= ======================= =======================
+SS     0.63 V, 100 C 266.9 to 301.5          270.0 to 304.5
+FF     0.77 V, 0 C   171.0 to 200.2          172.7 to 201.9
+====== ============= ======================= =======================
+
+.. end of generated: clock crake_oce_12tile
+
+.. generated: scan arcs crake_oce_12tile
+..
+   Written by scripts/integration_tables.py from build/crake_oce_12tile/views/crake_oce_12tile.lef, build/crake_oce_12tile/views/crake_oce_12tile_ss.lib, build/crake_oce_12tile/views/crake_oce_12tile_ff.lib, build/crake_oce_12tile/views/crake_oce_12tile_shift_ss.lib, build/crake_oce_12tile/views/crake_oce_12tile_shift_ff.lib, build/crake_oce_12tile/views/crake_oce_12tile.chains
+   after make crake_oce_12tile-views. Rerun it rather than edit the table.
+
+============ ===================== ========== ==========
+Pin          Arc to ``clk`` rising SS (ps)    FF (ps)
+============ ===================== ========== ==========
+``scan_en``  setup                 476 to 548 269 to 321
+``scan_en``  hold                  139 to 203 90 to 140
+``scan_in``  setup                 -157 to 89 -109 to 28
+``scan_in``  hold                  6 to 229   33 to 157
+``scan_out`` clock to output       406 to 854 249 to 560
+============ ===================== ========== ==========
+
+.. end of generated: scan arcs crake_oce_12tile
+
+Supply and bumps
+~~~~~~~~~~~~~~~~
+
+The derivative's top is fed at 28 bumps on a grid of 7 columns by 4 rows at a
+50 um pitch, centred on the outline. Bump ``(c, r)`` stands at
+x = 48.6 + 50c um and y = 41.64 + 50r um, for c = 0 to 6 and r = 0 to 3. It
+carries VDD where c + r is even and VSS where it is odd, so each rail has
+14 bumps. With the same 16 um pads and three feed points on each strap under
+a pad, that gives 120 feed points on VDD and 126 on VSS. The points stand in
+``signoff/crake_oce_12tile_bumps.toml``, as ``make crake_oce_12tile-report``
+writes them from the placed top. Your bumps must feed the M9 straps at these
+sites, or at sites at least as close together.
+
+Library
+~~~~~~~
+
+The derivative's tile is the released grade's ``crake_tile``, the same layout
+and views as in the sixteen-tile 1.067 GHz engine, so one library can hold
+both macros of that grade. The 1.2 GHz grade has another layout under the
+same names ``crake_tile`` and ``crake_oce``, so do not put the derivative
+into a library with the 1.2 GHz grade.
+
+Engines in the two channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of `Redundant channels`_ hold between two derivatives. The row
+field of a result word (bits 62:61) takes the values 0 to 2 only. A
+derivative and a sixteen-tile engine give every trajectory the same cost,
+collided flag and end step, but not on the same edges, so pair engines of the
+same kind in the two planning channels.

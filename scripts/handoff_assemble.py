@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--committed", nargs="*", default=[], help="levels whose views are committed")
     parser.add_argument("--grade", default="1.067 GHz", help="speed grade of the set, as its manifest names it")
+    parser.add_argument("--title", default="crake-oce hand-off set", help="first line of the manifest")
     parser.add_argument("--make-flags", default="", help="make flags that build the set, such as GRADE=1200")
     parser.add_argument("--folder", nargs="*", default=[],
                         help="LEVEL=FOLDER for a level built in a folder of another name, such as an ECO")
@@ -124,7 +125,7 @@ def main():
 
     manifest = output / "MANIFEST"
     with open(manifest, "w") as handle:
-        handle.write("# crake-oce hand-off set\n")
+        handle.write(f"# {args.title}\n")
         handle.write(f"commit {commit} {state}\n")
         handle.write(f"grade {args.grade}\n")
         handle.write("\n# Built files, copied here by make handoff from the make target named\n")

@@ -312,6 +312,8 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--target", default="crake_oce_eco-views", help="make target that writes the views")
     parser.add_argument("--update", required=True, help="document whose generated tables are rewritten")
+    parser.add_argument("--label", default="", help="word after each table's name in its markers, for the tables "
+                        "of a second macro in the same document, such as crake_oce_12tile")
     args = parser.parse_args()
 
     try:
@@ -334,6 +336,8 @@ def main():
             raise ViewError("give each shift view as CORNER=FILE")
         blocks["scan arcs"] = scan_table(shift_views, args.clock)
         sources = ", ".join([args.lef] + [path for _, path in views + shift_views] + [args.chains])
+        if args.label:
+            blocks = {f"{name} {args.label}": body for name, body in blocks.items()}
         update(args.update, blocks, sources, args.target)
     except (OSError, ViewError, AttributeError) as error:
         print(f"tables: FAIL {error}")
