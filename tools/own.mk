@@ -2,12 +2,13 @@
 #
 # The check scripts fill in {top} and {files}, the bench's top module and a
 # file that lists its sources, and add the bench's plusargs at the end. poppy
-# simulates in four states unless it is told otherwise.
+# simulates in four states unless it is told otherwise. Each NAME=VALUE of
+# OWN_DEFINES is a define of the benches.
 
-OWN_SIM = $(SIM_RUN) --top {top} -f {files}
+OWN_SIM = $(SIM_RUN) $(addprefix -D,$(OWN_DEFINES)) --top {top} -f {files}
 
 # Gate-level runs read the kit's cell models without their timing
-OWN_SIM_GATES = $(SIM_RUN) -nospecify --top {top} -f {files}
+OWN_SIM_GATES = $(SIM_RUN) -nospecify $(addprefix -D,$(OWN_DEFINES)) --top {top} -f {files}
 
 # Proof of the SRAM guard
 #
@@ -16,7 +17,8 @@ OWN_SIM_GATES = $(SIM_RUN) -nospecify --top {top} -f {files}
 # with no input held, so scan_en is free. It runs in the real folder, since it
 # refuses a path through a link, with its inputs one folder below. Only exit
 # 0 passes: 1 is a difference, and any other status is no answer.
-# make sram-guard-proof SRAM_GUARD_NETLIST=FILE SRAM_GUARD_BUILD=FOLDER SRAM_GUARD_LIBERTY="FILES"
+# make sram-guard-proof SRAM_GUARD_NETLIST=FILE SRAM_GUARD_BUILD=FOLDER SRAM_GUARD_LIBERTY="FILES" [SRAM_GUARD_TOP=MODULE]
+SRAM_GUARD_TOP = crake_oce
 SRAM_GUARD_NETLIST =
 SRAM_GUARD_BUILD =
 SRAM_GUARD_LIBERTY =
@@ -25,10 +27,10 @@ sram-guard-proof:
 	@test -n "$(SRAM_GUARD_NETLIST)" && test -n "$(SRAM_GUARD_BUILD)" && test -n "$(SRAM_GUARD_LIBERTY)" \
 	    || { echo "sram-guard: netlist, build folder or libraries not given"; echo "SRAM GUARD FAIL"; exit 1; }
 	@rm -rf $(SRAM_GUARD_BUILD) && mkdir -p $(SRAM_GUARD_BUILD)
-	@$(PYTHON) scripts/sram_guard_reference.py --netlist $(SRAM_GUARD_NETLIST) --output $(SRAM_GUARD_BUILD)/in
+	@$(PYTHON) scripts/sram_guard_reference.py --netlist $(SRAM_GUARD_NETLIST) --top $(SRAM_GUARD_TOP) --output $(SRAM_GUARD_BUILD)/in
 	@{ echo "input_paths: ['in/reference.v', 'in/netlist.v']"; \
-	   echo "verilog_design1_top: 'crake_oce'"; \
-	   echo "verilog_design2_top: 'crake_oce'"; \
+	   echo "verilog_design1_top: '$(SRAM_GUARD_TOP)'"; \
+	   echo "verilog_design2_top: '$(SRAM_GUARD_TOP)'"; \
 	   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SRAM_GUARD_LIBERTY),'$(abspath $(lib))'))]"; \
 	   echo "registers: paired"; \
 	   echo "clock: ['clk']"; \
