@@ -5,14 +5,31 @@ include tools/own.mk
 # The top that the checks read: the frozen top, or with OWN_LEVEL=crake_oce_eco
 # the ECO top, whose RTL is the patched copy. With GRADE=1200 the checks read
 # the 1.2 GHz grade's tile and top, whose RTL is that grade's copy, with the
-# SRAM guard.
+# SRAM guard. OWN_LEVEL=crake_oce_12tile reads the twelve-tile derivative,
+# whose RTL is its own copy with the SRAM guard, and the released tile.
 OWN_LEVEL = crake_oce
 OWN_ECO = $(filter crake_oce_eco,$(OWN_LEVEL))
-OWN_GUARDED = $(OWN_ECO)$(GRADE_SDC)
-OWN = $(BUILD)/own$(if $(OWN_ECO),_eco)
+OWN_DERIVATIVE = $(filter crake_oce_12tile,$(OWN_LEVEL))
+OWN_GUARDED = $(OWN_ECO)$(OWN_DERIVATIVE)$(GRADE_SDC)
+OWN = $(BUILD)/own$(if $(OWN_ECO),_eco)$(if $(OWN_DERIVATIVE),_12tile)
 OWN_TILE = $(BUILD)/crake_tile
 OWN_OCE = $(BUILD)/$(OWN_LEVEL)
 PYTHON = python3
+ifneq ($(OWN_DERIVATIVE),)
+ifneq ($(GRADE_SDC),)
+$(error the twelve-tile derivative is built in the released grade alone)
+endif
+endif
+
+# Module, cell and file name of the top, its tile rows of four, and the
+# chains at its ports: eight a tile and the top's own 24
+OWN_TOP = $(if $(OWN_DERIVATIVE),crake_oce_12tile,crake_oce)
+OWN_TILE_ROWS = $(if $(OWN_DERIVATIVE),3,4)
+OWN_TILES = $(if $(OWN_DERIVATIVE),12,16)
+OWN_PORT_CHAINS = $(if $(OWN_DERIVATIVE),120,152)
+
+# The benches take the sixteen-tile top unless told the number of tile rows
+OWN_DEFINES = $(if $(OWN_DERIVATIVE),CRAKE_TILE_ROWS=$(OWN_TILE_ROWS))
 
 # The checks read other levels' builds as they stand and never rebuild them,
 # so no target here has them as prerequisites. A check fails when one of its
@@ -28,17 +45,17 @@ OWN_TILE_CHAINS = $(OWN_TILE)/views/crake_tile.chains
 # needs it. The final database comes with its views: netlist, parasitics and
 # chains. An earlier checkpoint gets its netlist and parasitics written here,
 # and its chains are those of the stitching stage.
-OWN_OCE_DEF = $(eval OWN_OCE_DEF := $(or $(shell $(PYTHON) scripts/latest_checkpoint.py $(OWN_OCE) crake_oce),$(OWN_OCE)/no-checkpoint.def))$(OWN_OCE_DEF)
+OWN_OCE_DEF = $(eval OWN_OCE_DEF := $(or $(shell $(PYTHON) scripts/latest_checkpoint.py $(OWN_OCE) $(OWN_TOP)),$(OWN_OCE)/no-checkpoint.def))$(OWN_OCE_DEF)
 OWN_OCE_ODB = $(OWN_OCE_DEF:.def=.odb)
 OWN_OCE_FINAL = $(filter $(OWN_OCE)/final/%,$(OWN_OCE_DEF))
 OWN_OCE_VIEWS = $(OWN_OCE)/views
-OWN_OCE_CHAINS = $(if $(OWN_OCE_FINAL),$(OWN_OCE_VIEWS)/crake_oce.chains,$(lastword $(wildcard $(OWN_OCE)/*_scan_stitch.chains)))
-OWN_OCE_MODES = func $(crake_oce_SDC_func) shift $(crake_oce_SDC_shift)
+OWN_OCE_CHAINS = $(if $(OWN_OCE_FINAL),$(OWN_OCE_VIEWS)/$(OWN_TOP).chains,$(lastword $(wildcard $(OWN_OCE)/*_scan_stitch.chains)))
+OWN_OCE_MODES = func $($(OWN_TOP)_SDC_func) shift $($(OWN_TOP)_SDC_shift)
 
 # Sources of the RTL simulations: the design with the project's SRAM and clock gate models
-OWN_RTL_SOURCES = $(if $(OWN_ECO),$(ECO_RTL_SOURCES),$(GRADE_RTL_SOURCES))
+OWN_RTL_SOURCES = $(if $(OWN_ECO),$(ECO_RTL_SOURCES),$(if $(OWN_DERIVATIVE),$(D12_RTL_SOURCES),$(GRADE_RTL_SOURCES)))
 OWN_RTL = $(OWN_RTL_SOURCES) $(sort $(wildcard tb/models/*.v))
-OWN_RTL_READY = $(if $(OWN_ECO),$(ECO_RTL)/.patched,$(GRADE_RTL_READY))
+OWN_RTL_READY = $(if $(OWN_ECO),$(ECO_RTL)/.patched,$(if $(OWN_DERIVATIVE),$(D12_RTL)/.patched,$(GRADE_RTL_READY)))
 
 # Cell models of gate-level runs, with the other threshold voltages mapped onto RVT
 OWN_CELL_MODELS = $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
@@ -52,34 +69,36 @@ $(OWN)/cells/vt_wrappers.v: scripts/cell_wrappers.py
 	@$(PYTHON) scripts/cell_wrappers.py --models $(OWN_CELL_MODELS) --output $@
 
 # Top netlist of the latest checkpoint, taken again when that changes
-$(OWN)/netlist/crake_oce.v: FORCE
+OWN_NETLIST = $(OWN)/netlist/$(OWN_TOP).v
+$(OWN_NETLIST): FORCE
 	@mkdir -p $(@D)
-	@test -f "$(OWN_OCE_ODB)" || { echo "netlist: no checkpoint of crake_oce"; exit 1; }
+	@test -f "$(OWN_OCE_ODB)" || { echo "netlist: no checkpoint of $(OWN_TOP)"; exit 1; }
 	@if [ -n "$(OWN_OCE_FINAL)" ]; then \
-	    if [ ! -f $@ ] || ! $(call own_fresh,$@.sum,$(OWN_OCE_VIEWS)/crake_oce.v); then \
-	        echo "netlist: crake_oce from $(OWN_OCE_VIEWS)/crake_oce.v"; \
-	        cp $(OWN_OCE_VIEWS)/crake_oce.v $@ && sha256sum $(OWN_OCE_VIEWS)/crake_oce.v > $@.sum; fi; \
+	    if [ ! -f $@ ] || ! $(call own_fresh,$@.sum,$(OWN_OCE_VIEWS)/$(OWN_TOP).v); then \
+	        echo "netlist: $(OWN_TOP) from $(OWN_OCE_VIEWS)/$(OWN_TOP).v"; \
+	        cp $(OWN_OCE_VIEWS)/$(OWN_TOP).v $@ && sha256sum $(OWN_OCE_VIEWS)/$(OWN_TOP).v > $@.sum; fi; \
 	elif ! $(call own_fresh,$@.sum,$(OWN_OCE_ODB) flow/write_netlist.tcl flow/open.tcl); then \
-	    echo "netlist: crake_oce from $(OWN_OCE_ODB)"; \
-	    $(call layout_env,crake_oce) FLOW_DROP_PORTS= FLOW_INPUT=$(OWN_OCE_ODB) FLOW_OUTPUT=$@ \
-	        $(PNR_RUN) flow/write_netlist.tcl > $(@D)/crake_oce.log 2>&1 || { tail -20 $(@D)/crake_oce.log; rm -f $@; exit 1; }; \
+	    echo "netlist: $(OWN_TOP) from $(OWN_OCE_ODB)"; \
+	    $(call layout_env,$(OWN_TOP)) FLOW_DROP_PORTS= FLOW_INPUT=$(OWN_OCE_ODB) FLOW_OUTPUT=$@ \
+	        $(PNR_RUN) flow/write_netlist.tcl > $(@D)/$(OWN_TOP).log 2>&1 || { tail -20 $(@D)/$(OWN_TOP).log; rm -f $@; exit 1; }; \
 	    sha256sum $(OWN_OCE_ODB) flow/write_netlist.tcl flow/open.tcl > $@.sum; fi
 
 # Top parasitics of the latest checkpoint: the final views' extraction, or
 # else extracted or estimated here
-OWN_OCE_VIEW_SPEFS = $(OWN_OCE_VIEWS)/crake_oce_ss.spef $(OWN_OCE_VIEWS)/crake_oce_ff.spef
-$(OWN)/timing/crake_oce.source: FORCE
+OWN_OCE_VIEW_SPEFS = $(OWN_OCE_VIEWS)/$(OWN_TOP)_ss.spef $(OWN_OCE_VIEWS)/$(OWN_TOP)_ff.spef
+OWN_PARASITICS = $(OWN)/timing/$(OWN_TOP).source
+$(OWN_PARASITICS): FORCE
 	@mkdir -p $(@D)
-	@test -f "$(OWN_OCE_ODB)" || { echo "parasitics: no checkpoint of crake_oce"; exit 1; }
+	@test -f "$(OWN_OCE_ODB)" || { echo "parasitics: no checkpoint of $(OWN_TOP)"; exit 1; }
 	@if [ -n "$(OWN_OCE_FINAL)" ]; then \
 	    if ! $(call own_fresh,$@.sum,$(OWN_OCE_VIEW_SPEFS)); then \
 	        rm -f $@; \
-	        for corner in ss ff; do cp $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef $(@D)/crake_oce_$$corner.spef || exit 1; done; \
+	        for corner in ss ff; do cp $(OWN_OCE_VIEWS)/$(OWN_TOP)_$$corner.spef $(@D)/$(OWN_TOP)_$$corner.spef || exit 1; done; \
 	        echo "extracted from the routes of $(OWN_OCE_ODB), as its views hold them" > $@; \
 	        sha256sum $(OWN_OCE_VIEW_SPEFS) > $@.sum; fi; \
 	elif ! $(call own_fresh,$@.sum,$(OWN_OCE_ODB) scripts/top_parasitics.tcl flow/open.tcl); then \
 	    rm -f $@; \
-	    $(call layout_env,crake_oce) FLOW_INPUT=$(OWN_OCE_ODB) CHECK_OUTPUT=$(@D)/crake_oce \
+	    $(call layout_env,$(OWN_TOP)) FLOW_INPUT=$(OWN_OCE_ODB) CHECK_OUTPUT=$(@D)/$(OWN_TOP) \
 	        $(PNR_RUN) scripts/top_parasitics.tcl > $(@D)/parasitics.log 2>&1 || { tail -20 $(@D)/parasitics.log; exit 1; }; \
 	    sha256sum $(OWN_OCE_ODB) scripts/top_parasitics.tcl flow/open.tcl > $@.sum; fi
 	@sed 's/^/parasitics: /' $@
@@ -90,8 +109,8 @@ $(OWN)/timing/crake_oce.source: FORCE
 # $(OWN)/logs/NAME.log and leaves its exit status in $(OWN)/status/NAME, so
 # own-checks runs every check even after one has failed.
 # The SRAM shift check and the SRAM guard proof fail on the frozen top by
-# design, since release 1.1 lets a shift write the SRAMs, so only the ECO
-# top's checks count them
+# design, since release 1.1 lets a shift write the SRAMs, so only the tops
+# with the guard (the ECO top, the grade's top and the derivative) count them
 OWN_CHECKS = latency reset-x monitors scan $(if $(OWN_GUARDED),sram-shift sram-guard) flat-timing crosstalk vt floorplan \
     $(if $(GRADE_SDC),drop-in)
 
@@ -117,15 +136,15 @@ $(eval $(call own_run,reset-x,\
     $(PYTHON) scripts/check_reset_x.py --simulator '$(OWN_SIM)' --build $(OWN)/reset_x/rtl --sources $(OWN_RTL); \
     rtl=$$$$?; \
     $(PYTHON) scripts/check_reset_x.py --simulator '$(OWN_SIM_GATES)' --build $(OWN)/reset_x/netlist \
-        --sources $(OWN_CELL_MODELS) $(OWN)/cells/vt_wrappers.v $(OWN_SRAM_MODELS) $(OWN)/netlist/crake_oce.v $(OWN_TILE_NETLIST) \
-        --netlist $(OWN)/netlist/crake_oce.v; \
+        --sources $(OWN_CELL_MODELS) $(OWN)/cells/vt_wrappers.v $(OWN_SRAM_MODELS) $(OWN_NETLIST) $(OWN_TILE_NETLIST) \
+        --netlist $(OWN_NETLIST) --top $(OWN_TOP) --tile-rows $(OWN_TILE_ROWS); \
     [ $$$$? -eq 0 ] && [ $$$$rtl -eq 0 ],\
-    $(OWN)/cells/vt_wrappers.v $(OWN)/netlist/crake_oce.v $(OWN_RTL_READY)))
+    $(OWN)/cells/vt_wrappers.v $(OWN_NETLIST) $(OWN_RTL_READY)))
 
 # The monitors of the mutant draws' extra bench on the RTL: tile clock gates
 # open in reset and closed while idle, and both pose buffers written together
 $(eval $(call own_run,monitors,\
-    $(PYTHON) scripts/check_monitors.py $(if $(OWN_GUARDED),--sram) --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN)/monitors --sources $(OWN_RTL),\
+    $(PYTHON) scripts/check_monitors.py --tile-rows $(OWN_TILE_ROWS) $(if $(OWN_GUARDED),--sram) --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN)/monitors --sources $(OWN_RTL),\
     $(OWN_RTL_READY)))
 
 # Shift through every chain of the tile's final netlist, then of the top's
@@ -136,12 +155,12 @@ $(eval $(call own_run,scan,\
         --models $(OWN_CELL_MODELS) $(OWN)/cells/vt_wrappers.v \
         --simulator '$(OWN_SIM_GATES)' --build $(OWN)/scan/crake_tile; \
     tile=$$$$?; \
-    $(PYTHON) scripts/check_scan.py --top crake_oce --netlists $(OWN)/netlist/crake_oce.v $(OWN_TILE_NETLIST) \
-        --chains crake_oce=$$(OWN_OCE_CHAINS) crake_tile=$(OWN_TILE_CHAINS) --expect-chains 152 \
+    $(PYTHON) scripts/check_scan.py --top $(OWN_TOP) --netlists $(OWN_NETLIST) $(OWN_TILE_NETLIST) \
+        --chains $(OWN_TOP)=$$(OWN_OCE_CHAINS) crake_tile=$(OWN_TILE_CHAINS) --expect-chains $(OWN_PORT_CHAINS) \
         --models $(OWN_CELL_MODELS) $(OWN)/cells/vt_wrappers.v $(OWN_SRAM_MODELS) \
-        --simulator '$(OWN_SIM_GATES)' --build $(OWN)/scan/crake_oce; \
+        --simulator '$(OWN_SIM_GATES)' --build $(OWN)/scan/$(OWN_TOP); \
     [ $$$$? -eq 0 ] && [ $$$$tile -eq 0 ],\
-    $(OWN)/cells/vt_wrappers.v $(OWN)/netlist/crake_oce.v))
+    $(OWN)/cells/vt_wrappers.v $(OWN_NETLIST)))
 
 # SRAMs through a scan shift
 #
@@ -150,14 +169,24 @@ $(eval $(call own_run,scan,\
 # OWN_SRAM_SHIFT_BUILD on the command line to run it on another top. The
 # release 1.1 top fails it, because its SRAM enables are not held off while
 # scan_en is high.
-OWN_SRAM_SHIFT_NETLIST = $(OWN)/netlist/crake_oce.v
+OWN_SRAM_SHIFT_NETLIST = $(OWN_NETLIST)
 OWN_SRAM_SHIFT_CHAINS = $(OWN_OCE_CHAINS)
 OWN_SRAM_SHIFT_BUILD = $(OWN)/sram_shift
 OWN_SRAM_SHIFT_RELEASED = build/crake_oce/views
 
+# Bad input of the SRAM shift check and of the SRAM guard proof: the release
+# 1.1 top. The twelve-tile derivative never had an unguarded release, so its
+# bad input is its own netlist with object bank 0's enables driven by scan_en.
+OWN_SRAM_FAULT_NETLIST = $(if $(OWN_DERIVATIVE),$(OWN)/faults/sram_enable/$(OWN_TOP).v,$(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v)
+OWN_SRAM_FAULT_CHAINS = $(if $(OWN_DERIVATIVE),$(OWN_OCE_CHAINS),$(OWN_SRAM_SHIFT_RELEASED)/crake_oce.chains)
+OWN_SRAM_FAULT_TEXT = $(if $(OWN_DERIVATIVE),a top whose object bank 0 is enabled and written by scan_en,the release 1.1 top, whose SRAM enables are not held off while shifting)
+$(OWN)/faults/sram_enable/$(OWN_TOP).v: $(OWN_NETLIST)
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/faults/sram_enable_scan.py $< $@
+
 # $(call own_sram_shift,NETLIST,CHAINS,BUILD)
-own_sram_shift = $(PYTHON) scripts/check_sram_shift.py --top crake_oce --netlists $(1) $(OWN_TILE_NETLIST) \
-    --chains crake_oce=$(2) crake_tile=$(OWN_TILE_CHAINS) --expect-chains 152 \
+own_sram_shift = $(PYTHON) scripts/check_sram_shift.py --top $(OWN_TOP) --netlists $(1) $(OWN_TILE_NETLIST) \
+    --chains $(OWN_TOP)=$(2) crake_tile=$(OWN_TILE_CHAINS) --expect-chains $(OWN_PORT_CHAINS) \
     --models $(OWN_CELL_MODELS) $(OWN)/cells/vt_wrappers.v $(OWN_SRAM_MODELS) \
     --simulator '$(OWN_SIM_GATES)' --build $(3)
 
@@ -166,11 +195,11 @@ $(eval $(call own_run,sram-shift,\
     $(call own_sram_shift,$$(OWN_SRAM_SHIFT_NETLIST),$$(OWN_SRAM_SHIFT_CHAINS),$$(OWN_SRAM_SHIFT_BUILD)),\
     $(OWN)/cells/vt_wrappers.v $(OWN_SRAM_SHIFT_NETLIST)))
 
-# The release 1.1 top, which must end in SRAM SHIFT FAIL
+# The bad input, which must end in SRAM SHIFT FAIL
 .PHONY: fault-sram-shift
-fault-sram-shift: $(OWN)/cells/vt_wrappers.v
-	@echo "fault: $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v holds the release 1.1 top, whose SRAM enables are not held off while shifting"
-	@$(call own_sram_shift,$(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v,$(OWN_SRAM_SHIFT_RELEASED)/crake_oce.chains,$(OWN)/faults/sram_shift)
+fault-sram-shift: $(OWN)/cells/vt_wrappers.v $(filter $(OWN)/%,$(OWN_SRAM_FAULT_NETLIST))
+	@echo "fault: $(OWN_SRAM_FAULT_NETLIST) holds $(OWN_SRAM_FAULT_TEXT)"
+	@$(call own_sram_shift,$(OWN_SRAM_FAULT_NETLIST),$(OWN_SRAM_FAULT_CHAINS),$(OWN)/faults/sram_shift)
 
 # SRAM enables proved low whenever scan_en is high
 #
@@ -180,60 +209,60 @@ fault-sram-shift: $(OWN)/cells/vt_wrappers.v
 # state or input raises an enable while scan_en is high. Tiles and SRAMs are
 # compared at their pins. Set OWN_SRAM_GUARD_NETLIST and OWN_SRAM_GUARD_BUILD
 # on the command line to run it on another top.
-OWN_SRAM_GUARD_NETLIST = $(OWN)/netlist/crake_oce.v
+OWN_SRAM_GUARD_NETLIST = $(OWN_NETLIST)
 OWN_SRAM_GUARD_BUILD = $(OWN)/sram_guard
 OWN_SRAM_GUARD_LIBERTY = $(SS_LIBERTY) $(crake_oce_SRAM_LIBERTY) $(OWN_TILE)/views/crake_tile_ss.lib
 
 # $(call own_sram_guard,NETLIST,BUILD)
-own_sram_guard = $(MAKE) --no-print-directory sram-guard-proof SRAM_GUARD_NETLIST=$(1) SRAM_GUARD_BUILD=$(2) \
+own_sram_guard = $(MAKE) --no-print-directory sram-guard-proof SRAM_GUARD_TOP=$(OWN_TOP) SRAM_GUARD_NETLIST=$(1) SRAM_GUARD_BUILD=$(2) \
     SRAM_GUARD_LIBERTY="$(OWN_SRAM_GUARD_LIBERTY)"
 
 $(eval $(call own_run,sram-guard,\
     $(call own_sram_guard,$$(OWN_SRAM_GUARD_NETLIST),$$(OWN_SRAM_GUARD_BUILD)),\
     $(OWN_SRAM_GUARD_NETLIST)))
 
-# The release 1.1 top, which must end in SRAM GUARD FAIL
+# The bad input, which must end in SRAM GUARD FAIL
 .PHONY: fault-sram-guard
-fault-sram-guard:
-	@echo "fault: $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v holds the release 1.1 top, whose SRAM enables are not held off while shifting"
-	@$(call own_sram_guard,$(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v,$(OWN)/faults/sram_guard)
+fault-sram-guard: $(filter $(OWN)/%,$(OWN_SRAM_FAULT_NETLIST))
+	@echo "fault: $(OWN_SRAM_FAULT_NETLIST) holds $(OWN_SRAM_FAULT_TEXT)"
+	@$(call own_sram_guard,$(OWN_SRAM_FAULT_NETLIST),$(OWN)/faults/sram_guard)
 
 # Setup, hold and skew of the top with every tile instance flat, in both modes
-OWN_TIMING_INPUTS = CHECK_TOP_NETLIST=$(OWN)/netlist/crake_oce.v CHECK_TILE_NETLIST=$(OWN_TILE_NETLIST) \
-    CHECK_TOP_SPEF_SS=$(OWN)/timing/crake_oce_ss.spef CHECK_TOP_SPEF_FF=$(OWN)/timing/crake_oce_ff.spef \
+OWN_TIMING_INPUTS = CHECK_TOP=$(OWN_TOP) CHECK_TOP_NETLIST=$(OWN_NETLIST) CHECK_TILE_NETLIST=$(OWN_TILE_NETLIST) \
+    CHECK_TOP_SPEF_SS=$(OWN)/timing/$(OWN_TOP)_ss.spef CHECK_TOP_SPEF_FF=$(OWN)/timing/$(OWN_TOP)_ff.spef \
     CHECK_TILE_SPEF_SS=$(OWN_TILE)/views/crake_tile_ss.spef CHECK_TILE_SPEF_FF=$(OWN_TILE)/views/crake_tile_ff.spef \
-    CHECK_PARASITICS=$(OWN)/timing/crake_oce.source \
+    CHECK_PARASITICS=$(OWN_PARASITICS) \
     CHECK_MODES="$(OWN_OCE_MODES)"
 $(eval $(call own_run,flat-timing,\
     $(OWN_TIMING_INPUTS) $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(OWN)/timing/flat.log \
         | grep --line-buffered -E '^(timing:|FLAT TIMING)'; test $$$${PIPESTATUS[0]} -eq 0,\
-    $(OWN)/netlist/crake_oce.v $(OWN)/timing/crake_oce.source))
+    $(OWN_NETLIST) $(OWN_PARASITICS)))
 
 # Crosstalk bound of the top: its most coupled nets, then flat setup with
 # every coupling counted twice and flat hold with none, in both modes
 OWN_CROSSTALK = $(OWN)/crosstalk
 $(eval $(call own_run,crosstalk,\
     mkdir -p $(OWN_CROSSTALK) && rm -f $(OWN_CROSSTALK)/coupled_nets.txt; \
-    $(call layout_env,crake_oce) FLOW_INPUT=$$(OWN_OCE_ODB) CHECK_SPEF=$(OWN)/timing/crake_oce_ss.spef \
+    $(call layout_env,$(OWN_TOP)) FLOW_INPUT=$$(OWN_OCE_ODB) CHECK_SPEF=$(OWN)/timing/$(OWN_TOP)_ss.spef \
         CHECK_OUTPUT=$(OWN_CROSSTALK)/coupled_nets.txt $(PNR_RUN) scripts/coupled_nets.tcl > $(OWN_CROSSTALK)/coupled_nets.log 2>&1; \
     nets=$$$$?; grep -E '^(coupling:|COUPLING)' $(OWN_CROSSTALK)/coupled_nets.log; \
     $(OWN_TIMING_INPUTS) CHECK_COUPLED_NETS=$(OWN_CROSSTALK)/coupled_nets.txt \
         $(PNR_RUN) scripts/check_crosstalk.tcl 2>&1 | tee $(OWN_CROSSTALK)/flat.log \
         | grep --line-buffered -E '^(crosstalk:|CROSSTALK)'; \
     [ $$$${PIPESTATUS[0]} -eq 0 ] && [ $$$$nets -eq 0 ],\
-    $(OWN)/netlist/crake_oce.v $(OWN)/timing/crake_oce.source))
+    $(OWN_NETLIST) $(OWN_PARASITICS)))
 
 # SLVT share of each level and of the whole macro
 $(eval $(call own_run,vt,\
-    $(PYTHON) scripts/vt_mix.py --tile $(OWN_TILE_DEF) --top $$(OWN_OCE_DEF)))
+    $(PYTHON) scripts/vt_mix.py --tile $(OWN_TILE_DEF) --tiles $(OWN_TILES) --top $$(OWN_OCE_DEF) --top-name $(OWN_TOP)))
 
 # Floorplan and scan targets of the routed tile and of the top's latest checkpoint
 $(eval $(call own_run,floorplan,\
     mkdir -p $(OWN)/floorplan && \
     CHECK_DESIGN=crake_tile CHECK_INPUT=$(OWN_TILE_ODB) $(PNR_RUN) scripts/check_floorplan.tcl > $(OWN)/floorplan/crake_tile.log 2>&1; \
     tile=$$$$?; grep -E '^(floorplan:|FLOORPLAN)' $(OWN)/floorplan/crake_tile.log; \
-    CHECK_DESIGN=crake_oce CHECK_INPUT=$$(OWN_OCE_ODB) $(PNR_RUN) scripts/check_floorplan.tcl > $(OWN)/floorplan/crake_oce.log 2>&1; \
-    top=$$$$?; grep -E '^(floorplan:|FLOORPLAN)' $(OWN)/floorplan/crake_oce.log; \
+    CHECK_DESIGN=$(OWN_TOP) CHECK_INPUT=$$(OWN_OCE_ODB) $(PNR_RUN) scripts/check_floorplan.tcl > $(OWN)/floorplan/$(OWN_TOP).log 2>&1; \
+    top=$$$$?; grep -E '^(floorplan:|FLOORPLAN)' $(OWN)/floorplan/$(OWN_TOP).log; \
     if [ $$$$tile -eq 0 ] && [ $$$$top -eq 0 ]; then echo "FLOORPLAN PASS"; else echo "FLOORPLAN FAIL"; false; fi))
 
 # The grade's top abstract against release 1.2's, which is committed:
@@ -258,7 +287,8 @@ own-checks: $(addprefix own-run-,$(OWN_CHECKS))
 #
 # Each fault-NAME target runs one check on a broken copy of one of its inputs,
 # made in $(OWN)/faults/ by a patch or a script in tests/faults/, and ends in
-# that check's FAIL line.
+# that check's FAIL line. A patch applies to the level's own copy of the
+# RTL file, so that a guarded level keeps its guard.
 OWN_FAULTS = $(OWN)/faults
 OWN_FAULT_CHAIN = 5
 OWN_FAULT_POSITION = 100
@@ -269,7 +299,7 @@ OWN_FAULT_FLOP = awk '$$1 == "chain" { chain = $$2 } chain == $(OWN_FAULT_CHAIN)
 # A second stage in the result repeater: 6 cycles from the final update to out_valid
 fault-latency: $(OWN_RTL_READY)
 	@mkdir -p $(OWN_FAULTS)/latency
-	@patch -s -p1 -o - < tests/faults/latency_result_stage.patch > $(OWN_FAULTS)/latency/crake_result_repeater.v
+	@patch -s -o - $(filter %/crake_result_repeater.v,$(OWN_RTL_SOURCES)) < tests/faults/latency_result_stage.patch > $(OWN_FAULTS)/latency/crake_result_repeater.v
 	@echo "fault: $(OWN_FAULTS)/latency/crake_result_repeater.v holds a result repeater with two stages"
 	@$(PYTHON) scripts/check_latency.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/latency \
 	    --sources $(filter-out %/crake_result_repeater.v,$(OWN_RTL)) $(OWN_FAULTS)/latency/crake_result_repeater.v
@@ -277,23 +307,23 @@ fault-latency: $(OWN_RTL_READY)
 # The tile clock gate held open: every idle edge reaches T1 to T11
 fault-gate-monitor: $(OWN_RTL_READY)
 	@mkdir -p $(OWN_FAULTS)/gate_monitor
-	@patch -s -p1 -o - < tests/faults/gate_held_open.patch > $(OWN_FAULTS)/gate_monitor/crake_tile.v
+	@patch -s -o - $(filter %/crake_tile.v,$(OWN_RTL_SOURCES)) < tests/faults/gate_held_open.patch > $(OWN_FAULTS)/gate_monitor/crake_tile.v
 	@echo "fault: $(OWN_FAULTS)/gate_monitor/crake_tile.v holds a tile whose clock gate is held open"
-	@$(PYTHON) scripts/check_monitors.py --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/gate_monitor \
+	@$(PYTHON) scripts/check_monitors.py --tile-rows $(OWN_TILE_ROWS) --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/gate_monitor \
 	    --sources $(filter-out %/crake_tile.v,$(OWN_RTL)) $(OWN_FAULTS)/gate_monitor/crake_tile.v
 
 # Pose buffer 1 written at each of its reads
 fault-pose-monitor: $(OWN_RTL_READY)
 	@mkdir -p $(OWN_FAULTS)/pose_monitor
-	@patch -s -p1 -o - < tests/faults/pose_write_held.patch > $(OWN_FAULTS)/pose_monitor/crake_pose_store.v
+	@patch -s -o - $(filter %/crake_pose_store.v,$(OWN_RTL_SOURCES)) < tests/faults/pose_write_held.patch > $(OWN_FAULTS)/pose_monitor/crake_pose_store.v
 	@echo "fault: $(OWN_FAULTS)/pose_monitor/crake_pose_store.v holds a pose store whose buffer 1 write enable is held high"
-	@$(PYTHON) scripts/check_monitors.py --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/pose_monitor \
+	@$(PYTHON) scripts/check_monitors.py --tile-rows $(OWN_TILE_ROWS) --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/pose_monitor \
 	    --sources $(filter-out %/crake_pose_store.v,$(OWN_RTL)) $(OWN_FAULTS)/pose_monitor/crake_pose_store.v
 
 # No reset on the tiles' result_valid registers: unknown for one cycle of the reset
 fault-reset-x: $(OWN_RTL_READY)
 	@mkdir -p $(OWN_FAULTS)/reset_x
-	@patch -s -p1 -o - < tests/faults/reset_result_valid.patch > $(OWN_FAULTS)/reset_x/crake_tile_datapath.v
+	@patch -s -o - $(filter %/crake_tile_datapath.v,$(OWN_RTL_SOURCES)) < tests/faults/reset_result_valid.patch > $(OWN_FAULTS)/reset_x/crake_tile_datapath.v
 	@echo "fault: $(OWN_FAULTS)/reset_x/crake_tile_datapath.v holds a datapath whose result_valid has no reset"
 	@$(PYTHON) scripts/check_reset_x.py --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/reset_x \
 	    --sources $(filter-out %/crake_tile_datapath.v,$(OWN_RTL)) $(OWN_FAULTS)/reset_x/crake_tile_datapath.v
@@ -309,7 +339,7 @@ fault-scan: $(OWN)/cells/vt_wrappers.v
 	    --simulator '$(OWN_SIM_GATES)' --build $(OWN_FAULTS)/scan
 
 # Every wire of the tile ten times heavier
-fault-flat-timing: $(OWN)/netlist/crake_oce.v $(OWN)/timing/crake_oce.source
+fault-flat-timing: $(OWN_NETLIST) $(OWN_PARASITICS)
 	@mkdir -p $(OWN_FAULTS)/timing
 	@for corner in ss ff; do $(PYTHON) tests/faults/timing_heavy_wires.py \
 	    $(OWN_TILE)/views/crake_tile_$$corner.spef $(OWN_FAULTS)/timing/crake_tile_$$corner.spef; done
@@ -318,15 +348,15 @@ fault-flat-timing: $(OWN)/netlist/crake_oce.v $(OWN)/timing/crake_oce.source
 	    | grep --line-buffered -E '^(timing:|FLAT TIMING)'; test $${PIPESTATUS[0]} -eq 0
 
 # The row broadcasts' couplings five times too large in the top's parasitics
-fault-crosstalk: $(OWN)/netlist/crake_oce.v $(OWN)/timing/crake_oce.source
+fault-crosstalk: $(OWN_NETLIST) $(OWN_PARASITICS)
 	@mkdir -p $(OWN_FAULTS)/crosstalk
 	@rm -f $(OWN_FAULTS)/crosstalk/coupled_nets.txt
 	@for corner in ss ff; do $(PYTHON) tests/faults/crosstalk_broadcast_coupling.py \
-	    $(OWN)/timing/crake_oce_$$corner.spef $(OWN_FAULTS)/crosstalk/crake_oce_$$corner.spef || exit 1; done
-	@$(call layout_env,crake_oce) FLOW_INPUT=$(OWN_OCE_ODB) CHECK_SPEF=$(OWN_FAULTS)/crosstalk/crake_oce_ss.spef \
+	    $(OWN)/timing/$(OWN_TOP)_$$corner.spef $(OWN_FAULTS)/crosstalk/$(OWN_TOP)_$$corner.spef || exit 1; done
+	@$(call layout_env,$(OWN_TOP)) FLOW_INPUT=$(OWN_OCE_ODB) CHECK_SPEF=$(OWN_FAULTS)/crosstalk/$(OWN_TOP)_ss.spef \
 	    CHECK_OUTPUT=$(OWN_FAULTS)/crosstalk/coupled_nets.txt $(PNR_RUN) scripts/coupled_nets.tcl > $(OWN_FAULTS)/crosstalk/coupled_nets.log 2>&1; \
 	    grep -E '^(coupling:|COUPLING)' $(OWN_FAULTS)/crosstalk/coupled_nets.log
-	@$(OWN_TIMING_INPUTS) CHECK_TOP_SPEF_SS=$(OWN_FAULTS)/crosstalk/crake_oce_ss.spef CHECK_TOP_SPEF_FF=$(OWN_FAULTS)/crosstalk/crake_oce_ff.spef \
+	@$(OWN_TIMING_INPUTS) CHECK_TOP_SPEF_SS=$(OWN_FAULTS)/crosstalk/$(OWN_TOP)_ss.spef CHECK_TOP_SPEF_FF=$(OWN_FAULTS)/crosstalk/$(OWN_TOP)_ff.spef \
 	    CHECK_COUPLED_NETS=$(OWN_FAULTS)/crosstalk/coupled_nets.txt \
 	    $(PNR_RUN) scripts/check_crosstalk.tcl 2>&1 | tee $(OWN_FAULTS)/crosstalk/flat.log \
 	    | grep --line-buffered -E '^(crosstalk:|CROSSTALK)'; test $${PIPESTATUS[0]} -eq 0
@@ -335,7 +365,7 @@ fault-crosstalk: $(OWN)/netlist/crake_oce.v $(OWN)/timing/crake_oce.source
 fault-vt:
 	@mkdir -p $(OWN_FAULTS)/vt
 	@$(PYTHON) tests/faults/vt_half_slvt.py $(OWN_TILE_DEF) $(OWN_FAULTS)/vt/crake_tile.def
-	@$(PYTHON) scripts/vt_mix.py --tile $(OWN_FAULTS)/vt/crake_tile.def --top $(OWN_OCE_DEF)
+	@$(PYTHON) scripts/vt_mix.py --tile $(OWN_FAULTS)/vt/crake_tile.def --tiles $(OWN_TILES) --top $(OWN_OCE_DEF) --top-name $(OWN_TOP)
 
 # A tile port moved to the north edge
 fault-floorplan:
@@ -350,13 +380,13 @@ fault-floorplan:
 # The object banks' wrapper of the ECO's patched copy without its scan-shift
 # guard, which the SRAM monitor sees in the shift run
 .PHONY: fault-sram-monitor
-OWN_GUARDED_RTL = $(if $(GRADE_SDC),$(GRADE_RTL),$(ECO_RTL))
-OWN_GUARDED_SOURCES = $(if $(GRADE_SDC),$(GRADE_RTL_SOURCES),$(ECO_RTL_SOURCES))
+OWN_GUARDED_RTL = $(if $(OWN_DERIVATIVE),$(D12_RTL),$(if $(GRADE_SDC),$(GRADE_RTL),$(ECO_RTL)))
+OWN_GUARDED_SOURCES = $(if $(OWN_DERIVATIVE),$(D12_RTL_SOURCES),$(if $(GRADE_SDC),$(GRADE_RTL_SOURCES),$(ECO_RTL_SOURCES)))
 fault-sram-monitor: $(OWN_GUARDED_RTL)/.patched
 	@mkdir -p $(OWN_FAULTS)/sram_monitor
 	@patch -s -p1 -d $(OWN_GUARDED_RTL)/.. -o - < tests/faults/sram_guard_removed.patch > $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v
 	@echo "fault: $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v holds an object bank wrapper that passes its enables straight to the macro"
-	@$(PYTHON) scripts/check_monitors.py --sram --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/sram_monitor \
+	@$(PYTHON) scripts/check_monitors.py --tile-rows $(OWN_TILE_ROWS) --sram --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN_FAULTS)/sram_monitor \
 	    --sources $(filter-out %/crake_sram_256x128.v,$(OWN_GUARDED_SOURCES)) $(sort $(wildcard tb/models/*.v)) \
 	    $(OWN_FAULTS)/sram_monitor/crake_sram_256x128.v
 
@@ -386,16 +416,21 @@ plant-flat-timing: plant-copy
 # five times larger
 plant-crosstalk: plant-copy
 	@for corner in ss ff; do $(PYTHON) tests/faults/crosstalk_broadcast_coupling.py \
-	    $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef $(OWN_OCE_VIEWS)/crake_oce_$$corner.spef || exit 1; done
+	    $(OWN_OCE_VIEWS)/$(OWN_TOP)_$$corner.spef $(OWN_OCE_VIEWS)/$(OWN_TOP)_$$corner.spef || exit 1; done
 
 # The release 1.1 top's netlist and chains in place of the guarded top's (the
 # ECO top's, or the 1.2 GHz grade's top), as the bad input of the SRAM shift
-# check and of the SRAM guard proof
+# check and of the SRAM guard proof. The twelve-tile derivative's own final
+# netlist gets object bank 0's enables driven by scan_en instead.
 OWN_GUARDED_VIEWS = $(if $(GRADE_SDC),$(OWN_OCE_VIEWS),$(ECO)/views)
 plant-sram-shift: plant-copy
+ifneq ($(OWN_DERIVATIVE),)
+	@$(PYTHON) tests/faults/sram_enable_scan.py $(OWN_OCE_VIEWS)/$(OWN_TOP).v $(OWN_OCE_VIEWS)/$(OWN_TOP).v
+else
 	@cp $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.v $(OWN_GUARDED_VIEWS)/crake_oce.v
 	@cp $(OWN_SRAM_SHIFT_RELEASED)/crake_oce.chains $(OWN_GUARDED_VIEWS)/crake_oce.chains
 	@echo "fault: $(OWN_GUARDED_VIEWS) holds the release 1.1 top's netlist and chains"
+endif
 
 # The tile's final DEF
 plant-vt: plant-copy
@@ -407,6 +442,15 @@ plant-floorplan: plant-copy
 	@FAULT_INPUT=$(OWN_TILE_ODB) FAULT_OUTPUT=$(OWN_TILE_ODB) \
 	    $(PNR_RUN) tests/faults/move_pin.tcl > $(OWN_FAULTS)/floorplan/plant.log 2>&1 || { tail -20 $(OWN_FAULTS)/floorplan/plant.log; exit 1; }
 	@grep '^fault:' $(OWN_FAULTS)/floorplan/plant.log
+
+# The top's final database, with the first chain pin of tile row 2, which
+# lies south of the band in either top, moved to the north edge
+.PHONY: plant-floorplan-top
+plant-floorplan-top: plant-copy
+	@mkdir -p $(OWN_FAULTS)/floorplan
+	@FAULT_PIN='scan_in[64]' FAULT_INPUT=$(OWN_OCE)/final/$(OWN_TOP).odb FAULT_OUTPUT=$(OWN_OCE)/final/$(OWN_TOP).odb \
+	    $(PNR_RUN) tests/faults/move_pin.tcl > $(OWN_FAULTS)/floorplan/plant_top.log 2>&1 || { tail -20 $(OWN_FAULTS)/floorplan/plant_top.log; exit 1; }
+	@grep '^fault:' $(OWN_FAULTS)/floorplan/plant_top.log
 
 # The grade's top abstract with out_valid moved 2 um along the east edge
 plant-drop-in: plant-copy

@@ -175,7 +175,7 @@ proc coupled_capacitance {label} {
 
 set summary {}
 foreach {mode sdc} $env(CHECK_MODES) {
-    link_design crake_oce
+    link_design $env(CHECK_TOP)
     set tiles [get_cells -hierarchical -filter "ref_name == crake_tile"]
     puts "crosstalk: $mode, [llength $tiles] tile instances linked to their netlist"
     if {![llength $tiles]} {

@@ -82,6 +82,7 @@ proc pin_layer_number {bterm} {
 }
 
 proc check_pins {patterns top_layer} {
+    set judged 0
     foreach bterm [$::block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} {
             continue
@@ -97,10 +98,22 @@ proc check_pins {patterns top_layer} {
                 if {$edge ni $allowed} {
                     fail "pin $name on the $edge edge, not [join $allowed { or }]"
                 }
+                incr judged
                 break
             }
         }
     }
+    return $judged
+}
+
+# Centre of a port's first pin shape, x and y in um
+proc pin_position {bterm} {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+    }
+    return {}
 }
 
 # Highest signal layer that the level's routing settings allow
@@ -249,22 +262,121 @@ if {$design eq "crake_tile"} {
     check_wires 5
     check_chains $tile_chains
 } else {
-    within "block aspect" [expr {$die_width / $die_height}] 1.4 1.6
+    # Tile rows of four and aspect of each top. The first half of the rows,
+    # rounded up, lies north of the band. With three rows the outline is only
+    # 233.28 um high, and the band's run from the ingress to the egress
+    # (396.2 um) is wider than 3:2 of that, so it sets the width at 396.576 um.
+    set tops {crake_oce {4 1.4 1.6} crake_oce_12tile {3 1.65 1.75}}
+    if {![dict exists $tops $design]} {
+        puts "floorplan: FAIL no targets for $design"
+        puts "FLOORPLAN FAIL $design"
+        exit 1
+    }
+    lassign [dict get $tops $design] tile_rows aspect_low aspect_high
+    set north_rows [expr {($tile_rows + 1) / 2}]
+    within "block aspect" [expr {$die_width / $die_height}] $aspect_low $aspect_high
     puts "floorplan: standard cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $core_area] um2"
     set top_layer [settings_top_layer $design]
     puts "floorplan: routing settings reach M$top_layer (target M7)"
     if {$top_layer > 7} {
         fail "top routing settings reach M$top_layer, above M7"
     }
-    check_pins {in_* west rst_n west out_* east clk south scan_en south scan_in* {north south} scan_out* {north south}} 7
+
+    # Streams on the west and east edges, clock and scan enable on the south
+    # edge, each tile chain on the edge of its row's side of the band, and the
+    # top's lower chains on the south edge, its upper ones on the north edge
+    set sides {in_* west rst_n west out_* east clk south scan_en south}
+    set tile_bits [expr {4 * $tile_rows * $tile_chains}]
+    for {set bit 0} {$bit < $tile_bits + $top_chains} {incr bit} {
+        if {$bit < $tile_bits} {
+            set edge [expr {$bit / (4 * $tile_chains) < $north_rows ? "north" : "south"}]
+        } else {
+            set edge [expr {$bit - $tile_bits < $top_chains / 2 ? "south" : "north"}]
+        }
+        lappend sides "scan_in\\\[$bit\\\]" $edge "scan_out\\\[$bit\\\]" $edge
+    }
+    lappend sides scan_in* {north south} scan_out* {north south}
+    set judged [check_pins $sides 7]
+    puts "floorplan: $judged pins judged for their edge, $tile_bits tile chain pairs on the side of their row"
     check_wires 7
 
     # Tiles: pin edge toward the central channel, mirrored on the west side
     set tiles [lmap inst $macros { expr {[[$inst getMaster] getName] eq "crake_tile" ? $inst : [continue]} }]
     set middle [expr {([$die xMin] + [$die xMax]) / 2}]
     puts "floorplan: [llength $tiles] tiles"
-    if {[llength $tiles] != 16} {
-        fail "[llength $tiles] tiles, not 16"
+    if {[llength $tiles] != 4 * $tile_rows} {
+        fail "[llength $tiles] tiles, not [expr {4 * $tile_rows}]"
+    }
+
+    # Tile rows: four tiles level in each, north to south in row order, with
+    # the band and its SRAMs between the last north row and the first south row
+    set rows {}
+    foreach inst $tiles {
+        if {![regexp {g_row\\?\[([0-9]+)\\?\][./]g_tile\\?\[([0-9]+)\\?\][./]u_tile$} [$inst getName] -> row column]} {
+            fail "tile [$inst getName] has no row and column in its name"
+            continue
+        }
+        dict lappend rows $row $inst
+    }
+    set row_bottoms {}
+    for {set row 0} {$row < $tile_rows} {incr row} {
+        if {![dict exists $rows $row]} {
+            fail "no tile in row $row"
+            continue
+        }
+        set bottoms [lsort -unique [lmap inst [dict get $rows $row] { [$inst getBBox] yMin }]]
+        if {[llength [dict get $rows $row]] != 4 || [llength $bottoms] != 1} {
+            fail "row $row holds [llength [dict get $rows $row]] tiles at [llength $bottoms] heights, not 4 level tiles"
+        }
+        lappend row_bottoms [lindex $bottoms 0]
+    }
+    if {[llength $row_bottoms] == $tile_rows && $row_bottoms ne [lsort -integer -decreasing -unique $row_bottoms]} {
+        fail "tile rows do not run north to south in row order"
+    }
+    set srams [lmap inst $macros { expr {[string match fakeram_* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+    if {[llength $row_bottoms] == $tile_rows && [llength $srams] && $tile_rows > 1} {
+        set tile_height [[[lindex $tiles 0] getBBox] dy]
+        set band_top [lindex $row_bottoms [expr {$north_rows - 1}]]
+        set band_bottom [expr {[lindex $row_bottoms $north_rows] + $tile_height}]
+        set sram_bottom [tcl::mathfunc::min {*}[lmap inst $srams { [$inst getBBox] yMin }]]
+        set sram_top [tcl::mathfunc::max {*}[lmap inst $srams { [$inst getBBox] yMax }]]
+        set north 0
+        set south 0
+        foreach bottom $row_bottoms {
+            if {$bottom >= $sram_top} {
+                incr north
+            } elseif {$bottom + $tile_height <= $sram_bottom} {
+                incr south
+            }
+        }
+        puts [format "floorplan: %d tile rows, %d north of the band and %d south of it (target %d and %d), band %.2f to %.2f um" \
+            $tile_rows $north $south $north_rows [expr {$tile_rows - $north_rows}] [um $band_bottom] [um $band_top]]
+        if {$north != $north_rows || $south != $tile_rows - $north_rows} {
+            fail "$north tile rows north of the band and $south south of it, not $north_rows and [expr {$tile_rows - $north_rows}]"
+        }
+        if {$sram_bottom < $band_bottom || $sram_top > $band_top} {
+            fail [format "SRAMs from %.2f to %.2f um, outside the band from %.2f to %.2f um" \
+                [um $sram_bottom] [um $sram_top] [um $band_bottom] [um $band_top]]
+        }
+
+        # Stream pins spread over the band's height
+        set heights {}
+        foreach bterm [$block getBTerms] {
+            if {[string match in_* [$bterm getName]] || [string match out_* [$bterm getName]] || [$bterm getName] eq "rst_n"} {
+                set position [pin_position $bterm]
+                if {[llength $position]} {
+                    lappend heights [lindex $position 1]
+                }
+            }
+        }
+        if {[llength $heights]} {
+            set lowest [tcl::mathfunc::min {*}$heights]
+            set highest [tcl::mathfunc::max {*}$heights]
+            puts [format "floorplan: %d stream pins from %.2f to %.2f um" [llength $heights] $lowest $highest]
+            if {$lowest < [um $band_bottom] || $highest > [um $band_top]} {
+                fail [format "stream pins from %.2f to %.2f um, outside the band" $lowest $highest]
+            }
+        }
     }
     foreach inst $tiles {
         set box [$inst getBBox]

@@ -15,7 +15,6 @@ sys.path.insert(0, str(ROOT / "scripts"))
 
 import simulate  # noqa: E402
 
-TILES = 16
 BUFFERS = 2
 MACROS = 10
 PREFIX = "monitors:"
@@ -47,7 +46,7 @@ def report_lines(lines):
     return reports, others
 
 
-def judge(lines, status, sram=False, shift=False):
+def judge(lines, status, sram=False, shift=False, tiles=16):
     """The failures of one run, from its exit status and its output."""
     failures = []
     if status != 0:
@@ -62,8 +61,8 @@ def judge(lines, status, sram=False, shift=False):
         gates, opened, closed, misses = (int(value) for value in report.groups())
         print(f"{PREFIX} clock gates: {gates} gates, {opened} edges in reset seen open, "
               f"{closed} idle edges seen closed, {misses} misses")
-        if gates != TILES:
-            failures.append(f"{gates} gates monitored, not {TILES}")
+        if gates != tiles:
+            failures.append(f"{gates} gates monitored, not {tiles}")
         if opened == 0 or closed == 0:
             failures.append("no edge in reset or no idle edge judged")
         if misses:
@@ -108,6 +107,8 @@ def main():
                         help="clock period of the bench runs, the grade's (default 0.937)")
     parser.add_argument("--sram", action="store_true",
                         help="bind the SRAM enable monitor too and add the scan shift run")
+    parser.add_argument("--tile-rows", type=int, default=4,
+                        help="tile rows of four, as the simulator's defines set the bench (default 4)")
     args = parser.parse_args()
     bench = BENCH + [SRAM_BENCH] if args.sram else BENCH
     runs = RUNS + [SHIFT_RUN] if args.sram else RUNS
@@ -127,7 +128,7 @@ def main():
         name = ",".join(arg.lstrip("+") for arg in plusargs)
         status, lines = simulate.run(args.simulator, "crake_oce_tb", file_list, plusargs + [f"+period_ns={args.period_ns:g}"],
                                      build / f"{name}.log", PREFIX)
-        for failure in judge(lines, status, args.sram, plusargs == SHIFT_RUN):
+        for failure in judge(lines, status, args.sram, plusargs == SHIFT_RUN, 4 * args.tile_rows):
             failures.append(f"{name}: {failure}")
 
     for failure in failures:

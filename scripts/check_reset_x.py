@@ -13,28 +13,30 @@ import simulate  # noqa: E402
 
 RESET_CYCLES = 4
 RESET_DEPTH = 5
-TILES = 16
 
 
 # Probes of a netlist run: the tiles' result_valid ports by instance name. The
 # netlist keeps no name of the registered resets, so they follow the reset
 # pipeline of the specification, five edges behind the pin.
-def write_netlist_probes(path, top_netlist):
-    top = netlist.parse(top_netlist)["crake_oce"]
+def write_netlist_probes(path, top_netlist, top_name, tile_rows):
+    top = netlist.parse(top_netlist)[top_name]
     tiles = sorted(instance.name for instance in top.instances if instance.cell == "crake_tile")
-    if len(tiles) != TILES:
-        raise ValueError(f"{top_netlist} holds {len(tiles)} tile instances, not {TILES}")
+    count = 4 * tile_rows
+    if len(tiles) != count:
+        raise ValueError(f"{top_netlist} holds {len(tiles)} tile instances, not {count}")
     lines = [
         "// Reset probes of the netlist",
         "",
-        "module reset_x_probes (",
-        f"    output [{TILES - 1}:0] result_valid,",
-        f"    output [{TILES + 2}:0] resets",
+        "module reset_x_probes #(",
+        f"    parameter TILE_ROWS = {tile_rows}",
+        ") (",
+        f"    output [{count - 1}:0] result_valid,",
+        f"    output [{count + 2}:0] resets",
         ");",
         "",
-        f"    assign resets = reset_x_tb.cycle < {RESET_DEPTH} ? {{{TILES + 3}{{1'bx}}}}",
-        f"                  : reset_x_tb.cycle < {RESET_DEPTH} + reset_x_tb.reset_cycles ? {{{TILES + 3}{{1'b0}}}}",
-        f"                  : {{{TILES + 3}{{1'b1}}}};",
+        f"    assign resets = reset_x_tb.cycle < {RESET_DEPTH} ? {{{count + 3}{{1'bx}}}}",
+        f"                  : reset_x_tb.cycle < {RESET_DEPTH} + reset_x_tb.reset_cycles ? {{{count + 3}{{1'b0}}}}",
+        f"                  : {{{count + 3}{{1'b1}}}};",
         "",
     ]
     lines += [f"    assign result_valid[{index}] = reset_x_tb.dut.\\{name} .result_valid;"
@@ -49,6 +51,8 @@ def main():
     parser.add_argument("--build", required=True, help="folder for the file list and the log")
     parser.add_argument("--sources", nargs="+", required=True, help="design and model sources")
     parser.add_argument("--netlist", help="top netlist among the sources, for a netlist run")
+    parser.add_argument("--top", default="crake_oce", help="top module of the netlist")
+    parser.add_argument("--tile-rows", type=int, default=4, help="tile rows of four, as the simulator's defines set the bench")
     args = parser.parse_args()
 
     build = Path(args.build)
@@ -61,7 +65,7 @@ def main():
         probes = build / "reset_x_probes.v"
         print(f"reset: netlist {args.netlist}, reset window from the specification's pipeline of {RESET_DEPTH} edges")
         try:
-            write_netlist_probes(probes, args.netlist)
+            write_netlist_probes(probes, args.netlist, args.top, args.tile_rows)
         except (OSError, ValueError, KeyError) as error:
             print(f"reset: FAIL {error}")
             print("RESET X FAIL")

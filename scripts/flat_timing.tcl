@@ -68,7 +68,7 @@ proc corner_skew {corner} {
 
 # Time each mode on the flat design
 foreach {mode sdc} $env(CHECK_MODES) {
-    link_design crake_oce
+    link_design $env(CHECK_TOP)
     set tiles [get_cells -hierarchical -filter "ref_name == crake_tile"]
     puts "timing: $mode, [llength $tiles] tile instances linked to their netlist"
     if {![llength $tiles]} {

@@ -1,8 +1,18 @@
 // Four-state reset of the top level
 
+// Row groups of the design, four unless the build defines CRAKE_TILE_ROWS
+`ifndef CRAKE_TILE_ROWS
+`define CRAKE_TILE_ROWS 4
+`endif
+
+// Name the design by its row groups
+`define CRAKE_OCE_TOP_4 crake_oce
+`define CRAKE_OCE_TOP_3 crake_oce_12tile
+`define CRAKE_OCE_TOP(rows) `CRAKE_OCE_TOP_``rows
+
 module reset_x_tb;
 
-    localparam integer TILE_ROWS = 4;
+    localparam integer TILE_ROWS = `CRAKE_TILE_ROWS;
     localparam integer TILES = TILE_ROWS * 4;
     localparam integer SCAN_WIDTH = TILES * 8 + 24;
     localparam integer RESETS = 3 + TILES;
@@ -30,7 +40,7 @@ module reset_x_tb;
     wire [63:0] out_data;
     wire [SCAN_WIDTH-1:0] scan_out;
 
-    crake_oce dut (
+    `CRAKE_OCE_TOP(`CRAKE_TILE_ROWS) dut (
         .clk       (clk),
         .rst_n     (rst_n),
         .in_valid  (in_valid),
@@ -62,7 +72,9 @@ module reset_x_tb;
     wire [TILES-1:0] result_valid;
     wire [RESETS-1:0] resets;
 
-    reset_x_probes probes (
+    reset_x_probes #(
+        .TILE_ROWS (TILE_ROWS)
+    ) probes (
         .result_valid (result_valid),
         .resets       (resets)
     );

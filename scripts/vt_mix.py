@@ -39,13 +39,14 @@ def main():
     parser.add_argument("--tile", required=True, help="DEF of the tile")
     parser.add_argument("--tiles", type=int, default=16, help="placements of the tile")
     parser.add_argument("--top", help="DEF of the top level")
+    parser.add_argument("--top-name", default="crake_oce", help="name of the top level")
     parser.add_argument("--max-slvt-pct", type=float, default=28.0)
     args = parser.parse_args()
 
     try:
         levels = {"crake_tile": (count_def(args.tile), 1)}
         if args.top is not None:
-            levels["crake_oce"] = (count_def(args.top), 1)
+            levels[args.top_name] = (count_def(args.top), 1)
     except (OSError, SystemExit) as error:
         print(f"FAIL {error}")
         print("VT MIX FAIL")

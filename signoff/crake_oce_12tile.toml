@@ -101,3 +101,116 @@ plusargs = ["+test=reset", "+test=extremes", "+test=shift"]
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram_256x64 = 3.0
+
+# Deliberate faults
+#
+# Each is planted in the faults check's copy of the project and build, and
+# must turn one of the derivative's own checks from PASS to FAIL. The
+# plant-NAME targets of own.mk overwrite a built file of that copy. Files over
+# 1 MB that a check reads are named under needs, since a large build is
+# copied in part.
+
+# A second register stage in the result repeater
+[[fault]]
+name = "latency"
+patch = "tests/faults/latency_result_stage.patch"
+command = "make check-latency OWN_LEVEL=crake_oce_12tile"
+says = "final update to out_valid takes 6 cycles"
+
+# A tile result_valid register without its reset
+[[fault]]
+name = "reset_x"
+patch = "tests/faults/reset_result_valid.patch"
+command = "make check-reset-x OWN_LEVEL=crake_oce_12tile"
+says = "result_valid is unknown"
+needs = ["build/crake_oce_12tile/final/crake_oce_12tile.def", "build/crake_oce_12tile/final/crake_oce_12tile.odb",
+         "build/crake_oce_12tile/views/crake_oce_12tile.v", "build/own_12tile/netlist/crake_oce_12tile.v",
+         "build/crake_tile/views/crake_tile.v"]
+
+# The tile clock gate held open, which the gate monitor sees in the idle
+# cycles at the end of each run
+[[fault]]
+name = "gate_monitor"
+patch = "tests/faults/gate_held_open.patch"
+command = "make check-monitors OWN_LEVEL=crake_oce_12tile"
+says = "gated clock open at an edge with every tile idle"
+
+# Pose buffer 1 written at each of its reads, which the pose buffer monitor
+# sees as a write to one buffer alone
+[[fault]]
+name = "pose_monitor"
+patch = "tests/faults/pose_write_held.patch"
+command = "make check-monitors OWN_LEVEL=crake_oce_12tile"
+says = "written alone"
+
+# The object banks' guard taken out of the derivative's patched copy. The
+# patch applies to that copy alone, so it is a build step, and the copy's
+# stamp is renewed so that make keeps the fault.
+[[fault]]
+name = "sram_monitor"
+build = "patch -s -p1 -d build/crake_oce_12tile < tests/faults/sram_guard_removed.patch && touch build/crake_oce_12tile/rtl/.patched"
+command = "make check-monitors OWN_LEVEL=crake_oce_12tile"
+says = "at an edge with scan_en high"
+
+# The derivative has no unguarded release, so the bad input of its SRAM shift
+# check is its own final netlist with object bank 0's enables on scan_en
+[[fault]]
+name = "sram_shift"
+build = "make plant-sram-shift OWN_LEVEL=crake_oce_12tile FAULT_COPY=yes"
+command = "make check-sram-shift OWN_LEVEL=crake_oce_12tile"
+says = "SRAM SHIFT FAIL"
+needs = ["build/crake_oce_12tile/final/crake_oce_12tile.def", "build/crake_oce_12tile/final/crake_oce_12tile.odb",
+         "build/crake_oce_12tile/views/crake_oce_12tile.v", "build/crake_oce_12tile/views/crake_oce_12tile.chains",
+         "build/crake_tile/views/crake_tile.v", "build/crake_tile/views/crake_tile.chains"]
+
+# The same netlist as the SRAM guard proof's bad input, on which both enable
+# pins of object bank 0 differ from their guarded copies
+[[fault]]
+name = "sram_guard"
+build = "make plant-sram-shift OWN_LEVEL=crake_oce_12tile FAULT_COPY=yes"
+command = "make check-sram-guard OWN_LEVEL=crake_oce_12tile"
+says = "SRAM GUARD FAIL"
+needs = ["build/crake_oce_12tile/final/crake_oce_12tile.def", "build/crake_oce_12tile/final/crake_oce_12tile.odb",
+         "build/crake_oce_12tile/views/crake_oce_12tile.v", "build/crake_tile/views/crake_tile_ss.lib"]
+
+# The first chain pin of tile row 2, south of the band, moved to the north edge
+# of the final database
+[[fault]]
+name = "floorplan"
+build = "make plant-floorplan-top OWN_LEVEL=crake_oce_12tile FAULT_COPY=yes"
+command = "make check-floorplan OWN_LEVEL=crake_oce_12tile"
+says = "pin scan_in[64] on the north edge, not south"
+needs = ["build/crake_oce_12tile/final/crake_oce_12tile.def", "build/crake_oce_12tile/final/crake_oce_12tile.odb",
+         "build/crake_tile/final/crake_tile.odb"]
+
+# Every wire of the tile ten times heavier, at both corners. The clean and
+# the broken flat timing runs take over a minute together, so this one runs
+# only at a release.
+[[fault]]
+name = "flat_timing"
+build = "make plant-flat-timing OWN_LEVEL=crake_oce_12tile FAULT_COPY=yes"
+command = "make check-flat-timing OWN_LEVEL=crake_oce_12tile"
+says = "FAIL func ss setup slack"
+release = true
+needs = ["build/crake_oce_12tile/final/crake_oce_12tile.def", "build/crake_oce_12tile/final/crake_oce_12tile.odb",
+         "build/crake_oce_12tile/views/crake_oce_12tile.v", "build/own_12tile/netlist/crake_oce_12tile.v",
+         "build/crake_tile/views/crake_tile.v",
+         "build/crake_oce_12tile/views/crake_oce_12tile_ss.spef", "build/crake_oce_12tile/views/crake_oce_12tile_ff.spef",
+         "build/own_12tile/timing/crake_oce_12tile_ss.spef", "build/own_12tile/timing/crake_oce_12tile_ff.spef",
+         "build/crake_tile/views/crake_tile_ss.spef", "build/crake_tile/views/crake_tile_ff.spef"]
+
+# The row broadcasts' couplings five times larger in the top's parasitics. The
+# clean and the broken bound take over two minutes together, so this one runs
+# only at a release.
+[[fault]]
+name = "crosstalk"
+build = "make plant-crosstalk OWN_LEVEL=crake_oce_12tile FAULT_COPY=yes"
+command = "make check-crosstalk OWN_LEVEL=crake_oce_12tile"
+says = "CROSSTALK FAIL"
+release = true
+needs = ["build/crake_oce_12tile/final/crake_oce_12tile.def", "build/crake_oce_12tile/final/crake_oce_12tile.odb",
+         "build/crake_oce_12tile/views/crake_oce_12tile.v", "build/own_12tile/netlist/crake_oce_12tile.v",
+         "build/crake_tile/views/crake_tile.v",
+         "build/crake_oce_12tile/views/crake_oce_12tile_ss.spef", "build/crake_oce_12tile/views/crake_oce_12tile_ff.spef",
+         "build/own_12tile/timing/crake_oce_12tile_ss.spef", "build/own_12tile/timing/crake_oce_12tile_ff.spef",
+         "build/crake_tile/views/crake_tile_ss.spef", "build/crake_tile/views/crake_tile_ff.spef"]

@@ -1,8 +1,18 @@
 // Latency probe of the top level
 
+// Row groups of the design, four unless the build defines CRAKE_TILE_ROWS
+`ifndef CRAKE_TILE_ROWS
+`define CRAKE_TILE_ROWS 4
+`endif
+
+// Name the design by its row groups
+`define CRAKE_OCE_TOP_4 crake_oce
+`define CRAKE_OCE_TOP_3 crake_oce_12tile
+`define CRAKE_OCE_TOP(rows) `CRAKE_OCE_TOP_``rows
+
 module latency_tb;
 
-    localparam integer TILE_ROWS = 4;
+    localparam integer TILE_ROWS = `CRAKE_TILE_ROWS;
     localparam integer SCAN_WIDTH = TILE_ROWS * 4 * 8 + 24;
     localparam integer WORD_LIMIT = 2048;
     localparam integer CYCLE_LIMIT = 8000;
@@ -26,7 +36,7 @@ module latency_tb;
     logic out_ready = 1'b1;
     wire [SCAN_WIDTH-1:0] scan_out;
 
-    crake_oce dut (
+    `CRAKE_OCE_TOP(`CRAKE_TILE_ROWS) dut (
         .clk       (clk),
         .rst_n     (rst_n),
         .in_valid  (in_valid),
