@@ -112,7 +112,7 @@ $(OWN_PARASITICS): FORCE
 # design, since release 1.1 lets a shift write the SRAMs, so only the tops
 # with the guard (the ECO top, the grade's top and the derivative) count them
 OWN_CHECKS = latency reset-x monitors scan $(if $(OWN_GUARDED),sram-shift sram-guard) flat-timing crosstalk vt floorplan \
-    $(if $(GRADE_SDC),drop-in)
+    $(if $(GRADE_SDC),drop-in) $(if $(OWN_DERIVATIVE),library-merge)
 
 # $(call own_run,NAME,COMMANDS,PREREQUISITES)
 define own_run
@@ -272,9 +272,17 @@ OWN_DROP_IN_CANDIDATE = $(OWN_OCE_VIEWS)/abstract/crake_oce.lef
 $(eval $(call own_run,drop-in,\
     $(PYTHON) scripts/check_drop_in.py --released $(OWN_DROP_IN_RELEASED) --candidate $(OWN_DROP_IN_CANDIDATE)))
 
+# The derivative beside the released top in one library: every GDS cell
+# that both name must be the same layout, and no abstract macro, Liberty
+# library or cell, or netlist module may name different contents
+own_merge_macro = $(1)/final/$(2).gds $(1)/views/abstract/$(2).lef $(1)/views/$(2)_ss.lib $(1)/views/$(2).v $(OWN_TILE_NETLIST)
+$(eval $(call own_run,library-merge,\
+    $(PYTHON) scripts/check_library_merge.py --first $(call own_merge_macro,$(BUILD)/crake_oce_eco,crake_oce) \
+        --second $(call own_merge_macro,$(OWN_OCE),$(OWN_TOP))))
+
 # One target a check, and one for them all
-.PHONY: $(addprefix check-,$(OWN_CHECKS) sram-shift sram-guard drop-in) own-checks
-$(addprefix check-,$(sort $(OWN_CHECKS) sram-shift sram-guard drop-in)): check-%: own-run-%
+.PHONY: $(addprefix check-,$(OWN_CHECKS) sram-shift sram-guard drop-in library-merge) own-checks
+$(addprefix check-,$(sort $(OWN_CHECKS) sram-shift sram-guard drop-in library-merge)): check-%: own-run-%
 	@exit $$(cat $(OWN)/status/$*)
 
 own-checks: $(addprefix own-run-,$(OWN_CHECKS))
@@ -451,6 +459,12 @@ plant-floorplan-top: plant-copy
 	@FAULT_PIN='scan_in[64]' FAULT_INPUT=$(OWN_OCE)/final/$(OWN_TOP).odb FAULT_OUTPUT=$(OWN_OCE)/final/$(OWN_TOP).odb \
 	    $(PNR_RUN) tests/faults/move_pin.tcl > $(OWN_FAULTS)/floorplan/plant_top.log 2>&1 || { tail -20 $(OWN_FAULTS)/floorplan/plant_top.log; exit 1; }
 	@grep '^fault:' $(OWN_FAULTS)/floorplan/plant_top.log
+
+# The derivative's slow timing view under the released top's library name
+.PHONY: plant-library-merge
+plant-library-merge: plant-copy
+	@sed -i 's/^\( *library *( *\)$(OWN_TOP)_ss/\1crake_oce_ss/' $(OWN_OCE_VIEWS)/$(OWN_TOP)_ss.lib
+	@grep -m1 '^ *library' $(OWN_OCE_VIEWS)/$(OWN_TOP)_ss.lib | sed 's/^/fault: /'
 
 # The grade's top abstract with out_valid moved 2 um along the east edge
 plant-drop-in: plant-copy

@@ -214,3 +214,15 @@ needs = ["build/crake_oce_12tile/final/crake_oce_12tile.def", "build/crake_oce_1
          "build/crake_oce_12tile/views/crake_oce_12tile_ss.spef", "build/crake_oce_12tile/views/crake_oce_12tile_ff.spef",
          "build/own_12tile/timing/crake_oce_12tile_ss.spef", "build/own_12tile/timing/crake_oce_12tile_ff.spef",
          "build/crake_tile/views/crake_tile_ss.spef", "build/crake_tile/views/crake_tile_ff.spef"]
+
+# The derivative's slow timing view under the released top's library name:
+# the library merge check's bad input
+[[fault]]
+name = "library_merge"
+build = "make plant-library-merge OWN_LEVEL=crake_oce_12tile FAULT_COPY=yes"
+command = "make check-library-merge OWN_LEVEL=crake_oce_12tile"
+says = "Liberty library crake_oce_ss names both views"
+needs = ["build/crake_oce_eco/final/crake_oce.gds", "build/crake_oce_eco/views/crake_oce.v",
+         "build/crake_oce_eco/views/crake_oce_ss.lib", "build/crake_oce_12tile/final/crake_oce_12tile.gds",
+         "build/crake_oce_12tile/views/crake_oce_12tile.v", "build/crake_oce_12tile/views/crake_oce_12tile_ss.lib",
+         "build/crake_tile/views/crake_tile.v"]
