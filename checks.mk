@@ -51,6 +51,8 @@ ci: tools-present model-test
 	$(MAKE) crake_tile-ci crake_tile-floorplan crake_tile-signoff-early
 	$(MAKE) crake_tile-views
 	$(MAKE) crake_oce-place crake_oce-floorplan crake_oce-signoff-early
+	$(MAKE) crake_oce_12tile-signoff-function
+	$(MAKE) crake_oce_12tile-place crake_oce_12tile-floorplan crake_oce_12tile-signoff-early
 	$(MAKE) GRADE=1200 grade-rtl
 	$(MAKE) GRADE=1200 crake_tile-signoff-function crake_oce-signoff-function
 	$(MAKE) GRADE=1200 crake_tile-ci crake_tile-floorplan crake_tile-signoff-early
@@ -66,17 +68,19 @@ sim: $(GRADE_RTL_READY)
 # Every level from the sources to GDS and hand-off views, the sign-off
 # command on each, then the project's own checks on the tops. Run it as
 # make -k signoff, so that one level's failure does not stop the others.
-# The released grade signs off the tile, the frozen top and the ECO top, with
-# the own checks on both tops, and then runs the same target with GRADE=1200,
-# which signs off the 1.2 GHz grade's tile and top, with the own checks on
-# that top.
+# The released grade signs off the tile, the frozen top, the ECO top and the
+# twelve-tile top, with the own checks on all three tops, and then runs the
+# same target with GRADE=1200, which signs off the 1.2 GHz grade's tile and
+# top, with the own checks on that top.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release gives the
 # release bars. Both levels are built before the tile's sign-off, because the
 # tile's planted faults run own checks that read the top's layout too.
 .PHONY: signoff signoff-crake_tile signoff-crake_oce signoff-crake_oce_eco own-checks-eco signoff-grade-1200
+.PHONY: signoff-crake_oce_12tile own-checks-12tile
 .PHONY: signoff-crake_tile_1200 signoff-crake_oce_1200
 ifeq ($(GRADE),1067)
-signoff: signoff-crake_tile signoff-crake_oce signoff-crake_oce_eco own-checks own-checks-eco signoff-grade-1200
+signoff: signoff-crake_tile signoff-crake_oce signoff-crake_oce_eco signoff-crake_oce_12tile own-checks own-checks-eco \
+    own-checks-12tile signoff-grade-1200
 signoff-crake_tile: crake_tile-gds crake_tile-views crake_tile-check crake_tile-image crake_oce-gds crake_oce-views
 	$(SIGNOFF) run signoff/crake_tile.toml $(SIGNOFF_FLAGS)
 signoff-crake_oce: crake_oce-gds crake_oce-views crake_oce-image | signoff-crake_tile
@@ -85,9 +89,14 @@ signoff-crake_oce_eco: crake_oce_eco-gds crake_oce_eco-views crake_oce_eco-image
 	$(SIGNOFF) run signoff/crake_oce_eco.toml $(SIGNOFF_FLAGS)
 own-checks-eco: crake_oce_eco-views | own-checks
 	@$(MAKE) --no-print-directory own-checks OWN_LEVEL=crake_oce_eco
+signoff-crake_oce_12tile: crake_oce_12tile-gds crake_oce_12tile-views crake_oce_12tile-image crake_oce_12tile-routed-image \
+    | signoff-crake_oce_eco
+	$(SIGNOFF) run signoff/crake_oce_12tile.toml $(SIGNOFF_FLAGS)
+own-checks-12tile: crake_oce_12tile-views | own-checks-eco
+	@$(MAKE) --no-print-directory own-checks OWN_LEVEL=crake_oce_12tile
 # The 1.2 GHz grade after the released one: its SRAM shift faults read the
 # frozen top's netlist as their bad input
-signoff-grade-1200: | own-checks-eco
+signoff-grade-1200: | own-checks-12tile
 	@$(MAKE) --no-print-directory GRADE=1200 signoff
 else
 signoff: signoff-crake_tile_1200 signoff-crake_oce_1200 own-checks
@@ -118,3 +127,12 @@ $(1)-paths:
 endef
 $(eval $(call paths_report,crake_tile,11))
 $(eval $(call paths_report,crake_oce,10))
+
+# The twelve-tile derivative, at the released grade only
+ifeq ($(GRADE),1067)
+$(eval $(call floorplan_check,crake_oce_12tile,$(D12)/9_place_detail.odb))
+$(eval $(call function_signoff,crake_oce_12tile))
+crake_oce_12tile-signoff-function: crake_oce_12tile-rtl
+$(eval $(call early_signoff,crake_oce_12tile,$(D12)/9_place_detail.def))
+$(eval $(call paths_report,crake_oce_12tile,10))
+endif
