@@ -43,6 +43,11 @@ crake_oce_12tile_SDC_shift = constraints/crake_oce_12tile_shift.sdc
 crake_oce_12tile_DENSITY = 0.6
 crake_oce_12tile_SETUP_MARGIN = 20
 
+# Repair the functional paths again in the ECO stage with every coupling
+# counted 2.5 times, as in the 1.2 GHz grade. The first routed derivative kept
+# only 6.6 ps on the northern row's west box bus under the crosstalk bound.
+crake_oce_12tile_SETUP_COUPLING = 2.5
+
 $(eval $(call synthesis,crake_oce_12tile))
 $(eval $(call layout_stage,crake_oce_12tile,2_floorplan,flow/floorplan.tcl,$(D12)/synth/crake_oce_12tile.v,flow/crake_oce_12tile/floorplan.tcl flow/crake_oce/floorplan.tcl flow/crake_oce/macros.tcl))
 $(eval $(call layout_stage,crake_oce_12tile,3_pins,flow/pins.tcl,$(D12)/2_floorplan.odb,flow/crake_oce_12tile/pins.tcl flow/crake_oce/pins.tcl))
