@@ -131,8 +131,13 @@ $(eval $(call paths_report,crake_oce,10))
 # The twelve-tile derivative, at the released grade only
 ifeq ($(GRADE),1067)
 $(eval $(call floorplan_check,crake_oce_12tile,$(D12)/9_place_detail.odb))
-$(eval $(call function_signoff,crake_oce_12tile))
+
+# Lock, design and bench of the derivative's sources. Its mutant draws take
+# over ten minutes, so they run in make signoff alone, which keeps CI near
+# its twenty minutes.
+.PHONY: crake_oce_12tile-signoff-function
 crake_oce_12tile-signoff-function: crake_oce_12tile-rtl
+	$(SIGNOFF) run signoff/crake_oce_12tile.toml --only lock,design,bench
 $(eval $(call early_signoff,crake_oce_12tile,$(D12)/9_place_detail.def))
 $(eval $(call paths_report,crake_oce_12tile,10))
 endif

@@ -38,6 +38,9 @@ g1200-trial-1  top 1200   routed          0 (+21.2) 0          +10.6 0        0 
 g1200-route-1  tile 1200  sign-off        0 (+35.6) 0          +8.9  0        0       2,248
 g1200-route-1  top 1200   sign-off        0 (+44.6) 0          +10.3 0        0       5,125
 release-1.3    all five   sign-off        0 (+35.6) 0          +8.9  0        0       see record
+d12-trial-1    top 12     placement       0 (+78.5) 0          +0.8  not run  not run 4,661
+d12-trial-1    top 12     routed          0 (+119.2) 0         +10.6 0        0       4,847
+d12-route-1a   top 12     sign-off, part  0 (+128.7) 0          +10.4 0        0       4,871
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
@@ -66,3 +69,11 @@ in the record.
 release-1.3 is the clean-checkout run of all five levels. Its WNS and hold
 are the 1.2 GHz tile's, the least of the five, and its layouts are byte-equal
 to those of grade1200-route-1 and release-1.2's flow.
+
+The rows d12-trial-1 and d12-route-1 are the twelve-tile derivative's runs
+(``twelve-tile-trial-1.rst``, ``twelve-tile-route-1.rst``). d12-route-1a is
+its first routed top, signed off without faults and record; the route run's
+final row is the sign-off run that renewed the derivative's rows of
+``signoff.csv``. The derivative's global routes cut into the router's reserve
+on 7 edges, against 3 for the sixteen-tile top, and short of real tracks on
+none.
