@@ -57,8 +57,28 @@ The first route's sign-off figures were setup +128.7 ps at SS, hold
 synthesized cells against the ceiling of 26,000, and 92,513 um2 against
 98,500 um2.
 
+Sign-off
+--------
+
+``signoff run signoff/crake_oce_12tile.toml --record`` on the repaired top
+gave SIGNOFF PASS with 30 checks passed (faults 9 of 9; the two release-only
+faults, flat timing and crosstalk, run at a release) and renewed the
+derivative's rows of ``runs/signoff.csv``::
+
+    figures: bench_cycles_per_trajectory=1024 synth_cells=17319 die_area_um2=92513 ... power_mw=196.84
+        period_ns=0.937 setup_slack_ns=0.12889 hold_slack_ns=0.010359 ...
+    SIGNOFF PASS crake_oce_12tile: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Static IR is 2.15% against the top's 2.2% share, with 28 bump sites. Port
+skew is 8.9 ps. The default mutant draw caught 29 of 30 and 19 of 20, and
+27 of 30 and 18 of 20 with the bench alone. The 34,327 placed cells of the
+top and 12 tiles of 14,783 give 211,723 cells in the macro.
+
 What was not done
 -----------------
 
 Only the repair factor of the 1.2 GHz grade was tried. No other layout
-setting of the sixteen-tile top was changed for the derivative.
+setting of the sixteen-tile top was changed for the derivative. The IR drop
+keeps 0.05 points of its share, and no denser bump array was tried, because
+the bump rule of the sixteen-tile top (a centred array at a 50 um pitch)
+gives 28 sites here and its bump file is committed for the released top.

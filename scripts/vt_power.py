@@ -12,14 +12,17 @@ from pathlib import Path
 CLASSES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
-# Each grade's levels: sign-off name, build folder and module, and its period
+# Each grade's levels, and the twelve-tile derivative's: sign-off name, build
+# folder and module, and the period
 GRADES = {
     "1067": {"period_ps": 937.0, "suffix": "", "levels": [
         ("crake_tile", "crake_tile", "crake_tile"), ("crake_oce_eco", "crake_oce_eco", "crake_oce")]},
     "1200": {"period_ps": 833.0, "suffix": "_1200", "levels": [
         ("crake_tile_1200", "1200/crake_tile", "crake_tile"), ("crake_oce_1200", "1200/crake_oce", "crake_oce")]},
+    "12tile": {"period_ps": 937.0, "suffix": "", "levels": [
+        ("crake_oce_12tile", "crake_oce_12tile", "crake_oce_12tile")]},
 }
-TESTS_PER_CYCLE = 16
+TESTS_PER_CYCLE = {"crake_tile": 1, "crake_oce": 16, "crake_oce_12tile": 12}
 
 
 def level_inputs(level, folder, module, grade, build, platform):
@@ -31,7 +34,7 @@ def level_inputs(level, folder, module, grade, build, platform):
         "VT_ACTIVITY": signoff / "activity" / "activity.tcl",
     }
     views = {"ss": [], "tt": []}
-    if module == "crake_oce":
+    if module != "crake_tile":
         tile_views = build / Path(folder).parent / "crake_tile" / "views"
         sram_views = [platform / "lib" / "NLDM" / f"fakeram_{size}.lib" for size in ("256x128", "256x64")]
         views = {corner: [tile_views / f"crake_tile_{corner}.lib"] + sram_views for corner in views}
@@ -174,11 +177,14 @@ def main():
         print_level(level, classes, macros, figures, margin_ps)
 
         # Energy of one separating-axis test: each tile runs one a cycle in the workload
-        tests_per_ns = (TESTS_PER_CYCLE if module == "crake_oce" else 1) * 1e3 / grade["period_ps"]
+        tests_per_ns = TESTS_PER_CYCLE[module] * 1e3 / grade["period_ps"]
         energy_pj = figures["power_mw"] / tests_per_ns
         print(f"{level}: {figures['power_mw']:.2f} mW at TT, {energy_pj:.3f} pJ a separating-axis test "
-              f"at {TESTS_PER_CYCLE if module == 'crake_oce' else 1} a cycle of {grade['period_ps']:.0f} ps")
-        summary["levels"][level] = {"classes": classes, "macros": macros, "energy_pj": energy_pj, "figures": {
+              f"at {TESTS_PER_CYCLE[module]} a cycle of {grade['period_ps']:.0f} ps")
+        area_um2 = figures["die_area_um2"] / TESTS_PER_CYCLE[module]
+        print(f"{level}: {figures['die_area_um2']:.0f} um2, {area_um2:.0f} um2 a test a cycle")
+        summary["levels"][level] = {"classes": classes, "macros": macros, "energy_pj": energy_pj,
+                                    "area_per_test_um2": area_um2, "figures": {
             key: figures[key] for key in figures if key.endswith("_mw") or key in ("setup_slack_ns", "workload_ns")}}
     (args.out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"\nvt: summary in {args.out / 'summary.json'}")
