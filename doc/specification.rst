@@ -652,6 +652,13 @@ tiles kept 124 ps (47 ps over sixteen), the SRAM read with the bank rotation
 385 ps. No stage needs a register more or fewer than in the sixteen-tile
 top.
 
+The first routed derivative met every target, but its crosstalk bound kept
+only 6.6 ps, on the northern row's box bus into its outer west tile. Its ECO
+stage therefore repairs the functional paths a second time with every
+coupling counted 2.5 times, as the 1.2 GHz grade's does
+(``crake_oce_12tile_SETUP_COUPLING``), which took the bound to 66.9 ps
+(``runs/twelve-tile-route-1.rst``).
+
 RTL freeze
 ----------
 

@@ -812,3 +812,53 @@ The grade's faults are the released ones, planted in the grade's build:
 is release 1.1's top from the released grade's build, whose SRAM enables are
 not held off.
 
+
+The twelve-tile derivative
+--------------------------
+
+The derivative is verified with the same testbench at three row groups (see
+"Row groups" above), the same cases and every own check, run with ``make
+own-checks OWN_LEVEL=crake_oce_12tile`` on its top and the released tile.
+The checks read the derivative's copy of the RTL with the bench define
+``CRAKE_TILE_ROWS=3``, its top under the name ``crake_oce_12tile``, and the
+floorplan check's targets for three rows: two north of the band and one
+south, tile chain pins on the edge of their row, the streams' pins within
+the band, and an aspect of 1.65 to 1.75.
+
+The derivative adds a library merge check (``scripts/check_library_merge.py``,
+``make check-library-merge OWN_LEVEL=crake_oce_12tile``). It reads the GDS,
+routing abstract, slow Liberty view and netlists of the released ECO top and
+of the derivative, each with the tile's netlist, and fails on a GDS cell
+that both name with different layouts, on an abstract macro, Liberty library
+or cell that both name, and on a netlist module that differs. On the layout
+of run twelve-tile-route-1:
+
+.. code-block:: text
+
+   merge: 174 GDS cells in both, 186 and 183 in all
+   merge: LEF macros ['crake_oce'] and ['crake_oce_12tile']
+   merge: Liberty libraries crake_oce_ss and crake_oce_12tile_ss
+   merge: 1 netlist modules in both
+   LIBRARY MERGE PASS
+
+Against the 1.2 GHz grade's top, whose tile is another layout under the same
+name, it fails:
+
+.. code-block:: text
+
+   merge: FAIL GDS cell crake_tile differs between the two macros
+   merge: FAIL netlist module crake_tile differs between the two macros
+   LIBRARY MERGE FAIL
+
+The check compares names and contents only. It does not compare the two
+macros' kit libraries or via definitions beyond the GDS cells that both
+hold.
+
+The derivative's faults in its sign-off configuration are ``latency``,
+``reset_x``, ``gate_monitor``, ``pose_monitor``, ``sram_monitor``,
+``sram_shift``, ``sram_guard``, ``floorplan`` (a chain pin of the south row
+moved to the north edge) and ``library_merge`` (its slow view under the
+released library's name), with ``flat_timing`` and ``crosstalk`` at a
+release. The derivative has no unguarded release, so the bad input of
+``sram_shift`` and ``sram_guard`` is its own final netlist with object bank
+0's enables driven by ``scan_en``.
