@@ -39,8 +39,10 @@ g1200-route-1  tile 1200  sign-off        0 (+35.6) 0          +8.9  0        0 
 g1200-route-1  top 1200   sign-off        0 (+44.6) 0          +10.3 0        0       5,125
 release-1.3    all five   sign-off        0 (+35.6) 0          +8.9  0        0       see record
 d12-trial-1    top 12     placement       0 (+78.5) 0          +0.8  not run  not run 4,661
-d12-trial-1    top 12     routed          0 (+119.2) 0         +10.6 0        0       4,847
-d12-route-1a   top 12     sign-off, part  0 (+128.7) 0          +10.4 0        0       4,871
+d12-trial-1    top 12     routed          0 (+119)  0          +10.6 0        0       4,847
+d12-route-1a   top 12     sign-off, part  0 (+129)  0          +10.4 0        0       4,871
+d12-route-1    top 12     sign-off        0 (+129)  0          +10.4 0        0       4,872
+release-1.4    all six    sign-off        0 (+35.6) 0          +8.9  0        0       see record
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
@@ -77,3 +79,6 @@ final row is the sign-off run that renewed the derivative's rows of
 ``signoff.csv``. The derivative's global routes cut into the router's reserve
 on 7 edges, against 3 for the sixteen-tile top, and short of real tracks on
 none.
+release-1.4 is the clean-checkout run of all six levels. Its WNS and hold are
+the 1.2 GHz tile's, the least of the six, and its layouts are byte-equal to
+those of release 1.3 and twelve-tile-route-1.

@@ -29,11 +29,10 @@ behind the tile's timing view. The 1.2 GHz grade met the same case with a
 second functional setup repair in the ECO stage, with ``scan_en`` held at 0
 and every coupling counted 2.5 times (``runs/grade1200-route-1.rst``). The
 derivative takes that repair (``crake_oce_12tile_SETUP_COUPLING = 2.5``).
-The stages before the ECO stage gave the same databases, and the repair
-resized 13 cells on the northern rows' load and box buses::
-
-    [INFO RSZ-0094] Found 2 endpoints with setup violations.
-    final |       0 |      13 |        0 |      0 |     0 |    +0.0% |   20.525 |        0.0 |      0 | g_row\[0\].u_sequencer.load_data\[11\]$_DFF_P_/D
+The stages before the ECO stage gave the same databases. With the couplings
+scaled, the repair found two endpoints under its 20 ps margin, on the
+northern row's load bus (``g_row[0].u_sequencer.load_data[11]``), and
+resized 13 cells, which left them at 20.5 ps.
 
 Figures
 -------

@@ -10,9 +10,10 @@ tile rows in the netlist. The tile is the released one::
     make crake_oce_12tile-place
     make crake_oce_12tile-paths STAGE=9_place_detail
 
-The released sixteen-tile top was placed again by the changed scripts, and
-its DEFs from the floorplan to detailed placement are byte-equal to release
-1.3's, so the scripts' generalization moves nothing of it.
+The released sixteen-tile top was built again by the changed scripts, and
+its DEFs at every stage from the floorplan to the final database are
+byte-equal to release 1.3's, so the scripts' generalization moves nothing of
+it.
 
 Outline and floorplan
 ---------------------
@@ -51,12 +52,13 @@ SLVT share                  0.2%              0.2%
 Top chains                  24 of 285 flops   24 of 239 flops
 =========================== ================= =================
 
-The timing-driven placement of the twelve-tile top added 48% to the cell area
-in buffers and sizes (``GPL-1013``), against 22% for the sixteen-tile top, so
-it ends with 6,400 more buffers than the larger top, 12,561 of them named as
-rebuffers. The worst path still keeps 78 ps. The buffers cost area in a band
-that is 84% empty and leakage at the top's 0.2% SLVT share, and their effect
-on power is read in the power comparison of the route run.
+The timing-driven placement of the twelve-tile top added 48% to the cell
+area in buffers and sizes, by the placer's own count, against 22% for the
+sixteen-tile top, so it ends with 6,400 more buffers than the larger top,
+12,561 of them named as rebuffers. The worst path still keeps 78 ps. The
+buffers cost area in a band that is 84% empty and leakage at the top's 0.2%
+SLVT share. The top's own cells still draw less than the sixteen-tile
+top's (run twelve-tile-power-1).
 
 Worst paths by class
 --------------------
