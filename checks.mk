@@ -128,6 +128,21 @@ endef
 $(eval $(call paths_report,crake_tile,11))
 $(eval $(call paths_report,crake_oce,10))
 
+# Buffers and inverters that the layout added to one checkpoint, by the class
+# of the net they drive: make LEVEL-buffers STAGE=9_place_detail
+# $(call buffers_report,LEVEL)
+define buffers_report
+.PHONY: $(1)-buffers
+$(1)-buffers:
+	@mkdir -p $(BUILD)/$(1)/reports
+	@$(call layout_env,$(1)) FLOW_INPUT=$(BUILD)/$(1)/$$(STAGE).odb FLOW_OUTPUT=$(BUILD)/$(1)/reports/$$(STAGE) \
+	    $(PNR_RUN) flow/report_buffers.tcl > $(BUILD)/$(1)/reports/$$(STAGE).buffers.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/reports/$$(STAGE).buffers.log; exit 1; }
+	@grep '^buffers:' $(BUILD)/$(1)/reports/$$(STAGE).buffers.log
+	@cat $(BUILD)/$(1)/reports/$$(STAGE).buffers.rpt
+endef
+$(eval $(call buffers_report,crake_oce))
+
 # The twelve-tile derivative, at the released grade only
 ifeq ($(GRADE),1067)
 $(eval $(call floorplan_check,crake_oce_12tile,$(D12)/9_place_detail.odb))
@@ -140,4 +155,5 @@ crake_oce_12tile-signoff-function: crake_oce_12tile-rtl
 	$(SIGNOFF) run signoff/crake_oce_12tile.toml --only lock,design,bench
 $(eval $(call early_signoff,crake_oce_12tile,$(D12)/9_place_detail.def))
 $(eval $(call paths_report,crake_oce_12tile,10))
+$(eval $(call buffers_report,crake_oce_12tile))
 endif

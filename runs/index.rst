@@ -43,6 +43,7 @@ d12-trial-1    top 12     routed          0 (+119)  0          +10.6 0        0 
 d12-route-1a   top 12     sign-off, part  0 (+129)  0          +10.4 0        0       4,871
 d12-route-1    top 12     sign-off        0 (+129)  0          +10.4 0        0       4,872
 release-1.4    all six    sign-off        0 (+35.6) 0          +8.9  0        0       see record
+d12-buffers-1  top 12     placement       0 (+69.7) 0          -0.0  not run  not run 4,558
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
@@ -82,3 +83,6 @@ none.
 release-1.4 is the clean-checkout run of all six levels. Its WNS and hold are
 the 1.2 GHz tile's, the least of the six, and its layouts are byte-equal to
 those of release 1.3 and twelve-tile-route-1.
+d12-buffers-1 is the diagnosis of the twelve-tile top's buffering
+(``twelve-tile-buffers-1.rst``); its row is the one setting tried there, at
+placement, which is not in the layout.
