@@ -55,14 +55,16 @@ endef
 # layout session), NAME_SDC_FILES (files that these source), NAME_SDC_MODE for
 # each reported mode, NAME_DENSITY and NAME_SETUP_MARGIN (in ps, kept by the
 # setup repairs from global route on), and may set NAME_SETUP_COUPLING (how
-# many times the ECO stage's setup repair counts each coupling). A level with
+# many times the ECO stage's setup repair counts each coupling) and
+# NAME_HOLD_COUPLING (how many times its second hold repair counts each
+# coupling; a level without it has no second hold repair). A level with
 # macros also sets
 # NAME_VIEWS_SS, NAME_VIEWS_FF, NAME_LEFS and NAME_BLACKBOXES. The common stage
 # scripts in flow/ source the level's own settings from flow/NAME/.
 
 # Settings of every layout session of a level
 # $(call layout_env,LEVEL)
-layout_env = $(if $($(1)_SETUP_COUPLING),FLOW_SETUP_COUPLING=$($(1)_SETUP_COUPLING) )FLOW_DESIGN=$(1) FLOW_CORNERS="ss ff" FLOW_SDC=$($(1)_FLOW_SDC) \
+layout_env = $(if $($(1)_SETUP_COUPLING),FLOW_SETUP_COUPLING=$($(1)_SETUP_COUPLING) )$(if $($(1)_HOLD_COUPLING),FLOW_HOLD_COUPLING=$($(1)_HOLD_COUPLING) )FLOW_DESIGN=$(1) FLOW_CORNERS="ss ff" FLOW_SDC=$($(1)_FLOW_SDC) \
     FLOW_VIEWS_SS="$($(1)_VIEWS_SS)" FLOW_VIEWS_TT="$($(1)_VIEWS_TT)" FLOW_VIEWS_FF="$($(1)_VIEWS_FF)" FLOW_LEFS="$($(1)_LEFS)" \
     FLOW_DENSITY=$($(1)_DENSITY) FLOW_SETUP_MARGIN=$($(1)_SETUP_MARGIN)
 

@@ -673,18 +673,18 @@ north edge.
 Pins                        Dir Bits Edge  Span (um)         Layer Cap (fF)    Max load (fF)
 =========================== === ==== ===== ================= ===== =========== =============
 ``clk``                     in  1    south 198.300           M5    2.4
-``rst_n``                   in  1    west  131.916           M4    1.8
-``in_valid``                in  1    west  132.540           M4    2.9
-``in_data[127:0]``          in  128  west  52.044 to 131.292 M4    0.6 to 6.6
+``rst_n``                   in  1    west  131.916           M4    2.4
+``in_valid``                in  1    west  132.540           M4    0.6
+``in_data[127:0]``          in  128  west  52.044 to 131.292 M4    0.5 to 5.3
 ``in_ready``                out 1    west  133.164           M4                92.2
 ``out_valid``               out 1    east  112.284           M4                92.2
-``out_data[63:0]``          out 64   east  72.348 to 111.660 M4                92.2
-``out_ready``               in  1    east  112.908           M4    1.2
-``scan_en``                 in  1    south 200.268           M5    2.3
-``scan_in[119:108, 63:0]``  in  76   north 1.020 to 337.404  M5    1.0 to 19.5
-``scan_in[107:64]``         in  44   south 1.020 to 321.420  M5    1.0 to 9.2
-``scan_out[119:108, 63:0]`` out 76   north 1.980 to 338.412  M5                92.2 to 184.3
-``scan_out[107:64]``        out 44   south 1.980 to 322.380  M5                92.2
+``out_data[63:0]``          out 64   east  72.348 to 111.660 M4                92.2 to 184.3
+``out_ready``               in  1    east  112.908           M4    1.3
+``scan_en``                 in  1    south 200.268           M5    8.6
+``scan_in[119:108, 63:0]``  in  76   north 1.020 to 337.404  M5    1.0 to 16.1
+``scan_in[107:64]``         in  44   south 1.020 to 321.420  M5    1.2 to 9.1
+``scan_out[119:108, 63:0]`` out 76   north 1.980 to 338.412  M5                92.2
+``scan_out[107:64]``        out 44   south 1.980 to 322.380  M5                92.2 to 184.3
 =========================== === ==== ===== ================= ===== =========== =============
 
 .. end of generated: pins crake_oce_12tile
@@ -732,8 +732,8 @@ and the arcs of its scan ports as follows.
 ====== ============= ======================= =======================
 Corner Conditions    Rise at 20 ps slew (ps) Rise at 40 ps slew (ps)
 ====== ============= ======================= =======================
-SS     0.63 V, 100 C 266.9 to 301.5          270.0 to 304.5
-FF     0.77 V, 0 C   171.0 to 200.2          172.7 to 201.9
+SS     0.63 V, 100 C 271.2 to 305.5          274.2 to 308.4
+FF     0.77 V, 0 C   175.9 to 204.4          177.5 to 206.1
 ====== ============= ======================= =======================
 
 .. end of generated: clock crake_oce_12tile
@@ -746,11 +746,11 @@ FF     0.77 V, 0 C   171.0 to 200.2          172.7 to 201.9
 ============ ===================== ========== ==========
 Pin          Arc to ``clk`` rising SS (ps)    FF (ps)
 ============ ===================== ========== ==========
-``scan_en``  setup                 476 to 548 269 to 321
-``scan_en``  hold                  139 to 203 90 to 140
-``scan_in``  setup                 -157 to 89 -109 to 28
-``scan_in``  hold                  6 to 229   33 to 157
-``scan_out`` clock to output       406 to 854 249 to 560
+``scan_en``  setup                 564 to 628 318 to 365
+``scan_en``  hold                  144 to 216 104 to 152
+``scan_in``  setup                 -186 to 13 -127 to -5
+``scan_in``  hold                  76 to 259  64 to 173
+``scan_out`` clock to output       391 to 860 245 to 510
 ============ ===================== ========== ==========
 
 .. end of generated: scan arcs crake_oce_12tile

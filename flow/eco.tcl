@@ -16,6 +16,13 @@ set setup_coupling 1
 if {[info exists env(FLOW_SETUP_COUPLING)]} {
     set setup_coupling $env(FLOW_SETUP_COUPLING)
 }
+# It can also repair hold a second time with the couplings scaled down, as the
+# crosstalk bound's hold at FF counts none, so that an end whose early edge
+# comes sooner without its neighbours' load still holds
+set hold_coupling 1
+if {[info exists env(FLOW_HOLD_COUPLING)]} {
+    set hold_coupling $env(FLOW_HOLD_COUPLING)
+}
 proc read_coupled_parasitics {spef factor} {
     foreach corner $::corners {
         read_spef -corner $corner -coupling_reduction_factor $factor $spef
@@ -53,6 +60,11 @@ if {$setup_coupling != 1} {
     read_coupled_parasitics $env(FLOW_OUTPUT).before.spef 1
 }
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_coupling != 1} {
+    read_coupled_parasitics $env(FLOW_OUTPUT).before.spef $hold_coupling
+    repair_timing -hold -hold_margin $hold_margin
+    read_coupled_parasitics $env(FLOW_OUTPUT).before.spef 1
+}
 detailed_placement
 check_placement
 

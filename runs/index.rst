@@ -44,6 +44,9 @@ d12-route-1a   top 12     sign-off, part  0 (+129)  0          +10.4 0        0 
 d12-route-1    top 12     sign-off        0 (+129)  0          +10.4 0        0       4,872
 release-1.4    all six    sign-off        0 (+35.6) 0          +8.9  0        0       see record
 d12-buffers-1  top 12     placement       0 (+69.7) 0          -0.0  not run  not run 4,558
+d12-buffers-2  top 12     placement       -10.2     -10.2      -0.3  not run  not run 3,523
+d12-buffers-2  top 12     global route    0 (+67.8) 0          +8.5  19 (r)   not run 3,761
+d12-buffers-2  top 12     sign-off        0 (+115)  0          +10.1 19 (r)   0       3,830
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
@@ -86,3 +89,12 @@ those of release 1.3 and twelve-tile-route-1.
 d12-buffers-1 is the diagnosis of the twelve-tile top's buffering
 (``twelve-tile-buffers-1.rst``); its row is the one setting tried there, at
 placement, which is not in the layout.
+d12-buffers-2 is its cause and recovery (``twelve-tile-buffers-2.rst``):
+the derivative placed without the layout tool's crosstalk cures, and its
+ECO stage's second hold repair with no coupling counted. The placement's
+worst path is a top chain's output port, which the later repairs met; its
+sign-off row is the run with ``--record`` that renewed the derivative's rows
+of ``signoff.csv``. "19 (r)" counts the gcell edges of the global router's
+congestion report, whose demand passes the capacity left after the routing
+reserve; they were not split into those short of real tracks and the rest
+(7 in release 1.4 by the same count).

@@ -26,18 +26,18 @@ crake_oce_1200,synth_cells,20617
 crake_oce_1200,timed_endpoints,35258
 crake_oce_1200,wire_length_um,909443
 crake_oce_12tile,bench_cycles_per_trajectory,1024
-crake_oce_12tile,cell_area_um2,4871.94
+crake_oce_12tile,cell_area_um2,3830.27
 crake_oce_12tile,core_area_um2,92299.1
 crake_oce_12tile,die_area_um2,92513.2
 crake_oce_12tile,excepted_endpoints,0
 crake_oce_12tile,exceptions,2
-crake_oce_12tile,hold_slack_ns,0.010359
+crake_oce_12tile,hold_slack_ns,0.010066
 crake_oce_12tile,period_ns,0.937
-crake_oce_12tile,power_mw,196.835
-crake_oce_12tile,setup_slack_ns,0.128886
+crake_oce_12tile,power_mw,194.475
+crake_oce_12tile,setup_slack_ns,0.114606
 crake_oce_12tile,synth_cells,17319
 crake_oce_12tile,timed_endpoints,29414
-crake_oce_12tile,wire_length_um,717880
+crake_oce_12tile,wire_length_um,674259
 crake_oce_eco,bench_cycles_per_trajectory,1024
 crake_oce_eco,cell_area_um2,4903.27
 crake_oce_eco,core_area_um2,118046

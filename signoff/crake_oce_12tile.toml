@@ -98,6 +98,18 @@ files = ["tb/crake_oce_tb.sv", "tb/crake_oce_gate_monitor.sv", "tb/crake_oce_pos
 defines = ["CRAKE_TILE_ROWS=3"]
 plusargs = ["+test=reset", "+test=extremes", "+test=shift"]
 
+# The top's own cell area and power as release 1.5 recovered them, by placing
+# without the crosstalk cures (runs/twelve-tile-buffers-2.rst): 3,830.3 um2 and
+# 194.48 mW at TT, rounded up by at most 0.5%, so that no later layout gives
+# the recovered buffers back. Release 1.4 had 4,871.9 um2 and 196.84 mW.
+[[goal]]
+figure = "cell_area_um2"
+max = 3840
+
+[[goal]]
+figure = "power_mw"
+max = 195.0
+
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram_256x64 = 3.0

@@ -48,6 +48,13 @@ crake_oce_12tile_SETUP_MARGIN = 20
 # only 6.6 ps on the northern row's west box bus under the crosstalk bound.
 crake_oce_12tile_SETUP_COUPLING = 2.5
 
+# Repair hold there a second time with no coupling counted, as the crosstalk
+# bound's hold at FF counts none. Placed without crosstalk cures, the west
+# input in_valid reached the ingress over a bare wire whose early edge came
+# 11.7 ps sooner without its neighbours' load, and held -1.2 ps at the bound
+# (runs/twelve-tile-buffers-2.rst).
+crake_oce_12tile_HOLD_COUPLING = 0
+
 $(eval $(call synthesis,crake_oce_12tile))
 $(eval $(call layout_stage,crake_oce_12tile,2_floorplan,flow/floorplan.tcl,$(D12)/synth/crake_oce_12tile.v,flow/crake_oce_12tile/floorplan.tcl flow/crake_oce/floorplan.tcl flow/crake_oce/macros.tcl))
 $(eval $(call layout_stage,crake_oce_12tile,3_pins,flow/pins.tcl,$(D12)/2_floorplan.odb,flow/crake_oce_12tile/pins.tcl flow/crake_oce/pins.tcl))
@@ -55,7 +62,7 @@ $(eval $(call layout_stage,crake_oce_12tile,4_grid,flow/grid.tcl,$(D12)/3_pins.o
 $(eval $(call layout_stage,crake_oce_12tile,5_scan_swap,flow/scan_swap.tcl,$(D12)/4_grid.odb,))
 $(eval $(call layout_stage,crake_oce_12tile,6_place_first,flow/place_first.tcl,$(D12)/5_scan_swap.odb,))
 $(eval $(call layout_stage,crake_oce_12tile,7_scan_stitch,flow/scan_stitch.tcl,$(D12)/6_place_first.odb,))
-$(eval $(call layout_stage,crake_oce_12tile,8_place_timing,flow/place_timing.tcl,$(D12)/7_scan_stitch.odb,))
+$(eval $(call layout_stage,crake_oce_12tile,8_place_timing,flow/crake_oce_12tile/place_timing.tcl,$(D12)/7_scan_stitch.odb,tools/hooks/noise_cures.tcl))
 $(eval $(call layout_stage,crake_oce_12tile,9_place_detail,flow/place_detail.tcl,$(D12)/8_place_timing.odb,))
 $(eval $(call placed_report,crake_oce_12tile,func,$(D12)/9_place_detail.odb))
 $(eval $(call placed_report,crake_oce_12tile,shift,$(D12)/9_place_detail.odb))
