@@ -310,3 +310,12 @@ Built from the derivative's first routed top, the set passed all 24
 read-backs (``HANDOFF PASS``). Its 120 chains held 227 to 239 flops, and
 the top's SS and FF timing views gave minimum periods of 802.4 ps and 475.8 ps
 against the clock of 937 ps.
+
+Release 1.5's derivative top was placed again without the layout tool's
+crosstalk cures (``runs/twelve-tile-buffers-2.rst``). Its netlist holds
+24,955 of the top's own cells (34,327 in release 1.4) of 3,830.3 um2
+(4,871.9 um2), and the macro draws 194.5 mW at TT on the workload
+(196.8 mW), of which 16.8 mW in the top's own cells (19.4 mW). Its abstract
+(LEF) and scan chain definitions are byte-equal to release 1.4's, in the
+work build of that record; its netlist, parasitics, database, GDS and timing
+views are new.

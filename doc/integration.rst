@@ -645,7 +645,23 @@ Longest chain               285 flops                       239 flops
 M9 straps                   78 VDD, 78 VSS                  73 VDD, 74 VSS
 Bump sites                  40 (8 x 5)                      28 (7 x 4)
 Minimum period (SS, FF)     818.3 ps, 466.5 ps              802.4 ps, 475.8 ps
+Cells placed, top and all   32,769 and 269,297              24,955 and 202,351
+Top's own cell area         4,903.3 um2                     3,830.3 um2
+Power at TT, workload       231.0 mW                        194.5 mW
+of which the top's cells    22.2 mW                         16.8 mW
+Energy of one test          13.53 pJ                        15.19 pJ
 =========================== =============================== ==========================
+
+The cell and power figures are the sign-off command's (placed cells, cell
+area of the top's own cells, power at TT with the workload's activity), and
+the top's cells are the total less the tiles' and SRAMs' power; the
+sixteen-tile figures are the ECO top's of release 1.4, the derivative's
+those of release 1.5, whose top was placed without the layout tool's
+crosstalk cures (``runs/twelve-tile-buffers-2.rst``). The SRAMs' part is the
+specification's full-rate assumption, so the derivative's power errs high by
+up to 12 mW (``runs/twelve-tile-power-1.rst``). Reserve the supply and the
+IR drop share as for the sixteen-tile engine: its static drop is 2.15% on
+the worst rail against the top's 2.2% share.
 
 Pins and chains
 ~~~~~~~~~~~~~~~

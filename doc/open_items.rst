@@ -1,0 +1,164 @@
+Open items, unmet checks and estimates
+======================================
+
+This is the full list of what is open, what was not checked, and which
+figures are estimates, for the three released macros: the 1.067 GHz grade
+(handed off as the ECO top), the 1.2 GHz grade and the twelve-tile
+derivative. The README gives the targets and the measured results; this
+document gives their limits. Figures name the run that made them; runs
+without a record name are release 1.5's (``runs/release-1.5.rst``).
+
+The sign-off command's pending list (``signoff/pending``) holds no row: every
+level signed off with SIGNOFF PASS under the release bars.
+
+Twelve-tile derivative
+----------------------
+
+* The derivative is 1.70:1, where the requirements ask for a block of about
+  3:2. Its outline is the specification's for the derivative: a rectangle
+  wider east to west under 98,500 um2. 3:2 cannot be met under that ceiling,
+  because the band's run from the ingress to the egress needs 396.2 um and a
+  3:2 outline under the ceiling is at most 384.4 um wide. A 1.61:1 outline
+  would fit by adding 12.96 um of height that holds no cell, and was not
+  taken (review finding D1).
+* The derivative's static IR drop is 2.15% against the top's 2.2% share,
+  with 28 bump sites from the sixteen-tile top's rule (a centred array at a
+  50 um pitch), against 1.62% in the sixteen-tile top. No denser array was
+  tried. Release 1.5's recovery of the top's buffers (below) left it at
+  2.15%: the drop is set by the SRAMs and the tiles, not by the top's cells.
+* The derivative shares the released tile with the 1.067 GHz engine, and the
+  library merge check passes against it. It must not go into one library
+  with the 1.2 GHz grade, whose tile is another layout under the name
+  ``crake_tile``, and the check fails there (review finding D2).
+* The derivative's SRAM power is the specification's full-rate figure, as in
+  the sixteen-tile engine. Its banks are read about three quarters as often,
+  so its power (194.5 mW) and its energy of a test (15.19 pJ) err high by up
+  to 12 mW and 0.94 pJ (``runs/twelve-tile-power-1.rst``, at release 1.4's
+  196.8 mW and 15.37 pJ).
+* Release 1.4's derivative carried about 6,400 more placed buffers than the
+  sixteen-tile top. Release 1.5 removed their cause, the layout tool's
+  crosstalk cures in the placer's repairs, in the derivative alone
+  (``runs/twelve-tile-buffers-2.rst``): 24,955 placed cells against 34,327,
+  cell area 3,830.3 um2 against 4,871.9, the top's own cells 16.8 mW against
+  19.4 mW. Two derivative-only goals now hold the cell area at most
+  3,840 um2 and the power at most 195.0 mW.
+* The derivative's DRC ran on the sign-off command's default sample of 192
+  of its 960 windows. Its crosstalk bound rests on two repair settings of
+  its ECO stage: setup repaired a second time with couplings counted 2.5
+  times, taken from the 1.2 GHz grade, and, from release 1.5, hold repaired
+  a second time with no coupling counted. Without the second, the bound's
+  hold at FF was -1.2 ps on ``in_valid`` (``runs/twelve-tile-buffers-2.rst``).
+* CI runs the derivative's lock, design and bench and its top through
+  placement, but not its mutant draws, which take over ten minutes; they run
+  in ``make signoff``.
+
+Sixteen-tile tops
+-----------------
+
+* The sixteen-tile tops (the frozen and ECO top of the 1.067 GHz grade and
+  the 1.2 GHz grade's top) still place with the crosstalk cures, the cause
+  that release 1.5 removed from the derivative. A scratch placement of the
+  1.067 GHz top without them, not routed and not in any release, gave at
+  detailed placement 26,892 cells against 29,030, 4,340.8 um2 against
+  4,556.7 um2, 2,866 buffer cells against 8,533 and setup +64.5 ps against
+  +36.1 ps (``runs/twelve-tile-buffers-2.rst``). Recovering them means a new
+  layout of each sixteen-tile top, the ECO redone on the new frozen top, new
+  hand-off views and a new release of both grades. Nothing was changed there.
+* The 1.2 GHz grade's top was closed against the crosstalk bound by a second
+  setup repair in its ECO stage, with couplings counted 2.5 times, which added
+  about 1,100 buffers. The bound passed with 10.7 ps at the top and 13.5 ps
+  in the tile, against 66.6 ps and 21.5 ps in the 1.067 GHz grade. The
+  variants were each routed once (``runs/grade1200-route-1.rst``).
+* The 1.2 GHz grade's tile is at 64.7% utilization once routed, 0.3 points
+  under the top of the floorplan check's band (55% to 65%), against 63.2% in
+  the 1.067 GHz grade. Its hold at FF is 8.9 ps in the tile alone, against
+  10.9 ps, and 10.6 ps flat across the hierarchy.
+* The layout of both grades times ``scan_en`` at the functional period, so
+  that the shift paths get hold repair. In the 1.2 GHz grade's top those
+  paths end at -3.5 ps in the layout's own view (into the ingress), and the
+  guard's paths from ``scan_en`` to the SRAM enables keep 9.5 ps. No mode of
+  the specification times ``scan_en`` at 833 ps, and sign-off holds it at 0
+  in functional mode.
+* The 1.2 GHz top's DRC ran on the sign-off command's default sample of 250
+  of 1,247 windows, and one further draw (``--only drc --seed 1``, after the
+  release run) passed too, with no marker outside the stock classes. The
+  union of the two draws was not counted, and the rest of the top's windows
+  were not read by the deck.
+* The 1.2 GHz grade's top was placed and routed anew, so its 152 scan chains
+  have the same ports but another flop order than the 1.067 GHz grade's.
+  Its views and chains are committed in ``views/crake_oce_1200/``.
+
+All three macros
+----------------
+
+* Mutant draws other than the default were run at seeds 1, 2 and 3
+  (``runs/mutants-draws.rst``). With the bench alone, which is what a
+  release scores, the tile meets both bars at all four draws and the top at
+  the default draw and seed 1; at seeds 2 and 3 the top catches 25 of 30
+  over all modules, against a bar of 26, because their survivors change
+  nothing at the ports. Two monitors bound inside the design, one in each
+  tile clock gate cell and one in each pose buffer, run as an extra bench,
+  which the sign-off command counts in mutant draws outside a release. With
+  them every draw of both levels meets both bars (the top 27 of 30 at seeds
+  2 and 3). The remaining survivors are the pose-buffer arbiter's order,
+  which the specification leaves free, valid-bit resets that a
+  minimum-length reset makes up for, and guards that the holds make
+  redundant. Two (top 1/104 and 3/107) need a figure that the specification
+  does not give, the time from a batch's last lane to the next batch. The
+  own check ``check-monitors`` runs the monitors on the RTL; they do not run
+  on netlists, and the clock gate monitor judges a closed gate only in the
+  drain at the end of each run.
+* The DRC deck runs on a sample of windows. Six further draws with
+  ``--seed`` covered every window of the tile (``runs/drc-coverage-1.rst``).
+  On the ECO top, eight further draws covered 748 of the 1,247 windows
+  (60.0%), and 131 of the 151 windows that the ECO changed, with no marker
+  outside the stock classes (``runs/drc-coverage-2.rst``). The 20 left
+  include pose buffer 1's two guard cells, which only the router's own rule
+  check of the guard stage has read. The draws gather in the central channel
+  and the band, and were stopped when each added only two to four of the
+  ECO's windows.
+* The crosstalk figures are a bound, not a crosstalk analysis. They use no
+  timing windows and no glitch analysis, the factors of 2 and 0 hold only
+  for neighbours with edges as fast as the victim's, and the coupling
+  between the top's wires and the tiles' own M5 wires is in neither level's
+  extraction (``runs/top-crosstalk-1.rst``, ``runs/top-crosstalk-2.rst``).
+* The SRAMs have typical-only timing views and no layout. Every path that
+  touches them, and their share of power and IR drop, is an estimate, and
+  LVS takes them as black boxes at their LEF pins. The sign-off power
+  analysis adds the SRAMs' own Liberty power (about 3 mW each) to the
+  specification's 6 mW a bank and 3 mW a pose buffer, so the SRAM power and
+  the IR drop err high.
+* Power is at TT with the activity of a run without cell delays, so glitch
+  power is left out; no power analysis ran at SS or FF.
+* ASAP7 has no LVS deck. The sign-off command traced the GDS's metal and vias
+  to every cell's pins, and extracted no device.
+* The top's sign-off timing reads the tile through its Liberty views. Flat
+  timing across the hierarchy is the project's own check.
+* The macro was signed off in R0 alone, and its LEF has no SYMMETRY
+  statement. The shift-mode Liberty views give ``scan_en`` setup and hold
+  arcs at the 10 ns shift clock, but no view times ``scan_en`` switching at
+  the functional period, and their ``scan_in`` and ``scan_out`` arcs equal
+  the functional views'.
+* The ECO's guard is proved in logic only. The sign-off equivalence check
+  holds ``scan_en`` at 0 and cannot tell the guard from its absence; the own
+  check ``sram-guard`` proves, with ``scan_en`` free and for every register
+  state, that no SRAM enable of the final netlist is high while ``scan_en``
+  is high. It says nothing of timing or glitches, and the SRAM shift check,
+  which simulates, has no delays and runs one shift after reset. A capture
+  cycle is functional and may still write the SRAMs, by the specification.
+* The frozen top (release 1.1's) fails the SRAM shift check and the SRAM
+  guard proof by design, so both are counted in the ECO top's own checks
+  alone.
+* No simulation ran two engines side by side. The integration notes'
+  statements on the redundant channels rest on the specification and the
+  four-state reset check.
+* Power by threshold class and the SLVT cells near the period's margin are in
+  ``runs/vt-mix-1.rst``. No cell of either level sits on a path within 5% of
+  the period, and any move of SLVT cells to LVT is later work.
+* The hand-off read-backs' planted faults run with ``make handoff-faults``
+  and are not declared as faults in the sign-off configurations.
+* The hold margin of about 10 ps at FF sits just above the hold repair's
+  6 ps margin on the scan paths, by that setting (``runs/hold-margin-1.rst``).
+* The buffer report by net class (``make LEVEL-buffers``) is a report that
+  gates nothing, and it has not been seen to fail on a bad input.
+* The GDS files differ from build to build only in KLayout's time stamps.
