@@ -318,4 +318,6 @@ crosstalk cures (``runs/twelve-tile-buffers-2.rst``). Its netlist holds
 (196.8 mW), of which 16.8 mW in the top's own cells (19.4 mW). Its abstract
 (LEF) and scan chain definitions are byte-equal to release 1.4's, in the
 work build of that record; its netlist, parasitics, database, GDS and timing
-views are new.
+views are new. In release 1.5's run the set passed all 24 read-backs, and
+the top's SS and FF timing views gave minimum periods of 827.9 ps and
+512.3 ps against the clock of 937 ps.

@@ -644,7 +644,7 @@ Top chains                  24 (128 to 151)                 24 (96 to 119)
 Longest chain               285 flops                       239 flops
 M9 straps                   78 VDD, 78 VSS                  73 VDD, 74 VSS
 Bump sites                  40 (8 x 5)                      28 (7 x 4)
-Minimum period (SS, FF)     818.3 ps, 466.5 ps              802.4 ps, 475.8 ps
+Minimum period (SS, FF)     818.3 ps, 466.5 ps              827.9 ps, 512.3 ps
 Cells placed, top and all   32,769 and 269,297              24,955 and 202,351
 Top's own cell area         4,903.3 um2                     3,830.3 um2
 Power at TT, workload       231.0 mW                        194.5 mW

@@ -25,7 +25,7 @@ Twelve-tile derivative
   with 28 bump sites from the sixteen-tile top's rule (a centred array at a
   50 um pitch), against 1.62% in the sixteen-tile top. No denser array was
   tried. Release 1.5's recovery of the top's buffers (below) left it at
-  2.15%: the drop is set by the SRAMs and the tiles, not by the top's cells.
+  2.15%; no map of the drop was read to say which cells set it.
 * The derivative shares the released tile with the 1.067 GHz engine, and the
   library merge check passes against it. It must not go into one library
   with the 1.2 GHz grade, whose tile is another layout under the name

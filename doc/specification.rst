@@ -659,6 +659,19 @@ coupling counted 2.5 times, as the 1.2 GHz grade's does
 (``crake_oce_12tile_SETUP_COUPLING``), which took the bound to 66.9 ps
 (``runs/twelve-tile-route-1.rst``).
 
+Release 1.4's derivative top held 14,940 placed buffers against 8,533 in the
+sixteen-tile top. Their cause was the layout tool's crosstalk cures, which
+the tops turn off from global route on but which were still on in the
+timing-driven placement and the repair before detailed placement, where
+they cut the nets into and over the SRAM banks and tiles. The derivative's
+top now turns them off before its timing-driven placement, and its ECO
+stage repairs hold a second time with no coupling counted
+(``crake_oce_12tile_HOLD_COUPLING``), as the crosstalk bound's hold at FF
+reads it. That took the top to 24,955 placed cells, 3,830.3 um2 and
+194.5 mW at TT, with setup at +114.6 ps and the bound at +69.7 ps setup and
++10.2 ps hold (``runs/twelve-tile-buffers-2.rst``). The sixteen-tile tops
+keep their released placement.
+
 RTL freeze
 ----------
 

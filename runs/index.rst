@@ -47,6 +47,7 @@ d12-buffers-1  top 12     placement       0 (+69.7) 0          -0.0  not run  no
 d12-buffers-2  top 12     placement       -10.2     -10.2      -0.3  not run  not run 3,523
 d12-buffers-2  top 12     global route    0 (+67.8) 0          +8.5  19 (r)   not run 3,761
 d12-buffers-2  top 12     sign-off        0 (+115)  0          +10.1 19 (r)   0       3,830
+release-1.5    all six    sign-off        0 (+35.6) 0          +8.9  0        0       see record
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
@@ -98,3 +99,6 @@ of ``signoff.csv``. "19 (r)" counts the gcell edges of the global router's
 congestion report, whose demand passes the capacity left after the routing
 reserve; they were not split into those short of real tracks and the rest
 (7 in release 1.4 by the same count).
+release-1.5 is the clean-checkout run of all six levels. Its WNS and hold are
+the 1.2 GHz tile's, the least of the six; the five released levels' layouts
+are byte-equal to release 1.4's and the derivative's to d12-buffers-2's.
