@@ -57,14 +57,16 @@ endef
 # setup repairs from global route on), and may set NAME_SETUP_COUPLING (how
 # many times the ECO stage's setup repair counts each coupling) and
 # NAME_HOLD_COUPLING (how many times its second hold repair counts each
-# coupling; a level without it has no second hold repair). A level with
+# coupling; a level without it has no second hold repair) and
+# NAME_PLACE_NOISE_CURES (0 places the level without the layout tool's
+# crosstalk cures; unset, they stay on in placement). A level with
 # macros also sets
 # NAME_VIEWS_SS, NAME_VIEWS_FF, NAME_LEFS and NAME_BLACKBOXES. The common stage
 # scripts in flow/ source the level's own settings from flow/NAME/.
 
 # Settings of every layout session of a level
 # $(call layout_env,LEVEL)
-layout_env = $(if $($(1)_SETUP_COUPLING),FLOW_SETUP_COUPLING=$($(1)_SETUP_COUPLING) )$(if $($(1)_HOLD_COUPLING),FLOW_HOLD_COUPLING=$($(1)_HOLD_COUPLING) )FLOW_DESIGN=$(1) FLOW_CORNERS="ss ff" FLOW_SDC=$($(1)_FLOW_SDC) \
+layout_env = $(if $($(1)_SETUP_COUPLING),FLOW_SETUP_COUPLING=$($(1)_SETUP_COUPLING) )$(if $($(1)_HOLD_COUPLING),FLOW_HOLD_COUPLING=$($(1)_HOLD_COUPLING) )$(if $($(1)_PLACE_NOISE_CURES),FLOW_PLACE_NOISE_CURES=$($(1)_PLACE_NOISE_CURES) )FLOW_DESIGN=$(1) FLOW_CORNERS="ss ff" FLOW_SDC=$($(1)_FLOW_SDC) \
     FLOW_VIEWS_SS="$($(1)_VIEWS_SS)" FLOW_VIEWS_TT="$($(1)_VIEWS_TT)" FLOW_VIEWS_FF="$($(1)_VIEWS_FF)" FLOW_LEFS="$($(1)_LEFS)" \
     FLOW_DENSITY=$($(1)_DENSITY) FLOW_SETUP_MARGIN=$($(1)_SETUP_MARGIN)
 
@@ -195,7 +197,7 @@ $(eval $(call layout_stage,crake_tile,5_scan_swap,flow/scan_swap.tcl,$(TILE)/4_g
 $(eval $(call layout_stage,crake_tile,6_bitslice,flow/crake_tile/bitslice.tcl,$(TILE)/5_scan_swap.odb,flow/crake_tile/bitslice_plan.tcl))
 $(eval $(call layout_stage,crake_tile,7_place_first,flow/place_first.tcl,$(TILE)/6_bitslice.odb,))
 $(eval $(call layout_stage,crake_tile,8_scan_stitch,flow/scan_stitch.tcl,$(TILE)/7_place_first.odb,))
-$(eval $(call layout_stage,crake_tile,9_place_timing,flow/place_timing.tcl,$(TILE)/8_scan_stitch.odb,))
+$(eval $(call layout_stage,crake_tile,9_place_timing,flow/place_timing.tcl,$(TILE)/8_scan_stitch.odb,tools/hooks/noise_cures.tcl))
 $(eval $(call layout_stage,crake_tile,10_place_detail,flow/place_detail.tcl,$(TILE)/9_place_timing.odb,))
 $(eval $(call placed_report,crake_tile,func,$(TILE)/10_place_detail.odb))
 $(eval $(call placed_report,crake_tile,shift,$(TILE)/10_place_detail.odb))

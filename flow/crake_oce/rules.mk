@@ -33,6 +33,11 @@ crake_oce_SETUP_MARGIN = 20
 # below zero once the changed nets were routed again.
 crake_oce_SETUP_COUPLING = $(if $(GRADE_SDC),2.5)
 
+# The 1.2 GHz grade places without the crosstalk cures, which cut the nets
+# into and over the SRAM banks and tiles into short pieces
+# (runs/grade1200-buffers-1.rst). The 1.067 GHz grade's frozen layout keeps them.
+crake_oce_PLACE_NOISE_CURES = $(if $(GRADE_SDC),0)
+
 $(eval $(call synthesis,crake_oce))
 $(eval $(call layout_stage,crake_oce,2_floorplan,flow/floorplan.tcl,$(OCE)/synth/crake_oce.v,flow/crake_oce/floorplan.tcl flow/crake_oce/macros.tcl))
 $(eval $(call layout_stage,crake_oce,3_pins,flow/pins.tcl,$(OCE)/2_floorplan.odb,flow/crake_oce/pins.tcl))
@@ -40,7 +45,7 @@ $(eval $(call layout_stage,crake_oce,4_grid,flow/grid.tcl,$(OCE)/3_pins.odb,flow
 $(eval $(call layout_stage,crake_oce,5_scan_swap,flow/scan_swap.tcl,$(OCE)/4_grid.odb,))
 $(eval $(call layout_stage,crake_oce,6_place_first,flow/place_first.tcl,$(OCE)/5_scan_swap.odb,))
 $(eval $(call layout_stage,crake_oce,7_scan_stitch,flow/scan_stitch.tcl,$(OCE)/6_place_first.odb,))
-$(eval $(call layout_stage,crake_oce,8_place_timing,flow/place_timing.tcl,$(OCE)/7_scan_stitch.odb,))
+$(eval $(call layout_stage,crake_oce,8_place_timing,flow/place_timing.tcl,$(OCE)/7_scan_stitch.odb,tools/hooks/noise_cures.tcl))
 $(eval $(call layout_stage,crake_oce,9_place_detail,flow/place_detail.tcl,$(OCE)/8_place_timing.odb,))
 $(eval $(call placed_report,crake_oce,func,$(OCE)/9_place_detail.odb))
 $(eval $(call placed_report,crake_oce,shift,$(OCE)/9_place_detail.odb))

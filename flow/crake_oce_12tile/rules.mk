@@ -55,6 +55,10 @@ crake_oce_12tile_SETUP_COUPLING = 2.5
 # (runs/twelve-tile-buffers-2.rst).
 crake_oce_12tile_HOLD_COUPLING = 0
 
+# Place without the crosstalk cures, which cut the nets into and over the SRAM
+# banks and tiles into short pieces (runs/twelve-tile-buffers-2.rst)
+crake_oce_12tile_PLACE_NOISE_CURES = 0
+
 $(eval $(call synthesis,crake_oce_12tile))
 $(eval $(call layout_stage,crake_oce_12tile,2_floorplan,flow/floorplan.tcl,$(D12)/synth/crake_oce_12tile.v,flow/crake_oce_12tile/floorplan.tcl flow/crake_oce/floorplan.tcl flow/crake_oce/macros.tcl))
 $(eval $(call layout_stage,crake_oce_12tile,3_pins,flow/pins.tcl,$(D12)/2_floorplan.odb,flow/crake_oce_12tile/pins.tcl flow/crake_oce/pins.tcl))
@@ -62,7 +66,7 @@ $(eval $(call layout_stage,crake_oce_12tile,4_grid,flow/grid.tcl,$(D12)/3_pins.o
 $(eval $(call layout_stage,crake_oce_12tile,5_scan_swap,flow/scan_swap.tcl,$(D12)/4_grid.odb,))
 $(eval $(call layout_stage,crake_oce_12tile,6_place_first,flow/place_first.tcl,$(D12)/5_scan_swap.odb,))
 $(eval $(call layout_stage,crake_oce_12tile,7_scan_stitch,flow/scan_stitch.tcl,$(D12)/6_place_first.odb,))
-$(eval $(call layout_stage,crake_oce_12tile,8_place_timing,flow/crake_oce_12tile/place_timing.tcl,$(D12)/7_scan_stitch.odb,tools/hooks/noise_cures.tcl))
+$(eval $(call layout_stage,crake_oce_12tile,8_place_timing,flow/place_timing.tcl,$(D12)/7_scan_stitch.odb,tools/hooks/noise_cures.tcl))
 $(eval $(call layout_stage,crake_oce_12tile,9_place_detail,flow/place_detail.tcl,$(D12)/8_place_timing.odb,))
 $(eval $(call placed_report,crake_oce_12tile,func,$(D12)/9_place_detail.odb))
 $(eval $(call placed_report,crake_oce_12tile,shift,$(D12)/9_place_detail.odb))
