@@ -3,8 +3,13 @@
 # Each buffer and inverter that the layout added is traced back through the
 # chain of buffers and inverters to the net's first driver that is neither,
 # and the chain is counted under the class of that root net: what drives it
-# and what it reaches. Writes FLOW_OUTPUT.buffers.rpt (classes) and
-# FLOW_OUTPUT.buffer_nets.rpt (the root nets with the most buffers).
+# and what it reaches. The chain includes the buffers and inverters of
+# synthesis, such as the inverter after each register's inverted output, so
+# that a register's net and the nets after its inverter are one root. Gates
+# that synthesis named by number belong to the unit of the nearest named
+# register in their fan-in (a driver) or fan-out (a sink). Writes
+# FLOW_OUTPUT.buffers.rpt (classes) and FLOW_OUTPUT.buffer_nets.rpt (the root
+# nets with the most buffers).
 
 source flow/open.tcl
 
@@ -56,7 +61,7 @@ proc root_net {inst} {
             return $in_net
         }
         set up [[lindex $drv 1] getInst]
-        if {![is_repeater $up] || ![added $up]} {
+        if {![is_repeater $up]} {
             return $in_net
         }
         set inst $up
@@ -77,7 +82,7 @@ proc leaf_sinks {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[is_repeater $inst] && [added $inst]} {
+            if {[is_repeater $inst]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend todo [$out getNet]
@@ -115,6 +120,71 @@ proc unit_of {name} {
     return other
 }
 
+# Unit of an instance; a gate that synthesis named by number takes the unit
+# that most named instances within three gates of it have, searching its
+# fan-in (backward 1) or its fan-out (backward 0)
+set unit_cache {}
+proc inst_unit {inst backward} {
+    global unit_cache
+    set unit [unit_of [$inst getName]]
+    if {$unit ne "other"} {
+        return $unit
+    }
+    set key "$backward [$inst getName]"
+    if {[dict exists $unit_cache $key]} {
+        return [dict get $unit_cache $key]
+    }
+    set found {}
+    set level [list $inst]
+    set seen [dict create [$inst getName] 1]
+    for {set depth 0} {$depth < 3 && ![dict size $found] && [llength $level]} {incr depth} {
+        set next {}
+        foreach cell $level {
+            foreach iterm [$cell getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {$backward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    if {$backward ? ![$other isOutputSignal] : [$other isOutputSignal]} {
+                        continue
+                    }
+                    set near [$other getInst]
+                    set name [$near getName]
+                    if {[dict exists $seen $name]} {
+                        continue
+                    }
+                    dict set seen $name 1
+                    set master [[$near getMaster] getName]
+                    if {$master eq "crake_tile" || [string match fakeram* $master]} {
+                        continue
+                    }
+                    set near_unit [unit_of $name]
+                    if {$near_unit ne "other"} {
+                        dict incr found $near_unit
+                    } else {
+                        lappend next $near
+                    }
+                }
+            }
+        }
+        set level $next
+    }
+    set unit other
+    set best 0
+    foreach {name count} $found {
+        if {$count > $best} {
+            set unit $name
+            set best $count
+        }
+    }
+    dict set unit_cache $key $unit
+    return $unit
+}
+
 # Class of a root net from its driver and its leaf sinks
 proc class_of {net sinks} {
     set drv [driver_of $net]
@@ -129,7 +199,7 @@ proc class_of {net sinks} {
         } elseif {[string match fakeram* [[$inst getMaster] getName]]} {
             set driver_unit sram
         } else {
-            set driver_unit [unit_of [$inst getName]]
+            set driver_unit [inst_unit $inst 1]
         }
     }
     set tile_pins 0
@@ -154,7 +224,7 @@ proc class_of {net sinks} {
             if {$pin in {SI SE}} {
                 incr scan_pins
             }
-            dict incr units [unit_of [$inst getName]]
+            dict incr units [inst_unit $inst 0]
         }
     }
     set nsinks [llength $sinks]
