@@ -57,7 +57,9 @@ endef
 # setup repairs from global route on), and may set NAME_SETUP_COUPLING (how
 # many times the ECO stage's setup repair counts each coupling) and
 # NAME_HOLD_COUPLING (how many times its second hold repair counts each
-# coupling; a level without it has no second hold repair) and
+# coupling; a level without it has no second hold repair),
+# NAME_COUPLED_SETUP_MARGIN (the setup margin of the coupled setup repair, in
+# ps; unset, NAME_SETUP_MARGIN) and
 # NAME_PLACE_NOISE_CURES (0 places the level without the layout tool's
 # crosstalk cures; unset, they stay on in placement). A level with
 # macros also sets
@@ -66,7 +68,7 @@ endef
 
 # Settings of every layout session of a level
 # $(call layout_env,LEVEL)
-layout_env = $(if $($(1)_SETUP_COUPLING),FLOW_SETUP_COUPLING=$($(1)_SETUP_COUPLING) )$(if $($(1)_HOLD_COUPLING),FLOW_HOLD_COUPLING=$($(1)_HOLD_COUPLING) )$(if $($(1)_PLACE_NOISE_CURES),FLOW_PLACE_NOISE_CURES=$($(1)_PLACE_NOISE_CURES) )FLOW_DESIGN=$(1) FLOW_CORNERS="ss ff" FLOW_SDC=$($(1)_FLOW_SDC) \
+layout_env = $(if $($(1)_SETUP_COUPLING),FLOW_SETUP_COUPLING=$($(1)_SETUP_COUPLING) )$(if $($(1)_HOLD_COUPLING),FLOW_HOLD_COUPLING=$($(1)_HOLD_COUPLING) )$(if $($(1)_PLACE_NOISE_CURES),FLOW_PLACE_NOISE_CURES=$($(1)_PLACE_NOISE_CURES) )$(if $($(1)_COUPLED_SETUP_MARGIN),FLOW_COUPLED_SETUP_MARGIN=$($(1)_COUPLED_SETUP_MARGIN) )FLOW_DESIGN=$(1) FLOW_CORNERS="ss ff" FLOW_SDC=$($(1)_FLOW_SDC) \
     FLOW_VIEWS_SS="$($(1)_VIEWS_SS)" FLOW_VIEWS_TT="$($(1)_VIEWS_TT)" FLOW_VIEWS_FF="$($(1)_VIEWS_FF)" FLOW_LEFS="$($(1)_LEFS)" \
     FLOW_DENSITY=$($(1)_DENSITY) FLOW_SETUP_MARGIN=$($(1)_SETUP_MARGIN)
 

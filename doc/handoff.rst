@@ -86,6 +86,19 @@ The chains' flop order differs, because each grade's layout stitched its own
 chains, so use the ``scan/`` files of the grade that you integrate. Do not mix
 the files of the two sets.
 
+Release 1.6's 1.2 GHz top was placed again without the layout tool's
+crosstalk cures (``runs/grade1200-buffers-1.rst``). Its netlist holds 32,083
+of the top's own cells (34,002 in release 1.5) of 4,883.4 um2
+(5,124.8 um2), and the macro draws 260.4 mW at TT on the workload
+(260.9 mW), of which 24.3 mW in the top's own cells (25.0 mW). Its abstract
+(LEF) and scan chain definitions are byte-equal to release 1.5's, since the
+chains are stitched before the changed stage; its netlist, parasitics,
+database, GDS and timing views are new, and so is the committed Liberty in
+``views/crake_oce_1200/``. In the work build of that record the set passed
+its read-backs (``HANDOFF PASS``), and the top's SS and FF timing views gave
+minimum periods of 749.1 ps and 538.7 ps against the clock of 833 ps
+(776.9 ps and 553.3 ps in release 1.5). The grade's tile is unchanged.
+
 Corners and modes
 -----------------
 

@@ -551,28 +551,28 @@ These figures of the grade differ from the sections above, whose figures in
 parentheses are the 1.067 GHz grade's. They are read from the grade's views
 by ``scripts/integration_tables.py`` and from
 ``build/signoff/crake_oce_1200/report.json`` (``clocks``, ``power`` and
-``ir`` checks) of the release-1.3 run.
+``ir`` checks) of the sign-off run of ``runs/grade1200-buffers-1.rst``.
 
 ============================================== ============================
 Item                                           1.2 GHz grade
 ============================================== ============================
 ``clk`` in functional mode                     833 ps
 ``scan_in``, ``scan_out`` budget in func       333.2 ps (40% of 833 ps)
-Clock to registers at SS, 20 ps and 40 ps slew 280.6 to 318.9 ps, 283.1 to
-                                               321.4 ps
-Clock to registers at FF, 20 ps and 40 ps slew 185.0 to 210.6 ps, 186.3 to
-                                               211.9 ps
-``clk`` pin capacitance at SS                  9.6 fF
-``in_valid`` pin capacitance at SS             14.3 fF (0.6 fF in the
-                                               1.067 GHz grade)
+Clock to registers at SS, 20 ps and 40 ps slew 278.9 to 315.1 ps, 281.4 to
+                                               317.5 ps
+Clock to registers at FF, 20 ps and 40 ps slew 183.7 to 211.9 ps, 185.0 to
+                                               213.2 ps
+``clk`` pin capacitance at SS                  9.9 fF
+``in_valid`` pin capacitance at SS             0.6 fF, as in the 1.067 GHz
+                                               grade
 Largest load on ``out_data`` and ``scan_out``  92.2 to 184.3 fF
-``scan_en`` setup and hold at SS (shift view)  557 to 621 ps, 155 to 215 ps
-Mean arrival at the 218 port registers         319.1 ps (SS), 244.0 ps (TT),
-                                               203.4 ps (FF)
-Port skew at SS, TT and FF                     10.8 ps, 7.7 ps, 6.3 ps
+``scan_en`` setup and hold at SS (shift view)  519 to 584 ps, 145 to 208 ps
+Mean arrival at the 218 port registers         316.0 ps (SS), 241.7 ps (TT),
+                                               201.6 ps (FF)
+Port skew at SS, TT and FF                     9.3 ps, 5.6 ps, 3.8 ps
                                                (limit 41.7 ps, 5% of 833)
-Power at TT on the workload                    260.9 mW (231.0 mW)
-Static IR drop of the top                      1.82% (1.62%)
+Power at TT on the workload                    260.4 mW (231.0 mW)
+Static IR drop of the top                      2.07% (1.62%)
 ============================================== ============================
 
 The stream budgets stay at 375 ps and 470 ps, so at 833 ps your side of each

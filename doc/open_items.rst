@@ -6,7 +6,7 @@ figures are estimates, for the three released macros: the 1.067 GHz grade
 (handed off as the ECO top), the 1.2 GHz grade and the twelve-tile
 derivative. The README gives the targets and the measured results; this
 document gives their limits. Figures name the run that made them; runs
-without a record name are release 1.5's (``runs/release-1.5.rst``).
+without a record name are release 1.6's (``runs/release-1.6.rst``).
 
 The sign-off command's pending list (``signoff/pending``) holds no row: every
 level signed off with SIGNOFF PASS under the release bars.
@@ -55,20 +55,24 @@ Twelve-tile derivative
 Sixteen-tile tops
 -----------------
 
-* The sixteen-tile tops (the frozen and ECO top of the 1.067 GHz grade and
-  the 1.2 GHz grade's top) still place with the crosstalk cures, the cause
-  that release 1.5 removed from the derivative. A scratch placement of the
-  1.067 GHz top without them, not routed and not in any release, gave at
-  detailed placement 26,892 cells against 29,030, 4,340.8 um2 against
-  4,556.7 um2, 2,866 buffer cells against 8,533 and setup +64.5 ps against
-  +36.1 ps (``runs/twelve-tile-buffers-2.rst``). Recovering them means a new
-  layout of each sixteen-tile top, the ECO redone on the new frozen top, new
-  hand-off views and a new release of both grades. Nothing was changed there.
+* The 1.067 GHz grade's sixteen-tile tops (the frozen top and the ECO top)
+  still place with the crosstalk cures, the cause that release 1.5 removed
+  from the derivative and release 1.6 from the 1.2 GHz grade. A scratch
+  placement of the 1.067 GHz top without them, not routed and not in any
+  release, gave at detailed placement 26,892 cells against 29,030,
+  4,340.8 um2 against 4,556.7 um2, 2,866 buffer cells against 8,533 and setup
+  +64.5 ps against +36.1 ps (``runs/twelve-tile-buffers-2.rst``). That grade
+  is not laid out again: its frozen top carries the handed-off ECO, whose
+  frozen comparison a new base layout would void.
 * The 1.2 GHz grade's top was closed against the crosstalk bound by a second
-  setup repair in its ECO stage, with couplings counted 2.5 times, which added
-  about 1,100 buffers. The bound passed with 10.7 ps at the top and 13.5 ps
-  in the tile, against 66.6 ps and 21.5 ps in the 1.067 GHz grade. The
-  variants were each routed once (``runs/grade1200-route-1.rst``).
+  setup repair in its ECO stage, with couplings counted 2.5 times. Since
+  release 1.6 that repair keeps a margin of 50 ps and added 1,837 buffers;
+  the bound passed with 9.7 ps at the top and 13.5 ps in the tile, against
+  66.6 ps and 21.5 ps in the 1.067 GHz grade. Only the 20 ps and 50 ps
+  margins were routed (``runs/grade1200-route-1.rst``,
+  ``runs/grade1200-buffers-1.rst``). The worst end at the bound is a tile's
+  result output, whose wire inside the tile the repair sees only through the
+  tile's timing view.
 * The 1.2 GHz grade's tile is at 64.7% utilization once routed, 0.3 points
   under the top of the floorplan check's band (55% to 65%), against 63.2% in
   the 1.067 GHz grade. Its hold at FF is 8.9 ps in the tile alone, against
@@ -87,6 +91,19 @@ Sixteen-tile tops
 * The 1.2 GHz grade's top was placed and routed anew, so its 152 scan chains
   have the same ports but another flop order than the 1.067 GHz grade's.
   Its views and chains are committed in ``views/crake_oce_1200/``.
+
+Closed in release 1.6
+---------------------
+
+* The 1.2 GHz grade's top placed with the crosstalk cures. It now places
+  without them (``runs/grade1200-buffers-1.rst``): 32,083 placed cells
+  against 34,002, 7,121 buffer cells in the final layout against 13,007,
+  cell area 4,883.35 um2 against 5,124.83, power at TT 260.39 mW against
+  260.89 (the top's own cells 24.31 mW against 25.01), setup at SS +61.4 ps
+  against +44.6 ps, and 2 congested global-route edges against 14. Two goals
+  of the grade now hold the cell area at most 4,890 um2 and the power at
+  most 260.5 mW. Its tile places byte-equal with or without the cures and
+  stays as released. The static IR drop rose from 1.82% to 2.07%, not traced.
 
 All three macros
 ----------------

@@ -16,6 +16,12 @@ set setup_coupling 1
 if {[info exists env(FLOW_SETUP_COUPLING)]} {
     set setup_coupling $env(FLOW_SETUP_COUPLING)
 }
+# That repair keeps the level's setup margin unless the level gives it one of
+# its own, in ps
+set coupled_setup_margin $setup_margin
+if {[info exists env(FLOW_COUPLED_SETUP_MARGIN)]} {
+    set coupled_setup_margin $env(FLOW_COUPLED_SETUP_MARGIN)
+}
 # It can also repair hold a second time with the couplings scaled down, as the
 # crosstalk bound's hold at FF counts none, so that an end whose early edge
 # comes sooner without its neighbours' load still holds
@@ -55,7 +61,7 @@ repair_timing -setup -setup_margin $setup_margin
 if {$setup_coupling != 1} {
     set_case_analysis 0 [get_ports scan_en]
     read_coupled_parasitics $env(FLOW_OUTPUT).before.spef $setup_coupling
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $coupled_setup_margin
     unset_case_analysis [get_ports scan_en]
     read_coupled_parasitics $env(FLOW_OUTPUT).before.spef 1
 }

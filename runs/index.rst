@@ -48,6 +48,10 @@ d12-buffers-2  top 12     placement       -10.2     -10.2      -0.3  not run  no
 d12-buffers-2  top 12     global route    0 (+67.8) 0          +8.5  19 (r)   not run 3,761
 d12-buffers-2  top 12     sign-off        0 (+115)  0          +10.1 19 (r)   0       3,830
 release-1.5    all six    sign-off        0 (+35.6) 0          +8.9  0        0       see record
+g1200-bufs-1   top 1200   placement       0 (+10.8) 0          +0.8  not run  not run 4,336
+g1200-bufs-1   top 1200   global route    0 (+59.9) 0          +8.3  2 (r)    not run 4,597
+g1200-bufs-1a  top 1200   routed          0 (+46.8) 0          +10.0 2 (r)    0       4,821
+g1200-bufs-1   top 1200   sign-off        0 (+61.4) 0          +9.9  2 (r)    0       4,883
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
@@ -102,3 +106,11 @@ reserve; they were not split into those short of real tracks and the rest
 release-1.5 is the clean-checkout run of all six levels. Its WNS and hold are
 the 1.2 GHz tile's, the least of the six; the five released levels' layouts
 are byte-equal to release 1.4's and the derivative's to d12-buffers-2's.
+g1200-bufs-1 is the 1.2 GHz top placed without the layout tool's crosstalk
+cures (``grade1200-buffers-1.rst``). g1200-bufs-1a is its first routed layout,
+which passed every check of the sign-off command but the record and failed the
+project's crosstalk check at four ends; the sign-off row is the layout with the ECO stage's coupled
+setup repair at a 50 ps margin, and the run with ``--record`` that renewed the
+grade's top's rows of ``signoff.csv``. "2 (r)" counts the gcell edges of the
+global router's congestion report (14 in release 1.5 by the same count), each
+of which still had free tracks.

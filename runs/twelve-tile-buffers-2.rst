@@ -61,7 +61,9 @@ read changed its behaviour.
 
 1. ``flow/crake_oce_12tile/place_timing.tcl`` is the derivative's stage 8:
    the shared ``flow/place_timing.tcl`` with the cures turned off before the
-   timing-driven placement. The setting is kept in the database, so stage 9
+   timing-driven placement. (From release 1.6 this is the shared script's
+   setting ``NAME_PLACE_NOISE_CURES``, and the copy is gone;
+   ``grade1200-buffers-1.rst``.) The setting is kept in the database, so stage 9
    and the clock tree stages follow it, as the later stages already did.
 2. ``crake_oce_12tile_HOLD_COUPLING = 0`` in the derivative's rules has its
    ECO stage repair hold a second time with no coupling counted, as the

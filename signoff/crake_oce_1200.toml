@@ -229,6 +229,18 @@ needs = ["build/1200/crake_oce/final/crake_oce.def", "build/1200/crake_oce/final
          "build/1200/own/timing/crake_oce_ss.spef", "build/1200/own/timing/crake_oce_ff.spef",
          "build/1200/crake_tile/views/crake_tile_ss.spef", "build/1200/crake_tile/views/crake_tile_ff.spef"]
 
+# The top's own cell area and power as release 1.6 recovered them, by placing
+# without the crosstalk cures (runs/grade1200-buffers-1.rst): 4,883.35 um2 and
+# 260.392 mW at TT, rounded up by at most 0.5%, so that no later layout gives
+# the recovered buffers back. Release 1.5 had 5,124.83 um2 and 260.894 mW.
+[[goal]]
+figure = "cell_area_um2"
+max = 4890
+
+[[goal]]
+figure = "power_mw"
+max = 260.5
+
 # SRAM power at the grade's access rate: the specification's 6 mW a bank and
 # 3 mW a pose buffer at 1.067 GHz, times 1.2/1.067 (doc/specification.rst)
 [power]

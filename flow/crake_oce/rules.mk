@@ -33,6 +33,14 @@ crake_oce_SETUP_MARGIN = 20
 # below zero once the changed nets were routed again.
 crake_oce_SETUP_COUPLING = $(if $(GRADE_SDC),2.5)
 
+# and keeps 50 ps there. Placed without the crosstalk cures, the crosstalk
+# bound found ends 2 to 12 ps short that this repair had left at 20 ps: the
+# tiles' result outputs, whose wires inside the tile the repair sees only
+# through the tile's timing view, at nominal coupling (49.5 ps of the bound on
+# result_step[1]), and ends whose nets were routed again after the repair
+# (runs/grade1200-buffers-1.rst).
+crake_oce_COUPLED_SETUP_MARGIN = $(if $(GRADE_SDC),50)
+
 # The 1.2 GHz grade places without the crosstalk cures, which cut the nets
 # into and over the SRAM banks and tiles into short pieces
 # (runs/grade1200-buffers-1.rst). The 1.067 GHz grade's frozen layout keeps them.
