@@ -94,8 +94,8 @@ of the top's own cells (34,002 in release 1.5) of 4,883.4 um2
 (LEF) and scan chain definitions are byte-equal to release 1.5's, since the
 chains are stitched before the changed stage; its netlist, parasitics,
 database, GDS and timing views are new, and so is the committed Liberty in
-``views/crake_oce_1200/``. In the work build of that record the set passed
-its read-backs (``HANDOFF PASS``), and the top's SS and FF timing views gave
+``views/crake_oce_1200/``. In release 1.6's run the set passed its
+read-backs (``HANDOFF PASS``), and the top's SS and FF timing views gave
 minimum periods of 749.1 ps and 538.7 ps against the clock of 833 ps
 (776.9 ps and 553.3 ps in release 1.5). The grade's tile is unchanged.
 

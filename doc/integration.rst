@@ -551,7 +551,7 @@ These figures of the grade differ from the sections above, whose figures in
 parentheses are the 1.067 GHz grade's. They are read from the grade's views
 by ``scripts/integration_tables.py`` and from
 ``build/signoff/crake_oce_1200/report.json`` (``clocks``, ``power`` and
-``ir`` checks) of the sign-off run of ``runs/grade1200-buffers-1.rst``.
+``ir`` checks) of the release-1.6 run.
 
 ============================================== ============================
 Item                                           1.2 GHz grade

@@ -52,6 +52,7 @@ g1200-bufs-1   top 1200   placement       0 (+10.8) 0          +0.8  not run  no
 g1200-bufs-1   top 1200   global route    0 (+59.9) 0          +8.3  2 (r)    not run 4,597
 g1200-bufs-1a  top 1200   routed          0 (+46.8) 0          +10.0 2 (r)    0       4,821
 g1200-bufs-1   top 1200   sign-off        0 (+61.4) 0          +9.9  2 (r)    0       4,883
+release-1.6    all six    sign-off        0 (+35.6) 0          +8.9  0        0       see record
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
@@ -114,3 +115,6 @@ setup repair at a 50 ps margin, and the run with ``--record`` that renewed the
 grade's top's rows of ``signoff.csv``. "2 (r)" counts the gcell edges of the
 global router's congestion report (14 in release 1.5 by the same count), each
 of which still had free tracks.
+release-1.6 is the clean-checkout run of all six levels. Its WNS and hold are
+the 1.2 GHz tile's, the least of the six; the 1.2 GHz top's layout is
+byte-equal to g1200-bufs-1's and the other five levels' to release 1.5's.
