@@ -108,10 +108,12 @@ $(OWN_PARASITICS): FORCE
 # Each check runs as own-run-NAME, which prints its output, keeps it in
 # $(OWN)/logs/NAME.log and leaves its exit status in $(OWN)/status/NAME, so
 # own-checks runs every check even after one has failed.
-# The SRAM shift check and the SRAM guard proof fail on the frozen top by
-# design, since release 1.1 lets a shift write the SRAMs, so only the tops
-# with the guard (the ECO top, the grade's top and the derivative) count them
-OWN_CHECKS = latency reset-x monitors turnover scan $(if $(OWN_GUARDED),sram-shift sram-guard) flat-timing crosstalk vt floorplan \
+# The SRAM shift check, the SRAM guard proof and the stream check fail on the
+# frozen top by design, since release 1.1 lets a shift write the SRAMs and its
+# pose store holds the west stream a cycle after each trajectory word, so only
+# the tops with the ECOs (the ECO top, the grade's top and the derivative)
+# count them
+OWN_CHECKS = latency reset-x monitors turnover scan $(if $(OWN_GUARDED),sram-shift sram-guard stream) flat-timing crosstalk vt floorplan \
     $(if $(GRADE_SDC),drop-in) $(if $(OWN_DERIVATIVE),library-merge)
 
 # $(call own_run,NAME,COMMANDS,PREREQUISITES)
@@ -151,6 +153,12 @@ $(eval $(call own_run,monitors,\
 # with the waits for other rows that the sequencers saw
 $(eval $(call own_run,turnover,\
     $(PYTHON) scripts/check_turnover.py --tile-rows $(OWN_TILE_ROWS) --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN)/turnover --sources $(OWN_RTL),\
+    $(OWN_RTL_READY)))
+
+# The west stream's rate windows and the pose store's refused writes on the
+# RTL, in the stream case
+$(eval $(call own_run,stream,\
+    $(PYTHON) scripts/check_stream.py --period-ns $(GRADE_PERIOD_NS) --simulator '$(OWN_SIM)' --build $(OWN)/stream --sources $(OWN_RTL),\
     $(OWN_RTL_READY)))
 
 # Shift through every chain of the tile's final netlist, then of the top's
@@ -287,8 +295,8 @@ $(eval $(call own_run,library-merge,\
         --second $(call own_merge_macro,$(OWN_OCE),$(OWN_TOP))))
 
 # One target a check, and one for them all
-.PHONY: $(addprefix check-,$(OWN_CHECKS) sram-shift sram-guard drop-in library-merge) own-checks
-$(addprefix check-,$(sort $(OWN_CHECKS) sram-shift sram-guard drop-in library-merge)): check-%: own-run-%
+.PHONY: $(addprefix check-,$(OWN_CHECKS) sram-shift sram-guard stream drop-in library-merge) own-checks
+$(addprefix check-,$(sort $(OWN_CHECKS) sram-shift sram-guard stream drop-in library-merge)): check-%: own-run-%
 	@exit $$(cat $(OWN)/status/$*)
 
 own-checks: $(addprefix own-run-,$(OWN_CHECKS))

@@ -64,6 +64,9 @@ Code Event
 0    west stream word, 32 hex digits
 1    engine reset for that many cycles, 0 for the minimum of 4
 2    that many idle cycles with ``in_valid`` low
+3    rate window for the testbench: the next ``W`` words (bits 63:32)
+     must be taken in exactly ``C`` cycles (bits 31:0); the model
+     ignores it
 ==== ============================================================
 
 The word after a reset is always a header. ``NAME.exp`` has one line per
@@ -181,6 +184,14 @@ Case           Words  Cycles   Contents
                                is held, and a reload of frame 0 closes a batch
                                on that frame and is held until the batch has
                                been read.
+``stream``     3,564  9,200    Three trajectories without end of batch after a
+                               configuration, whose 27 words the engine must
+                               take in 27 cycles, then a reset. Then 18
+                               batches on two frames, streamed while the rows
+                               read the pose buffers, and batches closed by
+                               end of batch, a fourth trajectory, a
+                               configuration header and a frame header, each
+                               with a rate window (``tests/cases/README.rst``).
 ============== ====== ======== ================================================
 
 The cycle column is the generator's estimate. The ``collisions``,

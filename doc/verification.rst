@@ -261,6 +261,50 @@ back-pressure the results of the batch before have always left in time. The moni
 RTL, so the check cannot run in the mutant draws, where the sign-off command
 flattens the design.
 
+West stream rate check
+----------------------
+
+The bench's hold check allows up to 64 cycles of a hold that no rule
+explains, so it does not see a west stream that takes trajectory words at
+half rate. The own check ``make check-stream`` (``scripts/check_stream.py``)
+times the stream exactly. It runs the bench with ``+test=stream`` and with
+``+test=stream +bp=long`` on the level's RTL, with the monitor of
+``tb/crake_oce_stream_monitor.sv`` bound into ``crake_pose_store``. The case
+``stream`` (see the model's case table) holds rate windows, events that give
+a number of words and the exact number of cycles in which the engine must
+take them once the bench offers them back to back. The bench prints each
+window as it closes and fails the run on a miss. The windows are:
+
+* after a configuration and with no batch closed, three trajectory packets
+  without end of batch, 27 words, taken in 27 cycles;
+* four windows across a batch closure, by end of batch, by a fourth
+  trajectory, by a configuration header and by a frame header, each taking
+  one cycle more than its words, because the word after the closing word is
+  held for one cycle while the batch closes.
+
+At each edge after reset the monitor checks that the pose store refuses a
+pending write only in a cycle in which a sequencer read wins a buffer. It
+counts the writes, the cycles lost to reads and the longest run of them. The
+check fails unless every window met its figure, the monitor saw no refused
+write without a read, at least one write lost to a read, and exactly as many
+writes as the case has trajectory payload words (424). On the 1.2 GHz grade's
+RTL (``make GRADE=1200 check-stream``):
+
+.. code-block:: text
+
+   stream: test=stream: 424 pose writes, 66 cycles lost to reads, longest run 2, 0 refused with no read
+   stream: test=stream,bp=long: 424 pose writes, 66 cycles lost to reads, longest run 3, 0 refused with no read
+   STREAM PASS
+
+The ECO top's RTL gives the same, and the derivative's 48 and 55 cycles
+lost, with a longest run of 2. The frozen top keeps the half rate, so the check fails on it
+by design (``make check-stream``): the first window takes 46 cycles, and 424
+writes are refused with no read granted. The check is a fault of the ECO
+top's sign-off, with the mend taken out of its RTL copy
+(``tests/faults/pose_write_unmended.patch``). Like the turnover check, the
+monitor names a module of the RTL, so the check does not run in the mutant
+draws or on netlists.
+
 Monitors inside the design
 --------------------------
 

@@ -20,6 +20,7 @@ KIND_TRAJECTORY = 3
 EVENT_WORD = 0
 EVENT_RESET = 1
 EVENT_IDLE = 2
+EVENT_RATE = 3
 
 Pose = namedtuple("Pose", "x y cos sin")
 Box = namedtuple("Box", "x y cos sin half_length half_width kind present")
@@ -331,7 +332,7 @@ def run_case(events, observe=None):
             engine.word(value)
         elif code == EVENT_RESET:
             engine.reset()
-        elif code != EVENT_IDLE:
+        elif code not in (EVENT_IDLE, EVENT_RATE):
             raise CaseError("unknown event code %d" % code)
     return engine.finish()
 

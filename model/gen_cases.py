@@ -13,7 +13,11 @@ from crake_model import Box, Config, Pose
 CASE_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
 SEEDS = {"workload": 101, "collisions": 202, "reconfig": 303, "extremes": 404, "reset": 505,
-         "pressure": 606}
+         "pressure": 606, "stream": 707}
+
+# Rate window of the bench: the value holds a number of words in bits 63:32
+# and the exact number of cycles that the engine takes them in, in bits 31:0
+EVENT_RATE = model.EVENT_RATE
 
 # Half-length and half-width ranges of the roadside classes
 SHAPES = {
@@ -274,6 +278,13 @@ class Case:
 
     def reset(self, cycles=0):
         self.events.append((model.EVENT_RESET, cycles))
+
+    def rate(self, words, cycles):
+        self.events.append((EVENT_RATE, words << 32 | cycles))
+
+    # The events that the model reads, without the bench's rate windows
+    def model_events(self):
+        return [event for event in self.events if event[0] != EVENT_RATE]
 
 
 # Workload: no collision, many tests inside the inflation radius
@@ -829,6 +840,132 @@ def pressure():
     return case
 
 
+# West stream rate, and pose writes against the sequencers' pose reads
+
+def stream():
+    case = Case("stream")
+    ego = (300, 120)
+    first = Config(*ego, (256, 384, 320, 512, 200, 448, 2000, 640), 0)
+    second = Config(*ego, (300, 200, 400, 256, 350, 150, 1500, 500), 1)
+    third = Config(*ego, (128, 256, 64, 1024, 96, 200, 2500, 700), 1)
+    fourth = Config(*ego, (400, 100, 640, 256, 320, 128, 1000, 300), 1)
+    fifth = Config(*ego, (200, 300, 256, 512, 400, 256, 800, 600), 0)
+
+    def lanes(*plan):
+        return [road_with_trap(case.rng, ego, *(lane or ())) for lane in plan]
+
+    # Short batches end every lane in a collision in step 0 or 1, so their rows
+    # turn over and load poses often
+    traps = [TRAP_SHALLOW, TRAP_TOUCH, TRAP_DEEP]
+
+    def short(size, shift=0):
+        return lanes(*[(traps[(lane + shift) % 3], (lane + shift) % 2) for lane in range(size)])
+
+    dropped = lanes(None, None, None)
+    opening = lanes(None)
+    on_frame_zero = [short(4), lanes(None, (TRAP_SHALLOW, 5), None, None), short(2, 1),
+                     lanes(None, None, None), short(4, 2), lanes((TRAP_DEEP, 9))]
+    open_on_zero = lanes(None, (TRAP_TOUCH, 2))
+    on_frame_one = [short(4, 1), lanes(None, None, (TRAP_SHALLOW, 12), None), short(3)]
+    open_on_one = lanes((TRAP_SHALLOW, 3), None)
+    after_hold = [lanes(None, (TRAP_TOUCH, 6)), short(4, 2)]
+    fourth_closed = short(4)
+    config_closed = short(2, 1)
+    frame_closed = short(2, 2)
+    last = lanes(None, (TRAP_SHALLOW, 1))
+
+    def flat(batches):
+        return [poses for batch in batches for poses in batch]
+
+    print("  placing boxes for two frames")
+    frame_zero = road_frame(case.rng, flat([dropped, opening] + on_frame_zero + [open_on_zero, last]),
+                            ego, absent=2)
+    frame_one = road_frame(case.rng, flat(on_frame_one + [open_on_one] + after_hold
+                                          + [fourth_closed, config_closed, frame_closed]), ego, absent=4)
+
+    # Load frame 0 for the trajectories of segment 1
+    case.frame(0, frame_zero)
+    case.idle(16)
+    case.reset()
+
+    # Send three trajectories back to back after one configuration, then
+    # drop their open batch. No batch closes, so no row reads the pose
+    # buffers and every word is taken in its own cycle.
+    case.config(first)
+    case.idle(8)
+    case.rate(27, 27)
+    for poses in dropped:
+        case.trajectory(poses)
+    case.idle(16)
+    case.reset()
+
+    # Close the first batch by end of batch, with no read in the way. The word
+    # after its last word waits one cycle, which the skid buffer shows at the
+    # pins two words later.
+    case.config(first)
+    case.idle(8)
+    case.rate(12, 13)
+    case.batch(opening)
+
+    # Stream batches on frame 0, then close the open batch by loading frame 1,
+    # while the rows read poses
+    for batch in on_frame_zero:
+        case.batch(batch)
+    for poses in open_on_zero:
+        case.trajectory(poses)
+    case.frame(1, frame_one)
+    case.config(second)
+    for batch in on_frame_one:
+        case.batch(batch)
+
+    # Close the open batch by the third configuration, which writes the set
+    # of the first one, so its word is held until the frame 0 batches are done
+    for poses in open_on_one:
+        case.trajectory(poses)
+    case.config(third)
+    for batch in after_hold:
+        case.batch(batch)
+    case.idle(3000)
+
+    # Close a batch by its fourth trajectory with the rows idle, and time the
+    # whole batch
+    case.rate(39, 40)
+    case.batch(fourth_closed)
+    case.trajectory(config_closed[0])
+    case.idle(400)
+
+    # Close the next batch by a configuration header, whose word waits one cycle
+    case.rate(13, 14)
+    case.trajectory(config_closed[1])
+    case.config(fourth)
+    case.trajectory(frame_closed[0])
+    case.idle(400)
+
+    # Close the batch on frame 1 by the header of frame 0, whose first box
+    # waits one cycle
+    case.rate(13, 14)
+    case.trajectory(frame_closed[1])
+    case.frame(0, frame_zero)
+    case.config(fifth)
+    case.batch(last)
+    return case
+
+
+# Find the rate windows that are not followed by their words alone, with no
+# idle cycle or reset among them
+def bad_rate_windows(events):
+    bad = []
+    for index, (code, value) in enumerate(events):
+        if code != EVENT_RATE:
+            continue
+        words = value >> 32
+        following = events[index + 1:index + 1 + words]
+        if words == 0 or (value & 0xFFFFFFFF) < words or len(following) < words \
+                or any(event[0] != model.EVENT_WORD for event in following):
+            bad.append(index)
+    return bad
+
+
 # Last end step and size of every batch
 def batch_kinds(results):
     batches = {r.batch for r in results}
@@ -836,7 +973,7 @@ def batch_kinds(results):
             for b in batches if all(r.collided or r.step < 15 for r in results if r.batch == b)}
 
 
-CASES = [workload, collisions, reconfig, extremes, reset, pressure]
+CASES = [workload, collisions, reconfig, extremes, reset, pressure, stream]
 
 
 # Test counts for the progress report
@@ -891,6 +1028,8 @@ class TimedEngine(model.Engine):
         self.running = []
         self.current_set = 0
         self.holds = {"slot": 0, "frame": 0, "configuration": 0}
+        self.closings = dict.fromkeys(["end of batch", "fourth trajectory", "configuration header",
+                                       "frame header"], 0)
 
     def run(self, events):
         for code, value in events:
@@ -911,6 +1050,8 @@ class TimedEngine(model.Engine):
 
     def _header(self, word):
         kind = model.packet_kind(word)
+        if self.open_batch and kind in (model.KIND_CONFIG, model.KIND_FRAME):
+            self.closings["configuration header" if kind == model.KIND_CONFIG else "frame header"] += 1
         if kind == model.KIND_FRAME:
             target = model.field(word, 0, 1)
             self.close_batch()
@@ -941,6 +1082,8 @@ class TimedEngine(model.Engine):
     def _trajectory(self):
         self.observe.next_trajectory()
         super()._trajectory()
+        if not self.open_batch:
+            self.closings["end of batch" if model.field(self.header, 32, 1) else "fourth trajectory"] += 1
 
     def close_batch(self):
         if self.open_batch:
@@ -1014,6 +1157,18 @@ GOALS = {
         ("a configuration hold and a frame hold",
          lambda results, counts: counts["configuration holds"] > 0 and counts["frame holds"] > 0),
     ],
+    "stream": [
+        ("results of the last segment alone",
+         lambda results, counts: {r.segment for r in results} == {2}),
+        ("batches closed by end of batch, a fourth trajectory, a configuration header and a frame header",
+         lambda results, counts: all(counts["closed by %s" % kind] > 0 for kind in
+                                     ("end of batch", "fourth trajectory", "configuration header",
+                                      "frame header"))),
+        ("five rate windows", lambda results, counts: counts["rate windows"] == 5),
+        ("batches of 1, 2, 3 and 4 trajectories",
+         lambda results, counts: batch_sizes(results) == {1, 2, 3, 4}),
+        ("a configuration hold", lambda results, counts: counts["configuration holds"] > 0),
+    ],
 }
 
 
@@ -1035,14 +1190,20 @@ def main(argv):
             continue
         print("case %s, seed %d" % (build.__name__, SEEDS[build.__name__]))
         case = build()
-        results = model.run_case(case.events)
+        events = case.model_events()
+        results = model.run_case(events)
+        bad = bad_rate_windows(case.events)
+        if bad:
+            print("FAIL %s: rate windows at events %s are not followed by their words alone"
+                  % (case.name, ", ".join(map(str, bad))))
+            return 1
 
         # Report sizes and coverage
         coverage = Coverage()
         timed = TimedEngine(coverage)
-        cycles = timed.run(case.events)
+        cycles = timed.run(events)
         assert timed.results == results
-        words = sum(code == model.EVENT_WORD for code, value in case.events)
+        words = sum(code == model.EVENT_WORD for code, value in events)
         print("  %d events, %d stream words, about %d cycles" % (len(case.events), words, cycles))
         print("  " + summarize(results))
         print("  " + coverage.report())
@@ -1052,6 +1213,8 @@ def main(argv):
         # Check the case goals
         counts = dict(coverage.counts)
         counts.update(("%s holds" % kind, count) for kind, count in timed.holds.items())
+        counts.update(("closed by %s" % kind, count) for kind, count in timed.closings.items())
+        counts["rate windows"] = sum(code == EVENT_RATE for code, value in case.events)
         for text, goal in GOALS[case.name]:
             if not goal(results, counts):
                 print("FAIL %s: %s" % (case.name, text))

@@ -162,6 +162,14 @@ module crake_oce_tb #(
     integer reset_left = 0;
     integer input_segment = 0;
 
+    // Rate windows, each over the words that follow its event
+    integer rate_index = 0;
+    integer rate_words = 0;
+    integer rate_cycles = 0;
+    integer rate_taken = 0;
+    integer rate_first = 0;
+    integer rate_missed = 0;
+
     // Reset tracking
     integer low_edges = 0;
     integer high_edges = 0;
@@ -284,8 +292,11 @@ module crake_oce_tb #(
             got = $fscanf(fd, "%d %h\n", code, value);
             if (got <= 0)
                 break;
-            if (got != 2 || code < 0 || code > 2)
+            if (got != 2 || code < 0 || code > 3)
                 finish_fail($sformatf("%s: bad line after event %0d", path, event_count));
+            if (code == 3 && (value[63:32] == 32'd0 || value[31:0] < value[63:32]))
+                finish_fail($sformatf("%s: rate window of %0d words in %0d cycles after event %0d",
+                                      path, value[63:32], value[31:0], event_count));
             event_code.push_back(code);
             event_value.push_back(value);
             event_count++;
@@ -829,6 +840,9 @@ module crake_oce_tb #(
         hold_cycles = 0;
         hold_reported = 1'b0;
 
+        if (rate_words > 0)
+            time_rate_word();
+
         word_cycle.push_back(cycle);
         word_position++;
         event_position++;
@@ -838,8 +852,51 @@ module crake_oce_tb #(
             report_status();
     endtask
 
+    // Open a rate window over the words that follow
+    task automatic open_rate_window(input logic [63:0] value);
+        if (rate_words > 0)
+            fail_check($sformatf("rate window %0d opens with %0d words of window %0d still to come",
+                                 rate_index + 1, rate_words - rate_taken, rate_index));
+        rate_index++;
+        rate_words = int'(value[63:32]);
+        rate_cycles = int'(value[31:0]);
+        rate_taken = 0;
+    endtask
+
+    // Count a taken word into the open rate window, and judge the window at its last word. The
+    // cycles run from the edge that takes the first word to the edge that takes the last, both
+    // included. Gaps that +stall puts into the stream count too, so a run with stalls does not
+    // time its windows.
+    task automatic time_rate_word();
+        integer taken_cycles;
+        if (rate_taken == 0)
+            rate_first = cycle;
+        rate_taken++;
+        if (rate_taken < rate_words)
+            return;
+        taken_cycles = cycle - rate_first + 1;
+        if (stall_percent > 0) begin
+            $display("rate window %0d: %0d words in %0d cycles, not timed with stalls",
+                     rate_index, rate_words, taken_cycles);
+        end else begin
+            $display("rate window %0d: %0d words in %0d cycles, expected %0d",
+                     rate_index, rate_words, taken_cycles, rate_cycles);
+            if (taken_cycles != rate_cycles) begin
+                rate_missed++;
+                fail_check($sformatf("rate window %0d: %0d words taken in %0d cycles, expected %0d",
+                                     rate_index, rate_words, taken_cycles, rate_cycles));
+            end
+        end
+        rate_words = 0;
+    endtask
+
     // Start a reset of the given length and offer the next word through it
     task automatic start_reset(input integer length);
+        if (rate_words > 0) begin
+            fail_check($sformatf("rate window %0d cut by a reset after %0d of its %0d words",
+                                 rate_index, rate_taken, rate_words));
+            rate_words = 0;
+        end
         reset_left = length;
         input_segment++;
         $display("reset: cycle %0d, rst_n low for %0d cycles, segment %0d starts", cycle, reset_left, input_segment);
@@ -866,6 +923,10 @@ module crake_oce_tb #(
                 1: begin
                     event_position++;
                     start_reset(event_value[event_position - 1] == 0 ? RESET_MIN : int'(event_value[event_position - 1]));
+                end
+                3: begin
+                    open_rate_window(event_value[event_position][63:0]);
+                    event_position++;
                 end
                 default: begin
                     idle_left = int'(event_value[event_position]);
@@ -1167,6 +1228,11 @@ module crake_oce_tb #(
         $display("%0d results of earlier segments lost to reset", lost);
         $display("turnover: %0d early turnovers timed, %0d at the figure, %0d within the wait allowance, %0d not timed after a late result",
                  early_timed, early_exact, early_waited, early_held);
+        if (rate_words > 0)
+            fail_check($sformatf("rate window %0d open at the end of the case, %0d of its %0d words taken",
+                                 rate_index, rate_taken, rate_words));
+        if (rate_index > 0)
+            $display("rate: %0d windows, %0d missed", rate_index, rate_missed);
         if (error_count > 0)
             finish_fail($sformatf("%0d errors", error_count));
         if (interval_count > 0) begin
