@@ -1,7 +1,8 @@
 # crake_oce scan shift mode, 1.2 GHz speed grade
 
-# Hold scan shift on, so every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed as an input, with 40% of the shift period on each side,
+# on its paths to the scan flops' scan enables, the tiles' scan_en pins and
+# the guards of the SRAM enables.
 
 set clock_period 10000
 source constraints/crake_oce_1200_clocks.sdc

@@ -1,7 +1,8 @@
 # crake_tile scan shift mode, 1.2 GHz speed grade
 
-# Hold scan shift on, so every flop takes its scan input and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed as an input, with the port budget of the other broadcast
+# inputs, on its paths to the scan flops' scan enables and the clock gates'
+# test enables.
 
 set clock_period 10000
 source constraints/crake_tile_1200_clocks.sdc

@@ -102,8 +102,10 @@ failing endpoint of the top started at ``scan_en`` (281 in the egress, 20 in
 its tile slots, 14 in the ingress), with 40% of the period taken by the
 port's budget. The functional paths alone were at -1.9 ps at most there, and
 at the routed database their worst is +21.8 ps (``out_ready`` into the
-egress). Sign-off's functional mode holds ``scan_en`` at 0, and its shift mode
-times it at 10 ns.
+egress). Sign-off's functional mode holds ``scan_en`` at 0. Its shift mode
+held ``scan_en`` at 1 until release 1.8, so no sign-off mode timed these
+paths then. From release 1.8 the shift mode times ``scan_en`` as an input at
+10 ns, and its paths meet it at every level (``runs/release-1.8.rst``).
 
 The tile's sign-off run on this routed database gave setup +35.6 ps and hold
 +8.9 ps at FF.
