@@ -90,7 +90,7 @@ signoff-crake_oce_eco: crake_oce_eco-gds crake_oce_eco-views crake_oce_eco-image
 own-checks-eco: crake_oce_eco-views | own-checks
 	@$(MAKE) --no-print-directory own-checks OWN_LEVEL=crake_oce_eco
 signoff-crake_oce_12tile: crake_oce_12tile-gds crake_oce_12tile-views crake_oce_12tile-image crake_oce_12tile-routed-image \
-    | signoff-crake_oce_eco
+    crake_oce_12tile-synth | signoff-crake_oce_eco
 	$(SIGNOFF) run signoff/crake_oce_12tile.toml $(SIGNOFF_FLAGS)
 own-checks-12tile: crake_oce_12tile-views | own-checks-eco
 	@$(MAKE) --no-print-directory own-checks OWN_LEVEL=crake_oce_12tile

@@ -3,8 +3,9 @@ name = "crake_oce_eco"
 design = "designs/crake_oce_eco.json"
 patience = 3
 
-# The top after the scan-shift SRAM guard ECO, on the frozen top's final
-# database. The tile is the released one.
+# The top after the ECOs (the scan-shift SRAM guard, then the pose store's
+# write-ready mend), on the frozen top's final database. The tile is the
+# released one.
 [vars]
 tile_views = "build/crake_tile/views"
 tile_final = "build/crake_tile/final"
@@ -122,6 +123,14 @@ build = "patch -s -p1 -d build/crake_oce_eco < tests/faults/sram_guard_removed.p
 command = "make check-monitors OWN_LEVEL=crake_oce_eco"
 says = "at an edge with scan_en high"
 
+# The pose store's write-ready mend taken out of the patched copy, as the
+# guard fault above takes out the guard
+[[fault]]
+name = "stream"
+build = "patch -s -p1 -d build/crake_oce_eco < tests/faults/pose_write_unmended.patch && touch build/crake_oce_eco/rtl/.patched"
+command = "make check-stream OWN_LEVEL=crake_oce_eco"
+says = "27 words in 46 cycles"
+
 # The release 1.1 top in place of the ECO top: the SRAM shift check's bad input
 [[fault]]
 name = "sram_shift"
@@ -144,7 +153,7 @@ needs = ["build/crake_oce_eco/final/crake_oce.def", "build/crake_oce_eco/final/c
          "build/crake_oce_eco/views/crake_oce.v", "build/crake_oce/views/crake_oce.v",
          "build/crake_tile/views/crake_tile_ss.lib"]
 
-# Everything of the frozen top but the guard cells, their nets and the
+# Everything of the frozen top but the ECOs' cells, their nets and the
 # fillers beside them
 [frozen]
 start = "build/crake_oce/final/crake_oce.def"
@@ -154,13 +163,14 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram_256x64 = 3.0
 
-# The ECO's own targets, derived in the plan (runs/eco-1.rst): 20 AND gates and
-# 2 inverters, nothing of the frozen top removed, moved or resized, and the
-# rerouted nets within 1% of the top's 34,500
+# The ECOs' own targets: the guard's 20 AND gates and 2 inverters, derived in
+# the plan (runs/eco-1.rst), and the write-ready mend's 9 cells
+# (runs/eco-2.rst), nothing of the frozen top removed, moved or resized, and
+# the rerouted nets within 1% of the top's 34,500
 [[goal]]
 figure = "cells_added"
-min = 22
-max = 22
+min = 31
+max = 31
 
 [[goal]]
 figure = "cells_removed"

@@ -8,10 +8,12 @@
 
 ifeq ($(GRADE),1067)
 D12 = $(BUILD)/crake_oce_12tile
-D12_PATCHES = eco/sram_shift_guard.patch derivative/crake_oce_12tile.patch
+D12_PATCHES = eco/sram_shift_guard.patch eco/pose_write_ready.patch derivative/crake_oce_12tile.patch
 
-# Copy rtl/, then apply the release's SRAM scan-shift guard and the patch that
-# names the top crake_oce_12tile with three row groups
+# Copy rtl/, then apply the release's SRAM scan-shift guard, the pose store's
+# write-ready mend, and the patch that names the top crake_oce_12tile with
+# three row groups. The copy is the level's RTL, and its synthesis is the
+# reference of the level's equivalence check.
 D12_RTL = $(D12)/rtl
 D12_RTL_SOURCES = $(patsubst rtl/%,$(D12_RTL)/%,$(sort $(wildcard rtl/*.v)))
 $(eval $(call content_sum,$(D12)/rtl.sum,$(sort $(wildcard rtl/*.v)) $(D12_PATCHES),patch -p1))
@@ -60,7 +62,33 @@ crake_oce_12tile_HOLD_COUPLING = 0
 crake_oce_12tile_PLACE_NOISE_CURES = 0
 
 $(eval $(call synthesis,crake_oce_12tile))
-$(eval $(call layout_stage,crake_oce_12tile,2_floorplan,flow/floorplan.tcl,$(D12)/synth/crake_oce_12tile.v,flow/crake_oce_12tile/floorplan.tcl flow/crake_oce/floorplan.tcl flow/crake_oce/macros.tcl))
+
+# The layout starts from the copy without the write-ready mend, which a
+# scripted stage then makes on the routed database as on the ECO top
+D12_BASE = $(D12)/base
+D12_BASE_PATCHES = eco/sram_shift_guard.patch derivative/crake_oce_12tile.patch
+D12_BASE_RTL = $(D12_BASE)/rtl
+D12_BASE_SOURCES = $(filter-out $(D12_BASE_RTL)/crake_tile_%.v,$(patsubst rtl/%,$(D12_BASE_RTL)/%,$(sort $(wildcard rtl/*.v))))
+$(eval $(call content_sum,$(D12_BASE)/rtl.sum,$(sort $(wildcard rtl/*.v)) $(D12_BASE_PATCHES),patch -p1))
+$(D12_BASE_RTL)/.patched: $(D12_BASE)/rtl.sum
+	@echo "derivative: copy the RTL for the layout and apply $(D12_BASE_PATCHES)"
+	@rm -rf $(D12_BASE)/rtl.work && mkdir -p $(D12_BASE)/rtl.work
+	@cp -r rtl $(D12_BASE)/rtl.work/
+	@cd $(D12_BASE)/rtl.work && for patch in $(D12_BASE_PATCHES); do \
+	    patch -s -p1 < $(CURDIR)/$$patch || exit 1; done
+	@rm -rf $(D12_BASE_RTL) && mv $(D12_BASE)/rtl.work/rtl $(D12_BASE_RTL) && rmdir $(D12_BASE)/rtl.work
+	@touch $@
+$(D12_BASE_SOURCES): $(D12_BASE_RTL)/.patched ;
+
+$(eval $(call content_sum,$(D12_BASE)/synth.sum,$(D12_BASE_SOURCES) $(crake_oce_12tile_SYNTH_SDC) $(crake_oce_12tile_SDC_FILES) $(crake_oce_12tile_VIEWS_SS) tools/synth.tcl tools/tools.mk,SYNTH_TOP=crake_oce_12tile SYNTH_SDC=$(crake_oce_12tile_SYNTH_SDC) SYNTH_BLACKBOXES=$(crake_oce_12tile_BLACKBOXES) $(SYNTH_RUN)))
+$(D12_BASE)/synth/crake_oce_12tile.v: $(D12_BASE)/synth.sum
+	@echo "synthesis: crake_oce_12tile for the layout"
+	@rm -rf $(D12_BASE)/synth
+	@SYNTH_TOP=crake_oce_12tile SYNTH_OUT=$(D12_BASE)/synth SYNTH_SDC=$(crake_oce_12tile_SYNTH_SDC) \
+	    SYNTH_SOURCES="$(D12_BASE_SOURCES)" SYNTH_VIEWS="$(crake_oce_12tile_VIEWS_SS)" SYNTH_BLACKBOXES="$(crake_oce_12tile_BLACKBOXES)" \
+	    $(SYNTH_RUN) > $(D12_BASE)/synth.log 2>&1 || { tail -20 $(D12_BASE)/synth.log; exit 1; }; \
+	    echo "synthesis: crake_oce_12tile for the layout took $$SECONDS s"
+$(eval $(call layout_stage,crake_oce_12tile,2_floorplan,flow/floorplan.tcl,$(D12_BASE)/synth/crake_oce_12tile.v,flow/crake_oce_12tile/floorplan.tcl flow/crake_oce/floorplan.tcl flow/crake_oce/macros.tcl))
 $(eval $(call layout_stage,crake_oce_12tile,3_pins,flow/pins.tcl,$(D12)/2_floorplan.odb,flow/crake_oce_12tile/pins.tcl flow/crake_oce/pins.tcl))
 $(eval $(call layout_stage,crake_oce_12tile,4_grid,flow/grid.tcl,$(D12)/3_pins.odb,flow/crake_oce_12tile/grid.tcl flow/crake_oce/grid.tcl))
 $(eval $(call layout_stage,crake_oce_12tile,5_scan_swap,flow/scan_swap.tcl,$(D12)/4_grid.odb,))
@@ -102,14 +130,17 @@ $(eval $(call layout_stage,crake_oce_12tile,14_eco,flow/eco.tcl,$(D12)/13_route_
 THREADS := $(D12_THREADS)
 $(eval $(call layout_stage,crake_oce_12tile,15_fill,flow/fill.tcl,$(D12)/14_eco.odb,flow/stage_figures.tcl flow/extract.tcl))
 
+# The pose store's write-ready mend, made by the ECO top's script
+$(eval $(call layout_stage,crake_oce_12tile,16_pose,flow/crake_oce_eco/pose.tcl,$(D12)/15_fill.odb,flow/stage_figures.tcl flow/extract.tcl))
+
 # Final database and DEF, with the hand-off netlist and each corner's parasitics
 D12_FINAL = $(D12)/final
 D12_VIEWS = $(D12)/views
-$(eval $(call content_sum,$(D12_FINAL)/crake_oce_12tile.sum,$(D12)/15_fill.odb flow/write_final.tcl $(call layout_inputs,crake_oce_12tile),$(call layout_env,crake_oce_12tile) $(PNR_RUN)))
+$(eval $(call content_sum,$(D12_FINAL)/crake_oce_12tile.sum,$(D12)/16_pose.odb flow/write_final.tcl $(call layout_inputs,crake_oce_12tile),$(call layout_env,crake_oce_12tile) $(PNR_RUN)))
 $(D12_FINAL)/crake_oce_12tile.odb: $(D12_FINAL)/crake_oce_12tile.sum
 	@echo "layout: crake_oce_12tile final"
 	@mkdir -p $(D12_VIEWS)
-	@$(call layout_env,crake_oce_12tile) FLOW_INPUT=$(D12)/15_fill.odb FLOW_OUTPUT=$(D12_FINAL)/crake_oce_12tile FLOW_VIEWS=$(D12_VIEWS)/crake_oce_12tile \
+	@$(call layout_env,crake_oce_12tile) FLOW_INPUT=$(D12)/16_pose.odb FLOW_OUTPUT=$(D12_FINAL)/crake_oce_12tile FLOW_VIEWS=$(D12_VIEWS)/crake_oce_12tile \
 	    $(PNR_RUN) flow/write_final.tcl > $(D12_FINAL)/crake_oce_12tile.log 2>&1 || { tail -20 $(D12_FINAL)/crake_oce_12tile.log; exit 1; }
 $(D12_FINAL)/crake_oce_12tile.def $(D12_VIEWS)/crake_oce_12tile.v $(foreach corner,ss tt ff,$(D12_VIEWS)/crake_oce_12tile_$(corner).spef): $(D12_FINAL)/crake_oce_12tile.odb ;
 

@@ -1,21 +1,23 @@
-# Top level after the scan-shift SRAM guard ECO
+# Top level after the ECOs
 #
 # The frozen top (flow/crake_oce/rules.mk) is built and signed off unchanged.
-# This level starts from its final database and adds the guard cells in one
-# scripted stage.
+# This level starts from its final database and makes each ECO in a scripted
+# stage of its own: the scan-shift guard of the SRAM enables, then the pose
+# store's write-ready mend.
 
 ECO = $(BUILD)/crake_oce_eco
-ECO_PATCH = eco/sram_shift_guard.patch
+ECO_PATCHES = eco/sram_shift_guard.patch eco/pose_write_ready.patch
 
-# Copy the frozen RTL and apply the ECO patch to the copy
+# Copy the frozen RTL and apply the ECO patches to the copy, in order
 ECO_RTL = $(ECO)/rtl
 ECO_RTL_SOURCES = $(patsubst rtl/%,$(ECO_RTL)/%,$(sort $(wildcard rtl/*.v)))
-$(eval $(call content_sum,$(ECO)/rtl.sum,$(sort $(wildcard rtl/*.v)) $(ECO_PATCH),patch -p1))
+$(eval $(call content_sum,$(ECO)/rtl.sum,$(sort $(wildcard rtl/*.v)) $(ECO_PATCHES),patch -p1))
 $(ECO_RTL)/.patched: $(ECO)/rtl.sum
-	@echo "eco: patch a copy of the RTL with $(ECO_PATCH)"
+	@echo "eco: patch a copy of the RTL with $(ECO_PATCHES)"
 	@rm -rf $(ECO)/rtl.work && mkdir -p $(ECO)/rtl.work
 	@cp -r rtl $(ECO)/rtl.work/
-	@cd $(ECO)/rtl.work && patch -s -p1 < $(CURDIR)/$(ECO_PATCH)
+	@cd $(ECO)/rtl.work && for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 < $(CURDIR)/$$patch || exit 1; done
 	@rm -rf $(ECO_RTL) && mv $(ECO)/rtl.work/rtl $(ECO_RTL) && rmdir $(ECO)/rtl.work
 	@touch $@
 $(ECO_RTL_SOURCES): $(ECO_RTL)/.patched ;
@@ -52,14 +54,28 @@ $(ECO)/1_guard.odb: $(ECO)/1_guard.sum
 .PHONY: crake_oce_eco-guard
 crake_oce_eco-guard: $(ECO)/1_guard.odb
 
+# Write-ready stage on the guarded database: the pending-write flag's readers
+# in the ingress and the pending register moved to a new ready signal, and
+# the changed nets routed again
+$(eval $(call content_sum,$(ECO)/2_pose.sum,$(ECO)/1_guard.odb flow/crake_oce_eco/pose.tcl flow/stage_figures.tcl flow/extract.tcl $(call layout_inputs,crake_oce),$(call layout_env,crake_oce) $(PNR_RUN)))
+$(ECO)/2_pose.odb: $(ECO)/2_pose.sum
+	@echo "layout: crake_oce_eco 2_pose"
+	@$(call layout_env,crake_oce) FLOW_INPUT=$(ECO)/1_guard.odb FLOW_OUTPUT=$(ECO)/2_pose \
+	    $(PNR_RUN) flow/crake_oce_eco/pose.tcl > $(ECO)/2_pose.log 2>&1 || { tail -20 $(ECO)/2_pose.log; exit 1; }; \
+	    echo "layout: crake_oce_eco 2_pose took $$SECONDS s"
+	@grep '^pose:' $(ECO)/2_pose.log
+
+.PHONY: crake_oce_eco-pose
+crake_oce_eco-pose: $(ECO)/2_pose.odb
+
 # Final database and DEF, with the hand-off netlist and each corner's parasitics
 ECO_FINAL = $(ECO)/final
 ECO_VIEWS = $(ECO)/views
-$(eval $(call content_sum,$(ECO_FINAL)/crake_oce.sum,$(ECO)/1_guard.odb flow/write_final.tcl $(call layout_inputs,crake_oce),$(call layout_env,crake_oce) $(PNR_RUN)))
+$(eval $(call content_sum,$(ECO_FINAL)/crake_oce.sum,$(ECO)/2_pose.odb flow/write_final.tcl $(call layout_inputs,crake_oce),$(call layout_env,crake_oce) $(PNR_RUN)))
 $(ECO_FINAL)/crake_oce.odb: $(ECO_FINAL)/crake_oce.sum
 	@echo "layout: crake_oce_eco final"
 	@mkdir -p $(ECO_VIEWS)
-	@$(call layout_env,crake_oce) FLOW_INPUT=$(ECO)/1_guard.odb FLOW_OUTPUT=$(ECO_FINAL)/crake_oce FLOW_VIEWS=$(ECO_VIEWS)/crake_oce \
+	@$(call layout_env,crake_oce) FLOW_INPUT=$(ECO)/2_pose.odb FLOW_OUTPUT=$(ECO_FINAL)/crake_oce FLOW_VIEWS=$(ECO_VIEWS)/crake_oce \
 	    $(PNR_RUN) flow/write_final.tcl > $(ECO_FINAL)/crake_oce.log 2>&1 || { tail -20 $(ECO_FINAL)/crake_oce.log; exit 1; }
 $(ECO_FINAL)/crake_oce.def $(ECO_VIEWS)/crake_oce.v $(foreach corner,ss tt ff,$(ECO_VIEWS)/crake_oce_$(corner).spef): $(ECO_FINAL)/crake_oce.odb ;
 
