@@ -76,8 +76,10 @@ Top's layout                  release 1.1's top with the    placed and routed an
 Committed views               ``views/crake_oce/``          ``views/crake_oce_1200/``
 ============================= ============================= =============================
 
-Both grades have the same function, which is release 1.2's with the SRAM
-scan-shift guard, and the same outline (421.2 x 280.8 um), pins, pin layers
+Both grades have the function of release 1.2 with the SRAM scan-shift guard.
+The 1.067 GHz grade also carries release 1.8's pose store mend, which the
+1.2 GHz grade does not, so there each trajectory word holds the west stream for
+one cycle. Both have the same outline (421.2 x 280.8 um), pins, pin layers
 and pin shapes, which the 1.2 GHz grade's drop-in check holds to release
 1.2's committed abstract. The cell names stay ``crake_oce`` and
 ``crake_tile`` in both, with the same ports and the same 152 scan chains

@@ -318,10 +318,11 @@ Ports                            Direction  func (937 ps)  shift (10 ns)
 ``out_valid``, ``out_data``      out        470 ps         470 ps
 ``scan_in``                      in         374.8 ps       4.0 ns
 ``scan_out``                     out        374.8 ps       4.0 ns
-``scan_en``                      in         held at 0      held at 1
+``scan_en``                      in         held at 0      4.0 ns
 ================================ ========== ============== ==============
 
-The scan budgets are 40% of each mode's period. The streams keep their
+The scan budgets, ``scan_en``'s in shift mode included, are 40% of each
+mode's period. The streams keep their
 functional budgets in shift mode.
 
 Reset
@@ -438,16 +439,18 @@ The SRAMs behave differently in the two releases:
 * In the ECO top of release 1.2, every SRAM's chip and write enables are held
   low at each edge with ``scan_en`` high. A scan load and unload with no
   capture cycle between them keeps every word of the object banks and pose
-  buffers, so you can, for example, run a chain test without touching the
-  frames. A capture cycle is functional, and the state that you loaded may
-  then read and write any SRAM.
+  buffers while ``scan_en`` is high. A capture cycle is functional, and the
+  state that you loaded may then read and write any SRAM.
 * In release 1.1 the enables are not held off, so a shift alone can write the
   object banks and pose buffers at random.
 
-In both releases the flops' state is lost in a scan test. After it, reset the
-engine and send a configuration as after any reset. Send both object frames
-again after any test with a capture cycle, after any test on release 1.1, and
-for a frame whose packet the test cut short.
+In both releases the flops' state is lost in a scan test. The reset pipeline
+is in the chains too, so when ``scan_en`` falls the logic runs from the
+shifted state for five edges before a low ``rst_n`` reaches it. At the first
+of those edges a shifted 1 in the ingress's bank write register or in the
+pose store's pending write flag writes an SRAM, and holding ``rst_n`` low does
+not prevent it. After any scan test, reset the engine, then send both object
+frames and a configuration again before new trajectories.
 
 Redundant channels
 ------------------
@@ -538,14 +541,18 @@ views.
 The 1.2 GHz grade
 -----------------
 
-The 1.2 GHz grade is a second build of the same macro for an SoC whose
-memory fabric runs at 9,600 MT/s. It drops into the same place: the cell is
+The 1.2 GHz grade is a second build of the same macro for an SoC whose memory
+fabric runs at 9,600 MT/s. It drops into the same place: the cell is
 ``crake_oce`` with the same ports, the outline is 421.2 x 280.8 um, and every
 pin has the name, layer, shape and place of release 1.2's abstract (its own
 drop-in check compares the two pin by pin). The function, the interface
 document, the reset, the scan chains' ports and the SRAM guard are those of
-release 1.2. Its views are under ``build/1200/crake_oce/`` and its hand-off
-set is ``build/1200/handoff/`` (``make GRADE=1200 handoff``).
+release 1.2. The grade does not yet carry release 1.8's pose store mend, so
+each trajectory word holds the west stream for one cycle even with no read in
+the way, and a sampler that sends trajectories back to back sees half the
+1.067 GHz grade's word rate during them (interface, Holds and ordering). Its
+views are under ``build/1200/crake_oce/`` and its hand-off set is
+``build/1200/handoff/`` (``make GRADE=1200 handoff``).
 
 These figures of the grade differ from the sections above, whose figures in
 parentheses are the 1.067 GHz grade's. They are read from the grade's views

@@ -126,16 +126,22 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low, and must be held low for at least 4
-cycles of ``clk``. It is sampled by one register at the west pins, so
-``in_ready`` and ``out_valid`` fall at the edge after the first one at which
-``rst_n`` is sampled low, four edges before the logic enters reset, and stay
-low until the edge after the logic has left reset. No word is taken and no
-result is offered while the logic is in reset. When the
-engine alone is reset, the sender abandons the packet it was sending and its
-next word is a header. After a reset the configuration is undefined until the
-next configuration packet, batches in flight are lost with their results, and
-an object frame whose packet the reset cut short must be sent again. Frames
-that were written completely keep their contents.
+cycles of ``clk``. It is sampled by one register at the west pins, and the
+ports follow it by edges of ``clk``:
+
+* Counting the first edge that samples ``rst_n`` low as edge 0,
+  ``in_ready`` and ``out_valid`` fall at edge 1, so no transfer happens from
+  edge 2 on, and the logic is in reset from edge 5.
+* Counting the first edge that samples ``rst_n`` high as edge 0, the logic
+  leaves reset at edge 5 and ``in_ready`` rises at that edge, so the first
+  word can be taken at edge 6.
+
+No word is taken and no result is offered while the logic is in reset. When
+the engine alone is reset, the sender abandons the packet it was sending and
+its next word is a header. After a reset the configuration is undefined until
+the next configuration packet, batches in flight are lost with their results,
+and an object frame whose packet the reset cut short must be sent again.
+Frames that were written completely keep their contents.
 
 Scan shift
 ----------
@@ -156,8 +162,14 @@ low (functional)                    as the logic gives           written only by
 A scan load and unload with no capture cycle between them therefore keeps
 every SRAM word, and a capture may change any of them. The flops' state is
 lost in a scan test, so the engine must be reset after it, as described under
-`Reset`_. In release 1.1 the enables are not held off, and a shift can write
-the SRAMs at random.
+`Reset`_. Every flop is a scan flop, the reset pipeline's included, so after
+``scan_en`` falls the logic runs from the shifted state for five edges before
+a low ``rst_n`` reaches it, and at the first of those edges a shifted 1 in the
+ingress's bank write register or in the pose store's pending write flag
+writes an SRAM. Holding ``rst_n`` low does not prevent this. After any scan
+test you must therefore send both object frames, and then a configuration,
+again before new trajectories. In release 1.1 the enables are not held off,
+and a shift can write the SRAMs at random.
 
 Holds and ordering
 ------------------
@@ -176,10 +188,19 @@ reserved or running batch uses the set that    uses that set
 it would write
 a trajectory header that opens a batch while   the header is held until a slot is freed
 all eight batch slots are in use
-a sequencer's pose read and an ingress pose    the read goes first, the write waits a cycle
-write in one cycle                             and the west stream is held
-results of several tiles ready in one cycle    round-robin between tiles; the order between
-                                               tiles is free
+a sequencer's pose read and an ingress pose    the read goes first; the write waits while
+write in one cycle                             reads win, at most 16 cycles with four row
+                                               groups and 3 with three, and the west word
+                                               after the trajectory word is held as long
+a batch closing (a configuration or frame      the next word is held for one cycle while the
+header that closes the open batch, or the      batch closes
+last word of a batch's last trajectory)
+results of several tiles ready in one cycle    one result is picked at a time, round-robin
+                                               over the tiles in the order of their index
+                                               ``4g + c`` (row ``g``, lane ``c``), starting
+                                               after the last tile picked; up to two results
+                                               picked while ``out_ready`` is low wait in the
+                                               output register and its skid buffer
 results of one tile                            leave in the order of their batches
 two rows free when a batch closes              one of them takes it; which one is free
 two rows asking for a closed batch in one      one is granted, the other a cycle later; which
@@ -187,6 +208,12 @@ cycle                                          one goes first is free
 two rows reading one pose buffer in one cycle  one read goes first, the other waits a cycle;
                                                which one is free
 ============================================== ===============================================
+
+These are the holds of the 1.067 GHz grade's ECO top and of the twelve-tile
+derivative. The 1.2 GHz grade of this release keeps the frozen RTL's pose
+store, whose pending write register takes a word only while none is pending:
+there the word after every trajectory word is held for one cycle even with no
+read in the way, and the word after a closing word for two.
 
 The input skid buffer holds two words, so a hold takes effect up to two words
 after the word that it applies to. For example, the trajectory header that
@@ -196,13 +223,16 @@ payload word is held until a batch slot is freed.
 Result timing
 -------------
 
-With ``out_ready`` high, a tile's result leaves the east port 20 cycles after
-the address of the last box of its end step, unless results of other tiles
-leave ahead of it. A row walks a batch one box a cycle, 64 boxes a step, and
-starts its next batch ``G`` cycles after the last box of the step in which
-the batch's last lane ended (specification, Turnover after an early end).
-Between a tile's results of two successive batches of its row, with end steps
-``s_old`` and ``s_new``, there are therefore
+Once ``out_valid`` is high, ``out_valid`` and ``out_data`` hold until the
+result is taken; only a reset drops them. With ``out_ready`` high, waiting
+results leave two in every three cycles: after results in two consecutive
+cycles the port is idle for one. A tile's result leaves the east port 20
+cycles after the address of the last box of its end step, unless results of
+other tiles leave ahead of it. A row walks a batch one box a cycle, 64 boxes a
+step, and starts its next batch ``G`` cycles after the last box of the step in
+which the batch's last lane ended (specification, Turnover after an early
+end). Between a tile's results of two successive batches of its row, with end
+steps ``s_old`` and ``s_new``, there are therefore
 
     64 (S - s_old) + G + 64 s_new + 63
 

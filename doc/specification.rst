@@ -56,8 +56,8 @@ Steps:
    and the sum saturates at 16,777,215.
 
 A box that is not present is not tested: it adds no cost and no collision.
-Note that a collision also has a shortfall, so a deep collision saturates the
-cost.
+Note that a collision has a shortfall unless ``m`` and ``R`` are both 0, so a
+deep collision saturates the cost.
 
 Trajectory scoring
 ------------------
@@ -91,14 +91,28 @@ The engine holds the west stream (``in_ready`` low) in these cases:
 * A trajectory header that would open a new batch is held while all eight
   batch slots are in use. A batch slot is freed once every result of its batch
   has left the east port.
+* The word after one that closes a batch (a configuration or frame header
+  that closes the open batch, or the last word of a batch's last trajectory)
+  is held for one cycle while the batch closes (two in the 1.2 GHz grade of
+  this release).
+* The word after a trajectory word is held while sequencer reads of the pose
+  buffers win over that word's write (see Memories).
 
 Because of these holds, every result equals that of scoring the packets one
 after another in arrival order: each trajectory against the configuration
 that was current at its header and the frame contents written before it.
 
-Rows take closed batches in the order in which they closed. Which row takes a
-batch is free. The results of different tiles can leave in any order. The
-results of one tile leave in the order of its batches.
+A batch that ends at its fourth trajectory or at end of batch counts as closed
+once the last word of that trajectory has been written to the pose buffers.
+With no word waiting ahead of it and no sequencer read in the way, that is two
+edges after the west port takes the word: the batch is closed in the cycle
+that begins at the second edge after the transfer (the third in the 1.2 GHz
+grade of this release). Rows reserve closed batches in the order in which they
+closed. Which row takes a batch is free. The east port picks one result at a
+time, round-robin over the tiles in the order of their index ``4g + c`` (row
+``g``, lane ``c``), starting after the last tile picked, so a waiting result
+leaves within one pass over the tiles that hold results. The results of one
+tile leave in the order of its batches.
 
 Tile interface
 --------------
@@ -211,7 +225,15 @@ cycle.
 
 A trajectory word writes both pose buffers in the same cycle. Sequencer reads
 of the pose buffers have priority over ingress writes. A write that loses
-waits, and the west stream is held while it waits.
+waits, and the west word after the trajectory word is held while it waits. A
+row asks again at least four cycles after a grant and reads at most four
+poses in a load job, so reads can win in consecutive cycles for at most 16
+cycles with four row groups, and for at most 3 with three. The pending write
+register takes the next trajectory word in the cycle in which its own word is
+written, so with no read in the way the trajectory words of a packet are
+taken one a cycle. The 1.2 GHz grade of this release does not carry that
+change yet (see the open items): its register takes a word only while none is
+pending, so every trajectory word holds the west word after it for one cycle.
 
 Pipeline and latency
 --------------------
@@ -335,12 +357,12 @@ before its last box, so the waits do not change the figure.
 Clocks, reset and modes
 -----------------------
 
-====== =============== ===============
-Mode   ``clk`` period  Case analysis
-====== =============== ===============
-func   937 ps          ``scan_en`` = 0
-shift  10 ns           ``scan_en`` = 1
-====== =============== ===============
+====== =============== ==============================================
+Mode   ``clk`` period  ``scan_en``
+====== =============== ==============================================
+func   937 ps          held at 0 by case analysis
+shift  10 ns           timed as an input, 4.0 ns on each side
+====== =============== ==============================================
 
 Uncertainty is 28 ps for setup and 8 ps for hold in both modes, with 5% OCV
 on cells and nets. Setup is met at SS (0.63 V, 100 C), hold at SS and FF.
@@ -352,9 +374,8 @@ flop of both levels enters and leaves reset on the same edge, five edges after
 the pin. Valid bits, counters, pointers and state machines have a synchronous
 reset. Datapath registers, the configuration sets and the memories have none.
 The ``in_ready`` and ``out_valid`` registers are reset straight from the first
-reset register, one edge ahead of the logic behind them, and stay low until
-the edge after the logic has left reset, so no port accepts or offers a
-transfer while the logic behind it is in reset.
+reset register, so no port accepts or offers a transfer while the logic
+behind it is in reset. The interface gives the edges (Reset).
 
 ``rst_n`` must be held low for at least 4 cycles. Every register of both levels
 is then in reset together for at least 4 edges, which covers the tile clock
@@ -553,7 +574,8 @@ The layout reads the clocks file with ``scan_en`` free, as in the released
 grade, so that the shift paths get hold repair. It therefore also times
 ``scan_en`` at 833 ps, against the 333.2 ps port budget, and the repairs
 serve those paths beside the functional ones. Sign-off holds ``scan_en`` at 0
-in functional mode and times it at 10 ns in shift mode.
+in functional mode and times it as an input at 10 ns in shift mode, on its
+paths to the scan flops, the tiles' clock gates and the SRAM guards.
 
 The row broadcasts lose most to coupling. At the trial's routed top, the
 load bus of the northern row into its outer west tile kept 108 ps as
