@@ -9,7 +9,31 @@ document gives their limits. Figures name the run that made them; runs
 without a record name are release 1.6's (``runs/release-1.6.rst``).
 
 The sign-off command's pending list (``signoff/pending``) holds no row: every
-level signed off with SIGNOFF PASS under the release bars.
+level signed off with SIGNOFF PASS under the release bars
+(``runs/release-1.8.rst``).
+
+Open from release 1.8
+---------------------
+
+* The 1.2 GHz grade does not carry the pose store's write-ready mend. Every
+  trajectory word holds the west word after it for one cycle even with no
+  read in the way, so the sampler's trajectory rate halves, and the own check
+  ``stream`` fails on the grade's RTL (27 words in 46 cycles, 424 refused
+  writes), as on the frozen top. A new layout from the mended RTL went over
+  the grade's cell area goal (4,917.0 um2 in the layout's count against the
+  released 4,870.0), and the ECO stage that mends the ECO top and the
+  derivative did not close its detailed route on the grade's layout, where
+  the mend needs one more signal through the band's full horizontal tracks
+  (``runs/eco-2.rst``). The grade is released with release 1.7's layout. A
+  route of that signal that the band can take, or a floorplan change that
+  frees tracks there, is open.
+* The longest wait of a pose write for reads, 16 cycles with four row groups
+  and 3 with three, follows from the sequencers' read schedule and was not
+  reached in simulation, where the longest run of writes lost to reads was 3
+  cycles (``make check-stream``).
+* The derivative's layout is release 1.7's with the ECO stage on it. Laid out
+  anew from the mended RTL it left three pins over the slew limit and the
+  crosstalk bound at -26.9 ps (``runs/eco-2.rst``), so it was not taken.
 
 Twelve-tile derivative
 ----------------------
@@ -84,8 +108,8 @@ Sixteen-tile tops
   that the shift paths get hold repair. In the 1.2 GHz grade's top those
   paths end at -3.5 ps in the layout's own view (into the ingress), and the
   guard's paths from ``scan_en`` to the SRAM enables keep 9.5 ps. No mode of
-  the specification times ``scan_en`` at 833 ps, and sign-off holds it at 0
-  in functional mode.
+  the specification times ``scan_en`` at 833 ps: sign-off holds it at 0 in
+  functional mode and times it at 10 ns in shift mode.
 * The 1.2 GHz top's DRC ran on the sign-off command's default sample of 250
   of 1,247 windows, and one further draw (``--only drc --seed 1``, after the
   release run) passed too, with no marker outside the stock classes. The
@@ -94,6 +118,19 @@ Sixteen-tile tops
 * The 1.2 GHz grade's top was placed and routed anew, so its 152 scan chains
   have the same ports but another flop order than the 1.067 GHz grade's.
   Its views and chains are committed in ``views/crake_oce_1200/``.
+
+Closed in release 1.8
+---------------------
+
+* No sign-off mode timed ``scan_en``: the shift constraints held it at 1 and
+  the functional ones at 0. Shift mode now times it as an input with 40% of
+  the 10 ns period on each side at the tops (the broadcast inputs' 300 ps at
+  the tiles), on its paths to the scan flops, the tile clock gates' test
+  enables and the SRAM guards. Every level meets it at SS and FF: shift-mode
+  setup is at least +5.43 ns at the tops and +9.11 ns at the tiles, and
+  shift-mode hold at FF equals the functional mode's (``runs/release-1.8.rst``).
+* The ECO top and the derivative take trajectory words one a cycle when no
+  read wins a pose buffer (``runs/eco-2.rst``).
 
 Closed in release 1.7
 ---------------------
@@ -199,9 +236,9 @@ All three macros
   is high. It says nothing of timing or glitches, and the SRAM shift check,
   which simulates, has no delays and runs one shift after reset. A capture
   cycle is functional and may still write the SRAMs, by the specification.
-* The frozen top (release 1.1's) fails the SRAM shift check and the SRAM
-  guard proof by design, so both are counted in the ECO top's own checks
-  alone.
+* The frozen top (release 1.1's) fails the SRAM shift check, the SRAM guard
+  proof and the stream check by design, so they are counted in the other
+  tops' own checks alone.
 * No simulation ran two engines side by side. The integration notes'
   statements on the redundant channels rest on the specification and the
   four-state reset check.

@@ -81,8 +81,9 @@ endpoints of the pending register and 578 of the ingress failed. The request
 and grant registers lie within 35 um of the flag, so the ready signal settles
 about 530 ps after the edge. The equivalence check of the second trial found
 one register whose next state differed, the flag itself, which step 4 mends.
-Sign-off counts 31 cells added (22 of the guard and 9 here), none removed,
-moved or resized, and 343 nets routed again against the goal of at most 345.
+Release 1.8's sign-off counts 31 cells added (22 of the guard and 9 here),
+none removed, moved or resized, and 300 nets routed again against the goal of
+at most 345.
 
 The twelve-tile derivative
 --------------------------

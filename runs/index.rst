@@ -54,6 +54,8 @@ g1200-bufs-1a  top 1200   routed          0 (+46.8) 0          +10.0 2 (r)    0 
 g1200-bufs-1   top 1200   sign-off        0 (+61.4) 0          +9.9  2 (r)    0       4,883
 release-1.6    all six    sign-off        0 (+35.6) 0          +8.9  0        0       see record
 release-1.7    all six    sign-off        0 (+35.6) 0          +8.9  0        0       see record
+eco-2          crake_oce  sign-off        0 (+124)  0          +10.1 0        0       4,904.0
+release-1.8    all six    sign-off        0 (+35.6) 0          +8.9  0        0       see record
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
@@ -121,3 +123,11 @@ the 1.2 GHz tile's, the least of the six; the 1.2 GHz top's layout is
 byte-equal to g1200-bufs-1's and the other five levels' to release 1.5's.
 release-1.7 repeats it from a clean checkout with the turnover check after an
 early end; every level's layout is byte-equal to release 1.6's.
+eco-2 is the pose store's write-ready mend as a second scripted stage on the
+ECO top (``eco-2.rst``), 9 cells; its row is release 1.8's sign-off of the ECO
+top. The same stage on the derivative's release 1.7 layout gives setup
++102.2 ps and 3,830.8 um2. The 1.2 GHz grade's attempts, which did not close,
+are in the record.
+release-1.8 is the clean-checkout run of all six levels. Its WNS and hold are
+the 1.2 GHz tile's, the least of the six; the tiles', the frozen top's and
+the 1.2 GHz top's layouts are byte-equal to release 1.7's.
