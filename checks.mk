@@ -102,7 +102,7 @@ else
 signoff: signoff-crake_tile_1200 signoff-crake_oce_1200 own-checks
 signoff-crake_tile_1200: crake_tile-gds crake_tile-views crake_tile-check crake_tile-image crake_oce-gds crake_oce-views
 	$(SIGNOFF) run signoff/crake_tile_1200.toml $(SIGNOFF_FLAGS)
-signoff-crake_oce_1200: crake_oce-gds crake_oce-views crake_oce-image crake_oce-routed-image | signoff-crake_tile_1200
+signoff-crake_oce_1200: crake_oce-gds crake_oce-views crake_oce-image crake_oce-routed-image crake_oce-reference | signoff-crake_tile_1200
 	$(SIGNOFF) run signoff/crake_oce_1200.toml $(SIGNOFF_FLAGS)
 endif
 

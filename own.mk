@@ -111,9 +111,8 @@ $(OWN_PARASITICS): FORCE
 # The SRAM shift check, the SRAM guard proof and the stream check fail on the
 # frozen top by design, since release 1.1 lets a shift write the SRAMs and its
 # pose store holds the west stream a cycle after each trajectory word, so only
-# the tops with the SRAM guard (the ECO top, the grade's top and the
-# derivative) count them. The grade's top has no write-ready mend yet, and its
-# stream check fails.
+# the tops with the SRAM guard and the write-ready mend (the ECO top, the
+# grade's top and the derivative) count them.
 OWN_CHECKS = latency reset-x monitors turnover scan $(if $(OWN_GUARDED),sram-shift sram-guard stream) flat-timing crosstalk vt floorplan \
     $(if $(GRADE_SDC),drop-in) $(if $(OWN_DERIVATIVE),library-merge)
 

@@ -1,6 +1,9 @@
 # The top level of the 1.2 GHz speed grade, built with make GRADE=1200 in
 # build/1200/ from the grade's copy of the RTL, which holds the release's SRAM
-# scan-shift guard, and its own constraints, with the grade's tile inside
+# scan-shift guard and the pose store's write-ready mend, and its own
+# constraints, with the grade's tile inside. The layout starts from a copy
+# without the mend, which a scripted stage makes on the routed database; the
+# synthesis of the mended copy is the reference.
 include = ["signoff/crake_oce_1200.limits.toml", "signoff/crake_oce_bumps.toml"]
 design = "designs/crake_oce_1200.json"
 patience = 3
@@ -12,7 +15,7 @@ tile_views = "build/1200/crake_tile/views"
 tile_final = "build/1200/crake_tile/final"
 
 [files]
-synth = "build/1200/crake_oce/synth/crake_oce.v"
+synth = "build/1200/crake_oce/reference/crake_oce.v"
 def = "build/1200/crake_oce/final/crake_oce.def"
 gds = "build/1200/crake_oce/final/crake_oce.gds"
 
@@ -167,6 +170,14 @@ name = "sram_monitor"
 build = "patch -s -p1 -d build/1200 < tests/faults/sram_guard_removed.patch && touch build/1200/rtl/.patched"
 command = "make GRADE=1200 check-monitors"
 says = "at an edge with scan_en high"
+
+# The pose store's write-ready mend taken out of the grade's patched copy, as
+# the guard fault above takes out the guard
+[[fault]]
+name = "stream"
+build = "patch -s -p1 -d build/1200 < tests/faults/pose_write_unmended.patch && touch build/1200/rtl/.patched"
+command = "make GRADE=1200 check-stream"
+says = "27 words in 46 cycles"
 
 # The release 1.1 top, without the guard, in place of the grade's top: the
 # SRAM shift check's bad input

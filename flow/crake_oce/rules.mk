@@ -12,8 +12,11 @@ crake_oce_VIEWS_SS = $(OCE_TILE_VIEWS)/crake_tile_ss.lib $(crake_oce_SRAM_LIBERT
 crake_oce_VIEWS_FF = $(OCE_TILE_VIEWS)/crake_tile_ff.lib $(crake_oce_SRAM_LIBERTY)
 crake_oce_LEFS = $(OCE_TILE_VIEWS)/crake_tile.lef $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram_256x64.lef
 
-# Synthesis reads the tile's own file only for its ports, as a black box
-crake_oce_SOURCES = $(call grade_rtl,$(filter-out rtl/crake_tile_%.v,$(sort $(wildcard rtl/*.v))))
+# Synthesis reads the tile's own file only for its ports, as a black box. The
+# 1.2 GHz grade's layout reads its copy without the write-ready mend
+# (grade/rules.mk).
+crake_oce_SOURCES = $(if $(GRADE_SDC),$(filter-out $(GRADE_BASE_RTL)/crake_tile_%.v,$(GRADE_BASE_SOURCES)),\
+    $(filter-out rtl/crake_tile_%.v,$(sort $(wildcard rtl/*.v))))
 crake_oce_BLACKBOXES = crake_tile
 crake_oce_SYNTH_SDC = constraints/crake_oce$(GRADE_SDC)_func.sdc
 crake_oce_FLOW_SDC = constraints/crake_oce$(GRADE_SDC)_clocks.sdc
@@ -45,6 +48,22 @@ crake_oce_COUPLED_SETUP_MARGIN = $(if $(GRADE_SDC),50)
 crake_oce_PLACE_NOISE_CURES = $(if $(GRADE_SDC),0)
 
 $(eval $(call synthesis,crake_oce))
+
+# The 1.2 GHz grade's mended copy, synthesized as the layout's copy is: the
+# reference of the top's equivalence check, which is not placed
+ifneq ($(GRADE_SDC),)
+OCE_REFERENCE_SOURCES = $(filter-out $(GRADE_RTL)/crake_tile_%.v,$(GRADE_RTL_SOURCES))
+$(eval $(call content_sum,$(OCE)/reference.sum,$(OCE_REFERENCE_SOURCES) $(crake_oce_SYNTH_SDC) $(crake_oce_SDC_FILES) $(crake_oce_VIEWS_SS) tools/synth.tcl tools/tools.mk,SYNTH_TOP=crake_oce SYNTH_SDC=$(crake_oce_SYNTH_SDC) SYNTH_BLACKBOXES=$(crake_oce_BLACKBOXES) $(SYNTH_RUN)))
+$(OCE)/reference/crake_oce.v: $(OCE)/reference.sum
+	@echo "synthesis: crake_oce with the write-ready mend"
+	@rm -rf $(OCE)/reference
+	@SYNTH_TOP=crake_oce SYNTH_OUT=$(OCE)/reference SYNTH_SDC=$(crake_oce_SYNTH_SDC) \
+	    SYNTH_SOURCES="$(OCE_REFERENCE_SOURCES)" SYNTH_VIEWS="$(crake_oce_VIEWS_SS)" SYNTH_BLACKBOXES="$(crake_oce_BLACKBOXES)" \
+	    $(SYNTH_RUN) > $(OCE)/reference.log 2>&1 || { tail -20 $(OCE)/reference.log; exit 1; }; \
+	    echo "synthesis: crake_oce with the write-ready mend took $$SECONDS s"
+endif
+.PHONY: crake_oce-reference
+crake_oce-reference: $(if $(GRADE_SDC),$(OCE)/reference/crake_oce.v)
 $(eval $(call layout_stage,crake_oce,2_floorplan,flow/floorplan.tcl,$(OCE)/synth/crake_oce.v,flow/crake_oce/floorplan.tcl flow/crake_oce/macros.tcl))
 $(eval $(call layout_stage,crake_oce,3_pins,flow/pins.tcl,$(OCE)/2_floorplan.odb,flow/crake_oce/pins.tcl))
 $(eval $(call layout_stage,crake_oce,4_grid,flow/grid.tcl,$(OCE)/3_pins.odb,flow/crake_oce/grid.tcl))
@@ -87,14 +106,20 @@ $(eval $(call layout_stage,crake_oce,14_eco,flow/eco.tcl,$(OCE)/13_route_detail.
 THREADS := $(OCE_THREADS)
 $(eval $(call layout_stage,crake_oce,15_fill,flow/fill.tcl,$(OCE)/14_eco.odb,flow/stage_figures.tcl flow/extract.tcl))
 
+# The 1.2 GHz grade's write-ready mend, made on the routed database
+ifneq ($(GRADE_SDC),)
+$(eval $(call layout_stage,crake_oce,16_pose,flow/crake_oce/pose_1200.tcl,$(OCE)/15_fill.odb,flow/stage_figures.tcl flow/extract.tcl))
+endif
+OCE_ROUTED = $(OCE)/$(if $(GRADE_SDC),16_pose,15_fill).odb
+
 # Final database and DEF, with the hand-off netlist and each corner's parasitics
 OCE_FINAL = $(OCE)/final
 OCE_VIEWS = $(OCE)/views
-$(eval $(call content_sum,$(OCE_FINAL)/crake_oce.sum,$(OCE)/15_fill.odb flow/write_final.tcl $(call layout_inputs,crake_oce),$(call layout_env,crake_oce) $(PNR_RUN)))
+$(eval $(call content_sum,$(OCE_FINAL)/crake_oce.sum,$(OCE_ROUTED) flow/write_final.tcl $(call layout_inputs,crake_oce),$(call layout_env,crake_oce) $(PNR_RUN)))
 $(OCE_FINAL)/crake_oce.odb: $(OCE_FINAL)/crake_oce.sum
 	@echo "layout: crake_oce final"
 	@mkdir -p $(OCE_VIEWS)
-	@$(call layout_env,crake_oce) FLOW_INPUT=$(OCE)/15_fill.odb FLOW_OUTPUT=$(OCE_FINAL)/crake_oce FLOW_VIEWS=$(OCE_VIEWS)/crake_oce \
+	@$(call layout_env,crake_oce) FLOW_INPUT=$(OCE_ROUTED) FLOW_OUTPUT=$(OCE_FINAL)/crake_oce FLOW_VIEWS=$(OCE_VIEWS)/crake_oce \
 	    $(PNR_RUN) flow/write_final.tcl > $(OCE_FINAL)/crake_oce.log 2>&1 || { tail -20 $(OCE_FINAL)/crake_oce.log; exit 1; }
 $(OCE_FINAL)/crake_oce.def $(OCE_VIEWS)/crake_oce.v $(foreach corner,ss tt ff,$(OCE_VIEWS)/crake_oce_$(corner).spef): $(OCE_FINAL)/crake_oce.odb ;
 
