@@ -13,7 +13,7 @@ crake_oce,synth_cells,20513
 crake_oce,timed_endpoints,42107
 crake_oce,wire_length_um,912244
 crake_oce_1200,bench_cycles_per_trajectory,1024
-crake_oce_1200,cell_area_um2,4883.35
+crake_oce_1200,cell_area_um2,4883.44
 crake_oce_1200,core_area_um2,118046
 crake_oce_1200,die_area_um2,118273
 crake_oce_1200,excepted_endpoints,0
@@ -21,10 +21,10 @@ crake_oce_1200,exceptions,1
 crake_oce_1200,hold_slack_ns,0.009926
 crake_oce_1200,period_ns,0.833
 crake_oce_1200,power_mw,260.392
-crake_oce_1200,setup_slack_ns,0.061427
-crake_oce_1200,synth_cells,20617
+crake_oce_1200,setup_slack_ns,0.061409
+crake_oce_1200,synth_cells,20600
 crake_oce_1200,timed_endpoints,42107
-crake_oce_1200,wire_length_um,892607
+crake_oce_1200,wire_length_um,893025
 crake_oce_12tile,bench_cycles_per_trajectory,1024
 crake_oce_12tile,cell_area_um2,3830.79
 crake_oce_12tile,core_area_um2,92299.1

@@ -240,6 +240,44 @@ needs = ["build/1200/crake_oce/final/crake_oce.def", "build/1200/crake_oce/final
          "build/1200/own/timing/crake_oce_ss.spef", "build/1200/own/timing/crake_oce_ff.spef",
          "build/1200/crake_tile/views/crake_tile_ss.spef", "build/1200/crake_tile/views/crake_tile_ff.spef"]
 
+# Everything of the released layout but the write-ready stage's cells, their
+# nets and the fillers beside them, and the seven repeaters of the pending
+# flag's tree that the stage leaves without a load and removes
+[frozen]
+start = "build/1200/crake_oce/15_fill.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["rebuffer6352", "rebuffer6353", "rebuffer11493", "rebuffer13375", "rebuffer18059", "rebuffer18835",
+          "rebuffer18904"]
+reason = "the write-ready stage removes these repeaters of the pending flag's tree once no reader is left behind them (runs/eco-3.rst)"
+
+# The write-ready stage's own figures (runs/eco-3.rst): 11 cells added and the
+# 7 repeaters removed, nothing else of the released layout removed, moved or
+# resized. Its detailed route closed only with the router's further starts,
+# which routed 1,797 nets again around the change; the bound of 1,800 is that
+# run's figure, which keeps a later run from spreading further, and no
+# requirement.
+[[goal]]
+figure = "cells_added"
+min = 11
+max = 11
+
+[[goal]]
+figure = "cells_removed"
+min = 7
+max = 7
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1800
+
 # The top's own cell area and power as release 1.6 recovered them, by placing
 # without the crosstalk cures (runs/grade1200-buffers-1.rst): 4,883.35 um2 and
 # 260.392 mW at TT, rounded up by at most 0.5%, so that no later layout gives
