@@ -71,15 +71,14 @@ Sign-off levels               ``crake_tile``, ``crake_oce`` ``crake_tile_1200``,
 ``clk`` in functional mode    937 ps                        833 ps
 Timing views and SPEF         this grade's layouts          this grade's layouts
 Constraints in ``sdc/``       937 ps, scan ports 374.8 ps   833 ps, scan ports 333.2 ps
-Top's layout                  release 1.1's top with the    placed and routed anew from
-                              guard ECO                     the guarded RTL
+Top's layout                  release 1.1's top with the    placed and routed from the
+                              guard and write-ready ECOs    guarded RTL, with the
+                                                            write-ready ECO stage
 Committed views               ``views/crake_oce/``          ``views/crake_oce_1200/``
 ============================= ============================= =============================
 
-Both grades have the function of release 1.2 with the SRAM scan-shift guard.
-The 1.067 GHz grade also carries release 1.8's pose store mend, which the
-1.2 GHz grade does not, so there each trajectory word holds the west stream for
-one cycle. Both have the same outline (421.2 x 280.8 um), pins, pin layers
+Both grades have the function of release 1.2 with the SRAM scan-shift guard
+and the pose store's write-ready mend. Both have the same outline (421.2 x 280.8 um), pins, pin layers
 and pin shapes, which the 1.2 GHz grade's drop-in check holds to release
 1.2's committed abstract. The cell names stay ``crake_oce`` and
 ``crake_tile`` in both, with the same ports and the same 152 scan chains

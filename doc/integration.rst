@@ -547,11 +547,9 @@ fabric runs at 9,600 MT/s. It drops into the same place: the cell is
 pin has the name, layer, shape and place of release 1.2's abstract (its own
 drop-in check compares the two pin by pin). The function, the interface
 document, the reset, the scan chains' ports and the SRAM guard are those of
-release 1.2. The grade does not yet carry release 1.8's pose store mend, so
-each trajectory word holds the west stream for one cycle even with no read in
-the way, and a sampler that sends trajectories back to back sees half the
-1.067 GHz grade's word rate during them (interface, Holds and ordering). Its
-views are under ``build/1200/crake_oce/`` and its hand-off set is
+release 1.2, with the pose store's write-ready mend of the 1.067 GHz grade,
+so the west stream's holds are the same in both grades (interface, Holds and
+ordering). Its views are under ``build/1200/crake_oce/`` and its hand-off set is
 ``build/1200/handoff/`` (``make GRADE=1200 handoff``).
 
 These figures of the grade differ from the sections above, whose figures in

@@ -209,11 +209,8 @@ two rows reading one pose buffer in one cycle  one read goes first, the other wa
                                                which one is free
 ============================================== ===============================================
 
-These are the holds of the 1.067 GHz grade's ECO top and of the twelve-tile
-derivative. The 1.2 GHz grade of this release keeps the frozen RTL's pose
-store, whose pending write register takes a word only while none is pending:
-there the word after every trajectory word is held for one cycle even with no
-read in the way, and the word after a closing word for two.
+These are the holds of all three macros: the 1.067 GHz grade's ECO top, the
+1.2 GHz grade and the twelve-tile derivative.
 
 The input skid buffer holds two words, so a hold takes effect up to two words
 after the word that it applies to. For example, the trajectory header that

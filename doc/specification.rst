@@ -549,8 +549,10 @@ periods (937 ps to 833 ps). The logic's power in that analysis comes from the
 workload's activity at 833 ps.
 
 The grade reads a copy of the RTL in ``build/1200/rtl/``: ``rtl/`` with the
-guard patch of ``eco/``, then the grade's own patches in ``grade/``, in the
-order of their names. A patch was chosen over parameters because the released
+guard and write-ready patches of ``eco/``, then the grade's own patches in
+``grade/``, in the order of their names. Its top is laid out from a second
+copy without the write-ready patch, and a stage on the routed database makes
+that mend (``runs/eco-3.rst``), as on the ECO top. A patch was chosen over parameters because the released
 levels read ``rtl/`` as committed, and the top's design instantiates the tile
 without a parameter override. A patch leaves every file that the released
 grade reads unchanged, so its netlists and layouts cannot move. The trial at
