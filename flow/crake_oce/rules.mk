@@ -218,6 +218,24 @@ $(OCE)/crake_oce_routed.png: $(OCE)/routed_image.sum
 	@FLOW_LEFS="$(crake_oce_LEFS)" FLOW_INPUT=$(OCE_FINAL)/crake_oce.def FLOW_OUTPUT=$@ \
 	    $(VIEWER_RUN) flow/crake_oce/image.tcl > $(OCE)/routed_image.log 2>&1 || { tail -20 $(OCE)/routed_image.log; exit 1; }
 
+# The 1.2 GHz grade's write-ready stage up close: its new nets in green, the
+# flag's kept path to the far reader in orange, its cells marked
+ifneq ($(GRADE_SDC),)
+OCE_POSE_NETS = pose_write_ready_y pose_write_ready_far_n_y pose_write_ready_near_n_y pose_write_pending_y \
+    pose_rows_idle_01_y pose_rows_idle_23_y
+OCE_POSE_PATH = _06698_ net6029 net17862 net17863 net6165 net6076 net11419 net18512
+OCE_POSE_CELLS = pose_grant_0 pose_grant_1 pose_grant_2 pose_grant_3 pose_rows_idle_01 pose_rows_idle_23 pose_write_ready \
+    pose_write_ready_far_n pose_write_ready_near_n pose_write_pending pose_write_pending_clear
+$(eval $(call content_sum,$(OCE)/pose_image.sum,$(OCE_FINAL)/crake_oce.def flow/crake_oce/image_area.tcl $(crake_oce_LEFS) tools/tools.mk,$(VIEWER_RUN) $(OCE_POSE_NETS) $(OCE_POSE_PATH) $(OCE_POSE_CELLS)))
+$(OCE)/crake_oce_pose.png: $(OCE)/pose_image.sum
+	@echo "image: crake_oce write-ready stage"
+	@FLOW_LEFS="$(crake_oce_LEFS)" FLOW_INPUT=$(OCE_FINAL)/crake_oce.def FLOW_OUTPUT=$@ FLOW_AREA="85 140 205 195" \
+	    FLOW_NETS="$(OCE_POSE_NETS)" FLOW_PATH="$(OCE_POSE_PATH)" FLOW_CELLS="$(OCE_POSE_CELLS)" \
+	    $(VIEWER_RUN) flow/crake_oce/image_area.tcl > $(OCE)/pose_image.log 2>&1 || { tail -20 $(OCE)/pose_image.log; exit 1; }
+endif
+.PHONY: crake_oce-pose-image
+crake_oce-pose-image: $(if $(GRADE_SDC),$(OCE)/crake_oce_pose.png)
+
 .PHONY: crake_oce-clock crake_oce-routed-image
 crake_oce-clock: $(OCE)/reports/clock_groups.rpt
 crake_oce-routed-image: $(OCE)/crake_oce_routed.png
