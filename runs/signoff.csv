@@ -20,7 +20,7 @@ crake_oce_1200,excepted_endpoints,0
 crake_oce_1200,exceptions,1
 crake_oce_1200,hold_slack_ns,0.009926
 crake_oce_1200,period_ns,0.833
-crake_oce_1200,power_mw,260.392
+crake_oce_1200,power_mw,263.355
 crake_oce_1200,setup_slack_ns,0.061409
 crake_oce_1200,synth_cells,20600
 crake_oce_1200,timed_endpoints,42107
@@ -72,7 +72,7 @@ crake_tile_1200,excepted_endpoints,0
 crake_tile_1200,exceptions,1
 crake_tile_1200,hold_slack_ns,0.008925
 crake_tile_1200,period_ns,0.833
-crake_tile_1200,power_mw,8.80613
+crake_tile_1200,power_mw,8.98395
 crake_tile_1200,setup_slack_ns,0.03559
 crake_tile_1200,synth_cells,13024
 crake_tile_1200,timed_endpoints,9227
