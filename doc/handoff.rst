@@ -100,6 +100,15 @@ read-backs (``HANDOFF PASS``), and the top's SS and FF timing views gave
 minimum periods of 749.1 ps and 538.7 ps against the clock of 833 ps
 (776.9 ps and 553.3 ps in release 1.5). The grade's tile is unchanged.
 
+Release 1.9 makes the write-ready mend on that layout (``runs/eco-3.rst``):
+the top's own cells are 32,087 (11 added, 7 removed) of 4,883.4 um2. Its
+abstract and scan chain definitions are unchanged; its netlist, parasitics,
+database, DEF, GDS and timing views are new, and so is the committed Liberty
+(in the SS views the tables' values move by under 1 ps, but for ``scan_en``
+in shift mode, by up to 2.3 ps, and two scan outputs, by up to 4.8 ps).
+The workload ends 1.9% sooner with the mend, so the macro draws 263.4 mW at
+TT on it at the same energy.
+
 Corners and modes
 -----------------
 

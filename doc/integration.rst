@@ -556,7 +556,9 @@ These figures of the grade differ from the sections above, whose figures in
 parentheses are the 1.067 GHz grade's. They are read from the grade's views
 by ``scripts/integration_tables.py`` and from
 ``build/signoff/crake_oce_1200/report.json`` (``clocks``, ``power`` and
-``ir`` checks) of the release-1.6 run.
+``ir`` checks) of the release-1.6 run, but for the power and the IR drop,
+which are release 1.9's: the write-ready mend of that release lets the
+workload end 1.9% sooner at the same energy.
 
 ============================================== ============================
 Item                                           1.2 GHz grade
@@ -576,8 +578,8 @@ Mean arrival at the 218 port registers         316.0 ps (SS), 241.7 ps (TT),
                                                201.6 ps (FF)
 Port skew at SS, TT and FF                     9.3 ps, 5.6 ps, 3.8 ps
                                                (limit 41.7 ps, 5% of 833)
-Power at TT on the workload                    260.4 mW (231.0 mW)
-Static IR drop of the top                      2.07% (1.62%)
+Power at TT on the workload                    263.4 mW (231.0 mW)
+Static IR drop of the top                      2.08% (1.62%)
 ============================================== ============================
 
 The stream budgets stay at 375 ps and 470 ps, so at 833 ps your side of each

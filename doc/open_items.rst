@@ -10,23 +10,26 @@ without a record name are release 1.6's (``runs/release-1.6.rst``).
 
 The sign-off command's pending list (``signoff/pending``) holds no row: every
 level signed off with SIGNOFF PASS under the release bars
-(``runs/release-1.8.rst``).
+(``runs/release-1.9.rst``).
 
-Open from release 1.8
----------------------
+Open from releases 1.8 and 1.9
+------------------------------
 
-* The 1.2 GHz grade does not carry the pose store's write-ready mend. Every
-  trajectory word holds the west word after it for one cycle even with no
-  read in the way, so the sampler's trajectory rate halves, and the own check
-  ``stream`` fails on the grade's RTL (27 words in 46 cycles, 424 refused
-  writes), as on the frozen top. A new layout from the mended RTL went over
-  the grade's cell area goal (4,917.0 um2 in the layout's count against the
-  released 4,870.0), and the ECO stage that mends the ECO top and the
-  derivative did not close its detailed route on the grade's layout, where
-  the mend needs one more signal through the band's full horizontal tracks
-  (``runs/eco-2.rst``). The grade is released with release 1.7's layout. A
-  route of that signal that the band can take, or a floorplan change that
-  frees tracks there, is open.
+* The 1.2 GHz grade's write-ready stage (``flow/crake_oce/pose_1200.tcl``)
+  is cut to that grade's layout: it expects one far reader that keeps the
+  flag, an AND gate of the flag, and at least one branch of the flag's tree
+  on each side of 40 um from the flag, and stops with an error otherwise.
+  A new layout of the grade needs the stage checked again
+  (``runs/eco-3.rst``).
+* The grade's stage closed its detailed route only with the router's time
+  limit (1,800 s), which lets the router make further starts; the third
+  start closed it after about 300 s at four threads. On a machine so loaded
+  that three starts take over 1,800 s the limit would bind; the stage then
+  calls the router again from its wires, up to four times, and stops with an
+  error if violations remain, and the routes could differ from this
+  release's. The further starts routed 1,797 nets again around the change,
+  against 300 on the ECO top; the sign-off goal of at most 1,800 is that
+  run's own figure, not a requirement.
 * The longest wait of a pose write for reads, 16 cycles with four row groups
   and 3 with three, follows from the sequencers' read schedule and was not
   reached in simulation, where the longest run of writes lost to reads was 3
@@ -118,6 +121,15 @@ Sixteen-tile tops
 * The 1.2 GHz grade's top was placed and routed anew, so its 152 scan chains
   have the same ports but another flop order than the 1.067 GHz grade's.
   Its views and chains are committed in ``views/crake_oce_1200/``.
+
+Closed in release 1.9
+---------------------
+
+* The 1.2 GHz grade now carries the pose store's write-ready mend, made by
+  a stage of its own on its released layout: 11 cells added, 7 repeaters of
+  the flag's tree removed, nothing else of the layout moved or resized, and
+  the own check ``stream`` passes on it (27 words in 27 cycles;
+  ``runs/eco-3.rst``).
 
 Closed in release 1.8
 ---------------------

@@ -300,8 +300,8 @@ The ECO top's RTL gives the same, and the derivative's 48 and 55 cycles
 lost, with a longest run of 2. The frozen top keeps the half rate, so the check fails on it
 by design (``make check-stream``): the first window takes 46 cycles, and 424
 writes are refused with no read granted. The check is a fault of the ECO
-top's sign-off, with the mend taken out of its RTL copy
-(``tests/faults/pose_write_unmended.patch``). Like the turnover check, the
+top's and the 1.2 GHz top's sign-off, with the mend taken out of their RTL
+copies (``tests/faults/pose_write_unmended.patch``). Like the turnover check, the
 monitor names a module of the RTL, so the check does not run in the mutant
 draws or on netlists.
 

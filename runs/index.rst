@@ -56,6 +56,13 @@ release-1.6    all six    sign-off        0 (+35.6) 0          +8.9  0        0 
 release-1.7    all six    sign-off        0 (+35.6) 0          +8.9  0        0       see record
 eco-2          crake_oce  sign-off        0 (+124)  0          +10.1 0        0       4,904.0
 release-1.8    all six    sign-off        0 (+35.6) 0          +8.9  0        0       see record
+eco-3 p1       top 1200   detailed route  not timed not timed  --    --       574     --
+eco-3 p3       top 1200   detailed route  not timed not timed  --    --       1,406   --
+eco-3 p4       top 1200   routed          -321.2    -87,847    +10.5 --       0       4,870.3
+eco-3 p5       top 1200   detailed route  not timed not timed  --    --       2,011   --
+eco-3 p7       top 1200   routed          0 (+34.5) 0          +10.5 --       0       4,870.1
+eco-3          top 1200   sign-off        0 (+61.4) 0          +9.9  --       0       4,883.4
+release-1.9    all six    sign-off        0 (+35.6) 0          +8.9  0        0       see record
 ============== ========== =============== ========= ========== ===== ======== ======= ==================
 
 Placement runs have ideal clocks, so their hold figures say little. The runs
@@ -131,3 +138,14 @@ are in the record.
 release-1.8 is the clean-checkout run of all six levels. Its WNS and hold are
 the 1.2 GHz tile's, the least of the six; the tiles', the frozen top's and
 the 1.2 GHz top's layouts are byte-equal to release 1.7's.
+eco-3 is the same mend on the 1.2 GHz top by a stage of its own on its
+released layout (``eco-3.rst``). Its trials p1 to p7 ran on the released
+``15_fill`` database; "detailed route" marks those whose route did not close,
+with the violations left. p4 closed but took the ready signal from the
+buffers' write strobe, which comes too late. The sign-off row is the run with
+``--record`` on the working build that renewed the grade's top's rows of
+``signoff.csv``, but for its power, which lacked the tile's report.
+release-1.9 is the run of all six levels from two clean checkouts: the
+1.2 GHz grade's part ran again on a later commit after its tile's record
+check failed on the new power. Its WNS and hold are the 1.2 GHz tile's; every
+level's layout but the 1.2 GHz top's is byte-equal to release 1.8's.
