@@ -93,8 +93,7 @@ The engine holds the west stream (``in_ready`` low) in these cases:
   has left the east port.
 * The word after one that closes a batch (a configuration or frame header
   that closes the open batch, or the last word of a batch's last trajectory)
-  is held for one cycle while the batch closes (two in the 1.2 GHz grade of
-  this release).
+  is held for one cycle while the batch closes.
 * The word after a trajectory word is held while sequencer reads of the pose
   buffers win over that word's write (see Memories).
 
@@ -106,13 +105,13 @@ A batch that ends at its fourth trajectory or at end of batch counts as closed
 once the last word of that trajectory has been written to the pose buffers.
 With no word waiting ahead of it and no sequencer read in the way, that is two
 edges after the west port takes the word: the batch is closed in the cycle
-that begins at the second edge after the transfer (the third in the 1.2 GHz
-grade of this release). Rows reserve closed batches in the order in which they
-closed. Which row takes a batch is free. The east port picks one result at a
-time, round-robin over the tiles in the order of their index ``4g + c`` (row
-``g``, lane ``c``), starting after the last tile picked, so a waiting result
-leaves within one pass over the tiles that hold results. The results of one
-tile leave in the order of its batches.
+that begins at the second edge after the transfer. Rows reserve closed
+batches in the order in which they closed. Which row takes a batch is free.
+The east port picks one result at a time, round-robin over the tiles in the
+order of their index ``4g + c`` (row ``g``, lane ``c``), starting after the
+last tile picked, so a waiting result leaves within one pass over the tiles
+that hold results. The results of one tile leave in the order of its
+batches.
 
 Tile interface
 --------------
@@ -231,9 +230,7 @@ poses in a load job, so reads can win in consecutive cycles for at most 16
 cycles with four row groups, and for at most 3 with three. The pending write
 register takes the next trajectory word in the cycle in which its own word is
 written, so with no read in the way the trajectory words of a packet are
-taken one a cycle. The 1.2 GHz grade of this release does not carry that
-change yet (see the open items): its register takes a word only while none is
-pending, so every trajectory word holds the west word after it for one cycle.
+taken one a cycle.
 
 Pipeline and latency
 --------------------
