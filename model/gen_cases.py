@@ -592,6 +592,7 @@ def extremes():
 # however far away.
 PROBE_EGO = (300, 100)
 PROBE_WIDE_EGO = (300, 1100)
+PROBE_LONG_EGO = (1100, 100)
 PROBE_RADIUS = 400
 
 
@@ -623,6 +624,9 @@ PROBE_EGO_X = Probe(50000, 0, (2047, 0), (500, 0), (0, 0), [(0, 1), (15, 60)])
 # Collision with gap 3 as the margin, against the wide ego
 PROBE_RADIUS3 = Probe(200000, 0, (2047, 0), (0, 648), (2047, 0), [(0, 2)])
 
+# Collision with gap 2 as the margin, against the long ego, in the last step
+PROBE_RADIUS2 = Probe(275000, 0, (2047, 0), (1100, 0), (2047, 0), [(15, 0)])
+
 # Collision in step 2
 PROBE_EARLY = Probe(350000, 0, (2047, 0), (0, 0), (2047, 0), [(2, 0)])
 
@@ -640,8 +644,8 @@ PROBE_PRODUCT = Probe(125000, 0, (759, 1901), (-31, 1261), (-618, 1951), [(3, 0)
 PROBE_ROTATION = Probe(-25000, 0, (-1654, -1205), (-1615, -2074), (-918, -1830), [(4, 0)],
                        (2047, 50))
 
-PROBES = [PROBE_GAP1, PROBE_GAP2, PROBE_PROJECTION3, PROBE_EGO_X, PROBE_RADIUS3, PROBE_EARLY,
-          PROBE_BANK3, PROBE_PRODUCT, PROBE_ROTATION]
+PROBES = [PROBE_GAP1, PROBE_GAP2, PROBE_PROJECTION3, PROBE_EGO_X, PROBE_RADIUS3, PROBE_RADIUS2,
+          PROBE_EARLY, PROBE_BANK3, PROBE_PRODUCT, PROBE_ROTATION]
 
 
 def probe_frame():
@@ -660,7 +664,9 @@ def probe_frame():
 # collision in step 2 in lane 0 and the ego x probe in lane 1, so one of them
 # runs on every row. Three one-lane batches on frame 1 and one on frame 0
 # then fill the other slots, so slot 7 alone reads frame 0 when frame 0 is
-# loaded again.
+# loaded again. After a second drain, four full batches on the reloaded frame
+# 0 take the four rows in turn with the long ego, and each lane meets the
+# radius 2 box in step 15, so the test runs on all 16 tiles.
 def single_box_tail(case, frame_zero_config, frame_zero_poses):
     frame = probe_frame()
     narrow = Config(*PROBE_EGO, (PROBE_RADIUS,) * 8, 1)
@@ -692,6 +698,12 @@ def single_box_tail(case, frame_zero_config, frame_zero_poses):
     case.config(frame_zero_config)
     case.batch([frame_zero_poses])
     case.frame(0, frame)
+
+    # Long ego, one full batch for each row
+    case.idle(1300)
+    case.config(Config(*PROBE_LONG_EGO, (PROBE_RADIUS,) * 8, 0))
+    for row in range(4):
+        case.batch([PROBE_RADIUS2.poses()] * 4)
 
 
 # Engine resets in mid-packet and with results in flight
