@@ -147,6 +147,14 @@ patch = "tests/cases/turnover_late_start.patch"
 command = "make check-turnover"
 says = "TURNOVER FAIL"
 
+# The tile's ego half-length loses bit 10 in the box-axis radii. The radius 2
+# test of the extremes case, with a 1,100 x 100 ego, then misses a collision
+# on every tile.
+[[fault]]
+name = "radius2_length_bit10"
+patch = "tests/faults/radius2_length_bit10.patch"
+fails = "bench"
+
 # Every wire of the tile ten times heavier, at both corners. The clean and
 # the broken flat timing runs take over a minute together, so this one runs
 # only at a release.
