@@ -153,7 +153,7 @@ Case           Words  Cycles   Contents
                                partial batch is closed by a frame header and
                                one by a configuration header. The 18 batches
                                fill all eight slots and reuse each.
-``extremes``   3,452  9,300    Headings of 0, 90, 180 and 270 degrees, ego and
+``extremes``   3,598  11,800   Headings of 0, 90, 180 and 270 degrees, ego and
                                box both at (-2048, 0), vectors with -2048 and
                                2047 components and the zero vector, centres at
                                -2^19 and 2^19 - 1, half-extents of 0 and 2,047,
@@ -163,7 +163,8 @@ Case           Words  Cycles   Contents
                                step with no box present and unknown header
                                kinds, two of them inside an open batch. The
                                case ends with the single-box tests (see
-                               below) and a held reload of frame 0.
+                               below), a held reload of frame 0 and four
+                               batches of the radius 2 test on it.
 ``reset``      2,535  4,100    A minimum-length reset cuts a trajectory while
                                results are in flight, a second cuts a frame
                                load while a batch runs, and a reset of 9
@@ -219,7 +220,7 @@ the heading in the table. A pose with a heading of zero length collides with
 every box of zero heading however far away, so the two such poses use it in
 step 1, where no box of zero heading is present. Every box is of class 0
 with a radius of 400, and the ego is 300 x 100 unless the table says
-otherwise.
+otherwise. The radius 2 box stands in frame 1 and in the reloaded frame 0.
 
 =============== =============== ====================== ===== ==================== ==============================
 Test            Pose heading    Box offset, heading,   Step  Gaps g0 to g3        What it shows
@@ -235,6 +236,8 @@ ego x           (2047, 0)       (500, 0), (0, 0),      0, 15 199, -100, -50, -50
                                 50 x 50                                           axis too
 radius 3        (2047, 0)       (0, 648), (2047, 0),   0     -349, -502, -349,    bit 10 of radius 3 (ego
                                 50 x 50                      -501                 300 x 1,100)
+radius 2        (2047, 0)       (1100, 0), (2047, 0),  15    -50, -149, -49,      bit 10 of radius 2 (ego
+                                50 x 50                      -149                 1,100 x 100)
 early           (2047, 0)       (0, 0), (2047, 0),     2     -349, -149, -349,    a collision in step 2
                                 50 x 50                      -149
 bank 3          (2047, 0)       (749, 0), (2047, 0),   all   399, -149, 399,      every object of bank 3 of
@@ -262,6 +265,10 @@ The trajectories of these tests are sent in this order:
    batch that takes slot 7.
 #. A reload of frame 0, which must be held while slot 7 alone still reads
    frame 0.
+#. An idle time of 1,300 cycles, then a configuration on frame 0 with the
+   1,100 x 100 ego and four full batches of the radius 2 test. Each lane
+   runs to step 15, so the rows take the batches in turn and the test runs on
+   all 16 tiles.
 
 Near ties
 ~~~~~~~~~

@@ -575,6 +575,16 @@ gaps failed for top 2/110. The write is dropped only in the cycles in which
 row 0's place in the rotation is bank 3, and without gaps the writes to bank
 7 probably keep a phase that misses those cycles.
 
+The radius 2 test also answers a change that is not in a draw: in the tile
+datapath, the ego half-length of the radius 2 and radius 3 products losing
+bit 10 (``extent_radius[9:0]`` for ``extent_radius[10:0]``,
+``tests/faults/radius2_length_bit10.patch``, a fault of the top's sign-off).
+In a copy of the RTL with that change, runs 7 and 8 of ``extremes`` fail:
+the test's first eight results, from rows 0 and 1, report no collision and a
+cost of 0 where the model gives a collision in step 15 and a cost of 201,601,
+and the bench stops at its error limit. The unchanged RTL passes both runs, with the test's four
+batches on rows 0 to 3 (run ``extremes-radius2``).
+
 Survivors caught by the turnover check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
